@@ -1,0 +1,1045 @@
+=========================
+Taranto-OCM specification
+=========================
+
+Taranto-OCM monitors up to 128 pilot-tone channels on the two monitor photodiodes of a DWDM line card.
+Each photodiode port (A and B) is sampled by an external 14-bit ADC at 1.8 MS/s.
+Every channel on a port carries a dither tone spread by its own length-1023 Gold code at 225 kchip/s, and its ID is keyed onto the code by differential BPSK at one bit per code period.
+The chip finds channels by correlating a stored code period of samples against candidate codes, follows each channel in a tracking context, decodes its ID frames, measures its pilot power and lock, and reports the results to a host over SPI.
+
+The chip is one flat level, ``taranto_ocm``, in IHP SG13G2 with 72 pads and seven SRAMs.
+``taranto_ocm`` contains the pad cells and ``ocm_core``, and ``ocm_core`` contains the units below.
+No partition is hardened, so the sign-off timing of ``taranto_ocm`` is already flat timing across the whole chip.
+The pins and registers are specified in the interface specification.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - module
+     - instances
+     - function
+   * - ``front_end``
+     - ``u_front_end_a``, ``u_front_end_b``
+     - ADC capture and crossing, DC removal, tone NCO, mixer, decimation to 8-bit I and Q, two-entry elastic buffer, convert clock output
+   * - ``tracking_lane``
+     - ``u_lane_a``, ``u_lane_b``
+     - one context word read and written back per cycle, Gold code generation, E, P, L and N correlation, epoch detection, channel start and stop
+   * - ``loop_unit``
+     - ``u_loop_unit``
+     - code loop, DBPSK decision, pilot and noise power, lock detector and the tone loop of each port, for both lanes in fixed slots
+   * - ``id_decoder``
+     - ``u_id_decoder``
+     - frame hunt, CRC-16 check and results SRAM writes
+   * - ``acquisition``
+     - ``u_acquisition``
+     - snapshot capture, replay, ``code_window``, ``NUM_CORRELATORS`` instances of ``correlator``, dump chain, ``peak_detector``
+   * - ``host_interface``
+     - ``u_host_interface``
+     - ``spi_slave`` in the SPI clock domain, ``register_file``, access windows, interrupt and alarm
+   * - ``clock_reset``
+     - one
+     - reset synchronizers, test clock multiplexers, frame counter
+
+SRAMs, clock gates, clock multiplexers and synchronizers sit behind the wrappers ``sram_2p_256x32``, ``sram_1p_512x64``, ``sram_1p_256x32``, ``clock_gate``, ``clock_mux``, ``sync_cell`` and ``reset_sync``.
+``NUM_CORRELATORS`` (written N below) and the constants derived from it are defined in the package ``ocm_pkg``.
+
+Rates
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - quantity
+     - value
+     - derivation
+   * - core clock ``clk``
+     - 115.2 MHz, 8.68 ns
+     - 64 x 1.8 MHz
+   * - ADC sample
+     - 1.8 MS/s, one per 64 cycles
+     - convert clock = ``clk`` / 64
+   * - baseband sample
+     - 450 kS/s, one per 256 cycles
+     - decimation by 4, two samples per chip at 225 kchip/s
+   * - sweep frame
+     - 256 cycles
+     - one baseband sample per port, 64 channels x 4 context words
+   * - code period
+     - 1023 chips, 2,046 samples, 523,776 cycles, 4.547 ms
+     - 2,046 x 256
+   * - loop slots
+     - 128 per frame
+     - one channel every 2 cycles, both lanes
+   * - results SRAM slots
+     - 128 decoder and 128 host per frame
+     - even and odd cycles
+   * - snapshot
+     - 2,048 samples, 512 words of 64 bits
+     - 4 samples of 16 bits per word
+   * - snapshot capture
+     - 524,288 cycles, 4.55 ms
+     - 2,048 x 256
+   * - replay pass
+     - 512 cycles, N hypotheses
+     - one word per cycle
+   * - search of one code
+     - ceil(2046 / N) x 512 cycles
+     - 65,536 cycles (569 us) at N = 16
+
+Sweep frame and slots
+=====================
+
+The frame counter ``frame_cycle[7:0]`` runs freely in the core domain from the release of the core reset and is 0 in the first cycle after it.
+Frame 0 is the first 256 cycles after release.
+The ADC sample counter is ``frame_cycle[5:0]``, and each convert clock rises when it is 0.
+
+Lane A reads context address ``frame_cycle`` and lane B reads address ``(frame_cycle - 2) mod 256`` in every cycle, so each lane makes exactly 256 reads per frame with no idle cycle.
+Channel k occupies addresses 4k to 4k+3, so lane A visits channel k in frame cycles 4k to 4k+3 and lane B in cycles 4k+2 to 4k+5 (mod 256).
+The sweep of lane A starts at frame cycle 0 and the sweep of lane B at frame cycle 2, so lane B's sweep ends in cycle 1 of the next frame.
+The two lanes' visits alternate every two cycles.
+
+Every visit of a channel follows the same fixed points, counted from the cycle t0 of its E read.
+t0 is 4k for lane A and (4k + 2) mod 256 for lane B, so t0 is always even and no two visits share a t0.
+
+.. list-table:: Fixed points of a visit
+   :header-rows: 1
+   :widths: 55 45
+
+   * - event
+     - cycle
+   * - reads of E, P, L, N
+     - t0 to t0+3
+   * - word in the register at the SRAM pins
+     - read + 2
+   * - dump to the loop unit (epoch visits)
+     - t0 + D, D the same for every visit, D <= 7
+   * - loop unit and decoder results back at the lane
+     - no later than t0+15
+   * - write-back of E, P, L, N
+     - t0+16 to t0+19 (read + 16)
+   * - results SRAM write (at most one)
+     - t0 + W, W even and the same for every visit
+
+Because t0 values differ by multiples of 2, the loop unit receives at most one channel every two cycles and the decoder's results writes fall on distinct even cycles.
+A context word is written 16 cycles after it is read and read again 256 cycles after that read, so no visit sees a stale word.
+The planned values are D = 7 and W = 16.
+
+Gold codes
+==========
+
+Each code is the sum modulo 2 of two 10-bit Fibonacci LFSRs, G1 and G2.
+A register is stored as ``g[9:0]``, where ``g[i]`` is stage i+1 of the register, and its output is ``g[9]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - operation
+     - G1
+     - G2
+   * - feedback f
+     - ``g[2] ^ g[9]``
+     - ``g[1] ^ g[2] ^ g[5] ^ g[7] ^ g[8] ^ g[9]``
+   * - step
+     - ``g <= {g[8:0], f}``
+     - ``g <= {g[8:0], f}``
+   * - output of the current chip
+     - ``g[9]``
+     - ``g[9]``
+   * - output of the next chip, without stepping
+     - ``g[8]``
+     - ``g[8]``
+   * - output of the previous chip
+     - ``g[0] ^ g[3]``
+     - ``g[0] ^ g[2] ^ g[3] ^ g[6] ^ g[8] ^ g[9]``
+
+The chip bit is ``G1.out ^ G2.out``, and a chip bit b has the value +1 for b = 0 and -1 for b = 1.
+A code is named by its 10-bit ``seed``.
+At chip 0 (the epoch) G1 is ``10'h3FF`` and G2 is ``seed``, and chip m is the state after m steps.
+Both registers have period 1023, and G1 is ``10'h3FF`` at chip 0 and at no other chip of a period.
+Half-chip m (0 to 2045) belongs to chip m >> 1.
+Seed 0 yields G1 alone, which is not a Gold code, and must not be used for a channel.
+
+The noise reference chip is ``G1.out`` alone.
+It is an m-sequence and correlates weakly with every Gold code of the family.
+
+For example, seed ``10'h155`` gives the chip bits 1010101010000001 for chips 0 to 15, and seed ``10'h001`` gives 1111111110011010.
+
+Front end
+=========
+
+One ``front_end`` serves each port.
+It processes one ADC sample every 64 cycles, so its arithmetic may be spread over several cycles and may reuse one multiplier.
+Its DSP registers are clocked through a ``clock_gate`` that is enabled only around each sample.
+
+Capture and crossing
+--------------------
+
+On every rising edge of the port's data clock the capture register takes ``adc_word <= adc_data`` and ``adc_toggle`` inverts.
+``adc_toggle`` crosses into the core through a ``sync_cell``.
+When the synchronized toggle changes, the core registers ``x = adc_word`` as a 14-bit two's complement value.
+The word stays stable for a full data clock period after the toggle changes, so the core never samples it while it changes.
+
+DC removal
+----------
+
+``dc_acc`` is a signed 24-bit register, reset to 0.
+For each sample, in this order:
+
+::
+
+   dc     = dc_acc >>> 10
+   y      = sat14(x - dc)            saturate to [-8192, 8191]
+   dc_acc = dc_acc + y               modulo 2^24
+
+The time constant is 1,024 samples (0.57 ms).
+``dc`` never leaves the range of ``x``, so the 24-bit accumulator cannot wrap.
+
+Tone NCO
+--------
+
+The NCO is the phase accumulator and truncated phase of *DDS Sine-Wave Generator on an FPGA in VHDL*, section 2, with the quarter-wave table of section 5.1.
+``phase`` is a 32-bit register, reset to 0.
+Each sample uses the current ``phase`` and then advances it:
+
+::
+
+   p             = phase[31:22]                               10-bit truncated phase
+   tone_word_eff = tone_word + sign_extend32(tone_offset)     modulo 2^32
+   phase         = phase + tone_word_eff                      modulo 2^32
+
+``tone_word`` is the port's TONE_WORD register and ``tone_offset`` the port's signed 16-bit offset from the loop unit.
+The tone frequency is ``tone_word_eff x 1.8 MHz / 2^32``.
+
+The quarter-wave table holds 256 unsigned 12-bit entries:
+
+::
+
+   T[i] = round(2047 x sin(pi/2 x (i + 0.5) / 256)),   i = 0 to 255
+
+No entry falls on a rounding tie.
+T[0] = 6, T[1] = 19 and T[255] = 2047.
+With ``q = p[9:8]`` and ``a = p[7:0]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40
+
+   * - q
+     - sin(p)
+   * - 0
+     - +T[a]
+   * - 1
+     - +T[255 - a]
+   * - 2
+     - -T[a]
+   * - 3
+     - -T[255 - a]
+
+and ``cos(p) = sin((p + 256) mod 1024)``.
+Both are signed values in [-2047, 2047], held in 13 bits.
+
+Mixer and decimation
+--------------------
+
+::
+
+   mi = y x cos(p)                   27-bit signed
+   mq = -(y x sin(p))                27-bit signed
+
+Four consecutive mixer outputs are summed into ``si`` and ``sq`` (29-bit signed).
+The groups of four start with the first sample that reaches the core after the core reset is released.
+The port's ``fe_shift`` field is sampled when the first sample of a group is taken, and the baseband sample is
+
+::
+
+   bi = sat8(si >>> (10 + fe_shift))      saturate to [-127, 127]
+   bq = sat8(sq >>> (10 + fe_shift))
+
+The saturation is symmetric, so -128 never occurs.
+``fe_shift`` resets to 8.
+
+Elastic buffer
+--------------
+
+Each baseband sample {bq, bi} is written into a two-entry buffer.
+The lane takes one entry at its sweep start (frame cycle 0 for lane A, 2 for lane B) once the buffer is primed.
+``primed`` sets at the first sweep start at which the buffer holds exactly one entry, and stays set until the core reset.
+Until then the lane takes nothing and its sweeps are no-sample sweeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - result
+   * - write into a full buffer
+     - the new sample is dropped and the sticky overflow flag of the port is set
+   * - read of an empty buffer while primed
+     - the sweep is a no-sample sweep and the sticky underflow flag of the port is set
+   * - read and write in the same cycle
+     - the read takes place first
+
+The flags are cleared by writing 1 to them in STATUS.
+The convert clock is generated from ``clk``, so samples arrive once per 256 cycles with at most one cycle of synchronizer jitter, and the buffer never overflows or underflows in normal operation.
+
+A consumed sample is an entry that the lane takes.
+Dropped samples and no-sample sweeps consume nothing.
+The lane numbers consumed samples with ``sample_index``, counted modulo 2046 and reset to 0, so the first consumed sample after reset has index 0.
+The same consumed samples, in the same order, feed the snapshot capture.
+
+Convert clock
+-------------
+
+Each front end drives its ``adc_x_cnv`` pad from a register in the core domain.
+The register is high while ``frame_cycle[5]`` is 0, so the convert clock is ``clk`` / 64 with 32 cycles high and 32 low and rises at ADC sample counter 0.
+It is held low while the core is in reset.
+
+Tracking lane
+=============
+
+Each ``tracking_lane`` owns two ``sram_2p_256x32`` instances (``u_context_a0`` holds bits [31:0] and ``u_context_a1`` bits [63:32] of each 64-bit word for lane A, likewise ``u_context_b0`` and ``u_context_b1``).
+Port A of each macro reads and port B writes.
+The write address is the read address delayed by 16 cycles.
+No unit other than the lane writes a context SRAM in operation, and every field has exactly one writer.
+
+Context bit map
+---------------
+
+Channel k holds four 64-bit words at addresses 4k + w, with w = 0 (E), 1 (P), 2 (L) and 3 (N).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - word
+     - [18:0]
+     - [37:19]
+     - [63:38]
+   * - E
+     - ``E_I``
+     - ``E_Q``
+     - [47:38] G1, [57:48] G2, [58] ``mode`` (1 = tracking), [59] ``frame_bad``, [63:60] 0
+   * - P
+     - ``P_I``
+     - ``P_Q``
+     - [53:38] ``code_phase`` (unsigned, 1/65536 chip), [63:54] ``code_rate`` (signed)
+   * - L
+     - ``L_I``
+     - ``L_Q``
+     - [43:38] ``ref_I`` (signed), [49:44] ``ref_Q`` (signed), [51:50] ``lock_count``, [57:52] ``dec_count``, [63:58] ``dec_shift[31:26]``
+   * - N
+     - ``N_I``
+     - ``N_Q``
+     - [63:38] ``dec_shift[25:0]``
+
+.. list-table:: Bits per channel
+   :header-rows: 1
+   :widths: 50 15 15 20
+
+   * - field
+     - count
+     - width
+     - bits
+   * - correlation sums E, P, L, N, each I and Q
+     - 8
+     - 19
+     - 152
+   * - G1, G2
+     - 2
+     - 10
+     - 20
+   * - ``mode``, ``frame_bad``
+     - 2
+     - 1
+     - 2
+   * - ``code_phase``
+     - 1
+     - 16
+     - 16
+   * - ``code_rate``
+     - 1
+     - 10
+     - 10
+   * - ``ref_I``, ``ref_Q``
+     - 2
+     - 6
+     - 12
+   * - ``lock_count``
+     - 1
+     - 2
+     - 2
+   * - ``dec_count``
+     - 1
+     - 6
+     - 6
+   * - ``dec_shift``
+     - 1
+     - 32
+     - 32
+   * - spare (E [63:60], written 0)
+     -
+     -
+     - 4
+   * - total
+     -
+     -
+     - 256
+
+The sums are 19-bit two's complement and wrap modulo 2^19.
+A code period holds 2,046 samples at ``code_rate`` 0, and the magnitude of a sum is then at most 2046 x 127 = 259,842, below 2^18.
+At ``code_rate`` -512 a period stretches to 2,079 samples, so a sum can wrap only for a full-scale input that matches the code in every sample at a code rate below about -280, which is far beyond any clock offset that the loop has to follow.
+An all-zero context is an idle channel.
+
+Visit of a tracking channel
+---------------------------
+
+A visit with ``mode`` = 1 and a sample (bi, bq) does the following, with G1, G2, ``F = code_phase`` and ``R = code_rate`` as read:
+
+1. Chips: ``c0`` is the current chip bit, ``c1`` the next and ``cm`` the previous (see Gold codes), and ``n = G1.g[9]``.
+2. Chip of each word: P uses ``c0``, E uses ``c1`` if F >= 32768 and ``c0`` otherwise, L uses ``cm`` if F < 32768 and ``c0`` otherwise, and N uses ``n``.
+3. Sums: each word adds ``v x bi`` to its I sum and ``v x bq`` to its Q sum, v being the value of its chip.
+4. Advance: ``total = F + 32768 + R``.
+   If total >= 65536, both LFSRs step once and ``F' = total - 65536``, otherwise ``F' = total``.
+   R lies in [-512, 511], so a visit steps at most once.
+5. Epoch: the visit is an epoch when it steps and G1 is ``10'h3FF`` after the step.
+6. A visit that is not an epoch writes back the new sums, G1, G2 and ``F'``, and leaves every other field unchanged.
+7. An epoch visit sends the four final sums (this sample included), ``F'``, R, ``ref_I``, ``ref_Q``, ``lock_count``, ``dec_count``, ``dec_shift`` and ``frame_bad`` to the loop unit at t0 + D.
+   It writes back all sums as 0, the stepped G1 and G2, ``mode`` = 1, and the loop unit and decoder results (``code_phase``, ``code_rate``, ``ref_I``, ``ref_Q``, ``lock_count``, ``dec_count``, ``dec_shift``, ``frame_bad``).
+
+The sample of a visit is aligned with the half-chip given by the code state and F, so the sample at F = 0 of chip m is half-chip 2m and the sample at F = 32768 is half-chip 2m+1.
+From a start with ``code_rate`` 0, the epoch visit is the one that reads chip 1022 with F = 32768, which is half-chip 2045, so each period's sums cover half-chips 0 to 2045.
+
+A visit of a channel with ``mode`` = 0, and every visit in a no-sample sweep, writes back the words as read.
+
+Start, stop and initialization
+------------------------------
+
+A channel start (CHAN_START_A or CHAN_START_B) is pending until the lane visits the requested channel in a sweep whose sample has ``sample_index`` equal to the requested ``epoch_index``.
+That visit is processed as a tracking visit of the initial state (G1 = ``10'h3FF``, G2 = ``seed``, F = 0, R = 0, every other field 0, ``mode`` = 1), so its sums hold the correlation of this one sample and F' = 32768.
+The start visit is never an epoch.
+The decoder writes the channel's ID word to 0 in this visit, and the start is no longer pending.
+The sample with index ``epoch_index`` is therefore aligned with half-chip 0 of the code, which is the alignment that the search reports.
+
+A channel stop (CHAN_STOP) takes effect at the next visit of the channel, with or without a sample.
+The lane writes all four words as 0, no dump is sent, the decoder writes the channel's status word to 0, and the stop is no longer pending.
+When a stop and a start of the same channel fall on the same visit, the stop is carried out and the start stays pending until the next sample with the requested index, one code period later.
+
+After the core reset the first sweep of each lane is an initialization sweep.
+It reads nothing, takes no sample and writes 0 to all 256 addresses through the normal 16-cycle write path.
+``lane_ready`` sets when its last write is done.
+
+From the second sweep on, CONTROL.lane_run of a lane is sampled at its sweep start.
+When it is 0 the lane makes no context reads or writes in that sweep, apart from the write-backs still due from the previous sweep.
+The lane keeps taking its sample at each sweep start while halted, so ``sample_index`` and the snapshot capture go on and neither buffer flag is set.
+Pending starts and stops wait while the lane is halted.
+The host context window reaches the lane's SRAMs only while the lane is halted, its write-backs are done and CONTROL.lane_run is 0.
+
+Loop unit
+=========
+
+One ``loop_unit`` serves both lanes.
+It accepts one dump every two cycles, lane A and lane B alternating, and has a fixed latency that returns its results and the decoder's within the deadline t0+15.
+It is clocked through a ``clock_gate`` enabled while any dump is in flight.
+``LOOP_GAINS`` and the port's ``tone_loop`` bit of CONTROL are sampled with each dump.
+
+All arithmetic below is exact two's complement. ``A(X) = |X_I| + |X_Q|`` is a 20-bit unsigned value, and ``>>>`` is an arithmetic shift right, which rounds toward minus infinity.
+
+Code loop
+---------
+
+::
+
+   D          = A(E) - A(L)                                         21-bit signed
+   corr       = clamp(D >>> K_phase, -16384, 16383)
+   code_phase = clamp(F' + corr, 0, 65535)
+   code_rate  = clamp(R + (D >>> K_rate), -512, 511)
+
+F' is the phase after the lane's advance in the epoch visit.
+The correction does not move the code across a chip boundary, and ``code_rate`` carries the phase across chips in later visits.
+
+DBPSK decision
+--------------
+
+::
+
+   dot   = P_I x ref_I + P_Q x ref_Q                                  with the stored ref
+   bit   = (dot < 0)
+   m     = max(|P_I|, |P_Q|)
+   s     = max(0, msb_pos(m) - 4)          msb_pos = index of the highest set bit, 0 for m = 0
+   ref_I = P_I >>> s
+   ref_Q = P_Q >>> s
+
+The new reference fits 6 signed bits because ``m < 2^(msb_pos + 1)`` bounds both results to [-32, 31].
+A received bit 1 is a phase reversal between two code periods.
+After a start the stored reference is 0, so the first decision is 0.
+
+Power and lock
+--------------
+
+::
+
+   amp(X)     = A(X) >> 4                 always below 2^16
+   power(X)   = (amp(X) x amp(X)) >> 20   12-bit unsigned
+   pilot      = power(P)
+   noise      = power(N)
+   detect     = A(P) > (A(N) << lock_shift)
+   lock_count = detect ? min(lock_count + 1, 3) : 0
+   locked     = (lock_count == 3)          using the new lock_count
+
+Tone loop
+---------
+
+When the port's ``tone_loop`` bit is 1 and the channel is ``locked`` after this dump, the port's offset is updated:
+
+::
+
+   cross       = P_Q x ref_I - P_I x ref_Q                           with the stored ref
+   err         = (dot < 0) ? -cross : cross
+   tone_offset = clamp(tone_offset + (err >>> K_tone), -32768, 32767)
+
+Lane A dumps update ``tone_offset_a`` and lane B dumps ``tone_offset_b``.
+Several locked channels of a port each update the offset in their own slot, in slot order.
+The front end applies the new offset from its next ADC sample.
+``tone_offset`` resets to 0, holds its value while the tone loop is off, and is readable in TONE_OFFSET.
+
+Pipeline
+--------
+
+.. list-table:: Loop unit stages (planned)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - stage
+     - work
+   * - 1
+     - magnitudes ``|X_I|``, ``|X_Q|`` of the four words, products for ``dot`` and ``cross``
+   * - 2
+     - ``A(X)``, D, ``dot``, ``cross``, ``msb_pos``
+   * - 3
+     - shifts and clamps of the code loop, ``detect``, ``amp``, bit, reference shift
+   * - 4
+     - power products, tone offset, ``lock_count``, bit to the decoder
+   * - 5 to 6
+     - decoder update and CRC check, results word, return to the lane
+
+Stations that the bus plan adds between the lanes and the loop unit are counted in these stages, and the deadline t0+15 holds for every visit.
+
+ID decoder
+==========
+
+ID frames follow the flag and frame check sequence of *HDLC Protocol Controller in VHDL with Byte-Parallel CRC-16*, sections 1.1.1 and 1.1.3, with a fixed length and without bit stuffing.
+A frame is the flag ``8'h7E``, the 16-bit ID and the 16-bit FCS, sent MSB first at one bit per code period, and frames follow each other with no gap.
+The CRC rejects a false flag inside an ID or FCS, so no stuffing is needed.
+
+The FCS is CRC-16 with polynomial x^16 + x^15 + x^2 + 1 (``16'h8005``), initial value 0, no reflection and no final XOR, taken over the two ID bytes, high byte first.
+The ``id_decoder`` computes it byte-parallel as in section 2.4 of the same reference, two byte steps from the initial value 0.
+For example the CRC of ID ``16'h1234`` is ``16'hECBB`` and of ``16'h0001`` is ``16'h8005``.
+
+At each epoch of a channel, with decision ``bit``, the decoder updates the channel's state:
+
+::
+
+   sh = {dec_shift[30:0], bit}
+   if dec_count == 0:
+       dec_count = (sh[7:0] == 8'h7E) ? 1 : 0
+   else:
+       dec_count = dec_count + 1
+       if dec_count == 33:
+           ID        = sh[31:16]
+           FCS       = sh[15:0]
+           good      = (crc16(ID) == FCS)
+           frame_bad = !good
+           dec_count = 0
+   dec_shift = sh
+
+``dec_count`` is stored only in the range 0 to 32.
+``frame_bad`` changes only at a frame completion.
+
+Results SRAM
+------------
+
+The results SRAM (``u_results``, ``sram_1p_256x32``) holds two words per channel, at addresses 2c and 2c + 1, where c = 64 x port + k and port A is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - word
+     - bits
+     - written
+   * - ID (2c)
+     - [15:0] ID, [16] ``id_valid`` = 1, [31:17] 0
+     - at a good frame completion, and as 0 at a channel start
+   * - status (2c + 1)
+     - [11:0] pilot, [23:12] noise, [24] ``locked``, [25] ``tracking`` = 1, [26] ``frame_bad``, [31:27] 0
+     - at every other epoch, and as 0 at a channel stop
+
+The decoder writes at most one word per visit, in an even cycle (``frame_cycle[0]`` = 0).
+The host window uses the odd cycles, so a host access waits at most one cycle.
+In frame 0 the decoder and host slots together write 0 to all 256 words, one per cycle.
+``ready`` (STATUS bit 0) sets when both lanes' initialization sweeps and this clear are complete, and host reads of the results before ``ready`` return 0.
+
+Acquisition
+===========
+
+The ``acquisition`` unit runs one search at a time on one port.
+It holds a snapshot SRAM per port (``u_snapshot_a``, ``u_snapshot_b``, ``sram_1p_512x64``) and N correlators in a row between them.
+
+Snapshot
+--------
+
+Word w of a snapshot holds samples 4w to 4w+3.
+Sample j lies in bits ``[16 x (j mod 4) +: 16]`` as ``{bq[7:0], bi[7:0]}``, with I in the low byte.
+
+A capture stores the next 2,048 consumed samples of the port, writing one word after every fourth sample, and records ``snap_index`` as the ``sample_index`` of sample 0.
+The engine keeps one ``snap_index`` per port, reset to 0.
+The snapshot holds 2,048 samples and not 2,046 because 2,046 = 4 x 511 + 2 would leave word 511 half written, so a replay would read undefined data into the correlators.
+Samples 2,046 and 2,047 fill that word and take no part in the correlation.
+
+Search
+------
+
+A SEARCH command gives the port, ``first_seed``, ``code_count`` (1 to 255) and the capture flag.
+With capture = 1 the engine captures first and replays once the capture is complete, and with capture = 0 it replays the stored snapshot.
+The codes ``first_seed``, ``first_seed`` + 1, and so on (modulo 1024) are searched back to back.
+
+Each code takes ``NUM_PASSES = ceil(2046 / N)`` passes of 512 cycles.
+In pass p correlator c tests the hypothesis ``h = N x p + c``, multiplying snapshot sample j by the value of code half-chip ``(h + j) mod 2046`` for j = 0 to 2045.
+Hypotheses h >= 2046 in the last pass are ignored.
+
+A data bit can change sign at the code epoch, and that epoch lies inside the snapshot.
+Each correlator therefore keeps two sums per component, S1 and S2, each 19-bit signed.
+Sample j is added to S2 when ``j >= (2046 - h) mod 2046``, that is from the sample aligned with half-chip 0 onward, and to S1 otherwise (h = 0 puts every sample in S2).
+The score of a hypothesis is
+
+::
+
+   score = max(A(S1 + S2), A(S1 - S2))          21-bit unsigned, A(X) = |X_I| + |X_Q|
+
+Without the split a bit change at mid-snapshot cancels the correlation peak.
+The score does not change if S1 and S2 are exchanged.
+
+Replay pipeline
+---------------
+
+The replay address register sits at the pins of the snapshot being read, and the replay reads one word per cycle.
+The latency from the address register to the correlator input registers is exactly 4 cycles on both ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - register loaded
+   * - 0
+     - replay address register at the snapshot pins, and the ``code_window`` output register
+   * - 1
+     - SRAM address latch (the macro's access starts)
+   * - 2
+     - capture registers at the snapshot data pins
+   * - 3
+     - station at the middle of the correlator row
+   * - 4
+     - port multiplexer into the input registers of every correlator
+   * - 5
+     - correlator sums
+
+The code window is generated with the address and travels with the data word through the same registers to every correlator, together with the pass start, pass end and valid flags and a tag (word address and pass).
+For pass p and word w the window holds the code bits of half-chips N x p + 4w to N x p + 4w + N + 2 (N + 3 positions, modulo 2046) and an epoch bit for each position, which is 1 where the half-chip is 0.
+Correlator c uses window positions c to c+3 for the word's samples 0 to 3, and switches from S1 to S2 at the first sample whose position carries the epoch bit.
+An assertion at each correlator input checks that the window's tag equals the word's tag.
+Word 511's samples 2 and 3 are masked.
+
+Passes and codes follow each other with no idle cycle, so the first address of pass p + 1 follows the last address of pass p, and the first address of the next code follows the last pass of the previous code.
+The correlator bank is clocked through a ``clock_gate`` enabled while a replay is running or the dump chain is draining.
+
+Dump chain and peak detector
+----------------------------
+
+At the end of a pass each correlator moves its four sums into its dump register and starts the next pass from zero.
+The dump registers form a chain that shifts into the ``peak_detector`` during the next pass, which takes N cycles out of 512.
+The peak detector scores each hypothesis and keeps the best one of the code, the highest score and the lowest h among equal scores.
+After the last pass of a code it forms the result
+
+::
+
+   {seed, epoch_index = (snap_index - h_best) mod 2046, score_best}
+
+using the ``snap_index`` of the searched port.
+``epoch_index`` is the ``sample_index`` of a sample aligned with half-chip 0 of the code.
+It stays valid for any later code period because both indices count modulo 2046, so a channel start with this ``epoch_index`` loads the code in phase however long the search took.
+
+Code i of a search (i = 0, 1, ...) writes slot i mod 2.
+Writing a slot whose valid bit is still set sets the overrun flag.
+Each result sets ``code_done``, and the last result of the search also sets ``search_done`` and ends ``search_busy``.
+The result of a code appears a fixed number of cycles after its last pass ends, so one more code adds exactly ``NUM_PASSES x 512`` cycles to a search.
+
+Host interface
+==============
+
+The ``spi_slave`` in the SPI clock domain shifts commands in and read data out.
+A completed write is held in a command register, cleared only by ``rst_n``, and a toggle crosses to the core through a ``sync_cell``.
+The core performs the write within 8 cycles.
+A read sends its address to the core by a toggle once the 16 header bits are in.
+The core fetches the data within 16 cycles and holds it, and a toggle returns through a ``sync_cell`` in the SPI domain before the data is loaded at the 24th rising edge.
+The ``register_file`` holds the registers and serves the results, context and snapshot windows.
+Every window target answers a request within 8 cycles, and a target that refuses returns 0 and drops a write.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 29 16 30
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+   * - ``u_context_a0``, ``u_context_a1``, ``u_context_b0``, ``u_context_b1``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - lane contexts, port A reads and port B writes back 16 cycles later
+   * - ``u_snapshot_a``, ``u_snapshot_b``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 2,048 samples, written once per 4 samples during capture or read once per cycle during replay, never both
+   * - ``u_results``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - ID and status words, decoder in even cycles and host in odd cycles
+
+The wrappers tie ``A_DLY`` and ``B_DLY`` to 1, the BIST inputs to 0 and the bit mask to all ones, and enable the macro only for a read or a write.
+Read data leaves the macro after the clock edge.
+
+At the slow corner the clock-to-output delay is 5.3 to 5.6 ns for the two-port macro, 6.4 to 6.7 ns for the 512x64 and 5.0 to 5.4 ns for the results macro.
+The period less the setup uncertainty is 8.68 - 0.26 = 8.42 ns, and with the 5% derate the macro alone takes up to 5.88 ns and 7.04 ns of it.
+That leaves about 2.5 ns and 1.4 ns for the wire, the setup of the capture register and clock skew, which is not enough for any logic.
+Every SRAM output is therefore captured in a register placed at its pins with no logic before it, and each SRAM clock pin is balanced to its capture registers.
+All signal pins lie on the macro's bottom edge on Metal2, and the supply pins ``VDD!``, ``VDDARRAY!`` and ``VSS!`` run vertically on Metal4.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 34 18 20
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - ``clk``
+     - pad ``clk``
+     - 8.68 ns
+     - func
+   * - ``clk``
+     - pad ``clk``, scan shift at 25 MHz
+     - 40 ns
+     - shift
+   * - ``adc_a_dclk``, ``adc_b_dclk``
+     - pads, asynchronous to ``clk``
+     - 555.52 ns
+     - func
+   * - ``adc_a_cnv``, ``adc_b_cnv``
+     - generated from ``clk`` / 64 at the output pins
+     - 555.52 ns
+     - func
+   * - ``spi_sclk``
+     - pad, asynchronous to ``clk``
+     - 40 ns minimum
+     - func
+
+In mode ``func`` (``test_mode`` = 0) the data clock domains hold only each port's capture register and toggle, and the SPI domain holds the ``spi_slave``.
+Every other register is in the ``clk`` domain.
+Signals cross between domains only as single-bit toggles or levels through a ``sync_cell``, with multi-bit data held stable by the sender until the toggle has been seen.
+These crossings are the only asynchronous paths, and each exception in the constraints gives its reason.
+
+Three ``clock_mux`` instances select, under ``test_mode``, between each data clock or ``spi_sclk`` and the ``clk`` pad.
+With ``test_mode`` = 1 every register runs from ``clk``, every ``reset_sync`` is bypassed so that ``rst_n`` drives every reset directly, and the CS_N clear of the SPI domain is held inactive.
+Every flip-flop is a scan flip-flop on one of four chains from ``scan_in[3:0]`` to ``scan_out[3:0]``, enabled by ``scan_en``.
+No chain ends on the first stage of a synchronizer.
+``scan_out[3:0]`` are tied to 0 in the RTL and connected to the chain ends when the chains are stitched.
+
+Mode ``shift`` holds ``test_mode`` = 1 and leaves ``scan_en`` free, with no asynchronous clock groups.
+Shift paths and capture paths, the former crossings included, are therefore timed for setup and hold on ``clk`` at 40 ns.
+
+Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1`` with SCE driven by ``scan_en | test_mode``.
+They gate the correlator bank, the DSP registers of each front end and the loop unit.
+
+Resets
+======
+
+``rst_n`` is asynchronous and active low.
+Each domain is reset on its own path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - domain
+     - registers
+     - assertion
+     - release
+   * - core (``clk``)
+     - every core register
+     - asynchronous, as ``rst_n`` falls
+     - ``reset_sync`` on ``clk``, at the second rising ``clk`` edge after ``rst_n`` rises
+   * - ADC A, ADC B (data clocks)
+     - capture register and toggle of the port
+     - asynchronous, from the core reset
+     - ``reset_sync`` on the data clock, at the second rising data clock edge after the core release
+   * - SPI (``spi_sclk``)
+     - the ``spi_slave``, including the command register
+     - asynchronous, directly from ``rst_n``
+     - asynchronous, as ``rst_n`` rises
+   * - SPI bit counter and shift register
+     - bit counter and shift register only
+     - asynchronous, while ``rst_n`` is low or ``spi_cs_n`` is high
+     - as ``spi_cs_n`` falls, recovery and removal timed against ``spi_sclk``
+
+The SPI domain is released without a synchronizer because SCLK is idle while CS_N is high, so no edge would clock one.
+The host keeps CS_N high around the release, and the first SCLK edge of a transaction comes long after it.
+The convert clocks stop while the core is in reset and the ADCs send no data clock without them, so the ADC domains come out of reset only after the core.
+
+The release order is SPI, then the core within 2 ``clk`` periods, then ADC A and ADC B in either order once their data clocks have resumed.
+While only the ADC domains are in reset the core runs, receives no samples and sweeps without samples.
+While the bit counter is held by CS_N, the command register, the toggles and the core keep their state, so a write already completed is still performed.
+
+``rst_n`` must stay low for at least 100 ns.
+Every register is cleared by the asynchronous assertion, so the length only has to cover the pad and the reset trees, and 100 ns is more than 11 ``clk`` periods.
+``clk`` must run for the core release.
+The SRAM contents are not cleared by the reset, and the initialization sweeps and the results clear of frame 0 provide defined contexts and results.
+The snapshots are not cleared.
+
+Floorplan
+=========
+
+The core is square at 52% utilization, counting standard cells and macros over the core area.
+
+.. list-table:: Core size (planned)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - area
+   * - standard cells, 32,000 at about 14 um2
+     - 448,000 um2
+   * - four context SRAMs, 702.83 x 136.97
+     - 385,067 um2
+   * - two snapshot SRAMs, 784.48 x 191.34
+     - 300,205 um2
+   * - results SRAM, 416.64 x 118.78
+     - 49,488 um2
+   * - total
+     - 1,182,760 um2
+   * - core at 52%
+     - 2,274,538 um2, 1,508 um on a side, rounded to 1,510 um
+
+The pad ring adds 180 um of pads and corners and a 60 um gap on each side, so the die is 1,510 + 2 x 240 = 1,990 um, and the 18 pad sites of an edge share 1,990 - 2 x 180 = 1,630 um at a pitch of 90.6 um.
+These figures are planned.
+The outline is recomputed from the first synthesis of the full design and fixed at RTL freeze.
+
+The northeast 300 x 300 um of the core is kept out.
+It holds no cells and no Metal1 to Metal5, and only the TopMetal1 and TopMetal2 supply straps cross it.
+
+Each port's memories lie along its own pad edge, flush with it.
+The context pairs stand 60 um above the south edge so that the south pads can reach the core, and the 104 um channel between the pairs carries the clock entry and opens north beside snapshot A, where the loop unit lies within about 400 um of both lanes.
+The correlator row runs east to west between the data pin edges of the two snapshots, so each replay bus climbs straight into the row without passing over a macro.
+Pads that face a macro or the kept-out corner reach the core through the 60 um gap on Metal2 to Metal5, and the supply pads take as many of those sites as possible.
+
+::
+
+   north  FE A  [ results SRAM ]  host                    (kept out)
+          FE A                  [ snapshot B, pins down           ]
+          FE A  ............ correlator row ......................
+          [ snapshot A, pins up     ]  loop unit, decoder     FE B
+          [ context A1, pins down ]  clock  [ context B1, pins down ]
+            lane A                   entry    lane B
+          [ context A0, pins up   ]         [ context B0, pins up   ]
+   south
+
+.. list-table:: Regions for a 1,510 um core (planned, origin at the southwest core corner, um)
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - region
+     - x
+     - y
+     - orientation
+   * - context A0, A1
+     - 0 to 703
+     - 60 to 197, 297 to 434
+     - A0 pins up, A1 pins down
+   * - lane A
+     - 0 to 703
+     - 197 to 297
+     -
+   * - context B0, B1
+     - 807 to 1,510
+     - 60 to 197, 297 to 434
+     - as A0, A1, mirrored east to west
+   * - lane B
+     - 807 to 1,510
+     - 197 to 297
+     -
+   * - clock entry channel
+     - 703 to 807
+     - 0 to 474
+     -
+   * - snapshot A
+     - 0 to 784
+     - 474 to 665
+     - pins up
+   * - loop unit, decoder, front end B
+     - 784 to 1,510
+     - 474 to 705
+     -
+   * - correlator row
+     - 250 to 1,510
+     - 705 to 939
+     -
+   * - snapshot B
+     - 726 to 1,510
+     - 979 to 1,170
+     - pins down
+   * - front end A
+     - 0 to 250
+     - 665 to 1,391
+     -
+   * - results SRAM, host interface
+     - 250 to 1,210
+     - 1,170 to 1,510
+     - SRAM pins down
+   * - kept-out corner
+     - 1,210 to 1,510
+     - 1,210 to 1,510
+     -
+
+The long crossings are the two 64-bit replay buses (up to about 1.3 mm from a snapshot's pins to the far correlator), the dump chain along the row, the path from the decoder to the results SRAM, the tone offsets back to the front ends, and front end A to lane A and snapshot A.
+The bus plan gives each one's length, layers, stations and repeaters.
+Stations on these paths keep the fixed points of a visit and the 4-cycle replay latency, so the replay bus from the mid-row station reaches every correlator input in one cycle with repeaters only.
+
+Sizes and margins
+=================
+
+.. list-table:: Cell budget at N = 16 (planned)
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - unit
+     - instances
+     - cells each
+     - cells
+   * - ``front_end``
+     - 2
+     - 2,500
+     - 5,000
+   * - ``tracking_lane``
+     - 2
+     - 2,000
+     - 4,000
+   * - ``acquisition`` (16 correlators of about 700)
+     - 1
+     - 12,900
+     - 12,900
+   * - ``loop_unit``
+     - 1
+     - 4,500
+     - 4,500
+   * - ``id_decoder``
+     - 1
+     - 1,500
+     - 1,500
+   * - ``host_interface``
+     - 1
+     - 2,000
+     - 2,000
+   * - ``clock_reset``
+     - 1
+     - 300
+     - 300
+   * - total before buffering
+     -
+     -
+     - 30,200
+
+Buffering and clock tree bring the total to about 32,000 cells.
+``NUM_CORRELATORS`` is the sizing parameter and may be 12 to 24.
+After the first synthesis it is set to the value that brings the chip nearest 32,000 cells, about 700 cells per correlator.
+The search time of one code is then ``ceil(2046 / N) x 512`` cycles, and the search-time goal is locked at that figure for the chosen N.
+
+.. list-table:: Search time of one code
+   :header-rows: 1
+   :widths: 10 20 20 50
+
+   * - N
+     - passes
+     - cycles
+     - time at 115.2 MHz
+   * - 12
+     - 171
+     - 87,552
+     - 760 us
+   * - 14
+     - 147
+     - 75,264
+     - 653 us
+   * - 16
+     - 128
+     - 65,536
+     - 569 us (planned)
+   * - 18
+     - 114
+     - 58,368
+     - 507 us
+   * - 20
+     - 103
+     - 52,736
+     - 458 us
+   * - 22
+     - 93
+     - 47,616
+     - 413 us
+   * - 24
+     - 86
+     - 44,032
+     - 382 us
+
+.. list-table:: Margins
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - item
+     - budget
+     - margin
+   * - context write-back
+     - write 16 cycles after read, next read 256 cycles after read
+     - 240 cycles
+   * - loop and decoder results
+     - dump at t0 + 7, needed by t0 + 15
+     - 8 cycles of pipeline
+   * - sweep
+     - 256 reads in 256 cycles
+     - none, one cycle of sample jitter absorbed by the elastic buffer
+   * - results SRAM
+     - at most 128 decoder writes in 128 even cycles per frame
+     - host waits at most 1 cycle
+   * - dump chain
+     - N <= 24 shifts in a 512-cycle pass
+     - 488 cycles
+   * - SPI read turnaround
+     - crossing, fetch and return within 8 SCLK periods (320 ns at 25 MHz)
+     - about 60 ns
+   * - MISO
+     - launch on a rising edge, host setup 20 ns before the next
+     - 20 ns for the clock path, output pad and 10 pF
+   * - ADC data
+     - data valid 250 ns after the launching edge, captured one 555.52 ns period later
+     - about 300 ns for the pad and setup
+   * - SRAM outputs
+     - 8.42 ns less the derated clock-to-output delay
+     - 2.5 ns (context), 1.4 ns (snapshot), 2.7 ns (results)

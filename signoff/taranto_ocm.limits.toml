@@ -1,0 +1,88 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 64000                  # ceiling, twice the planned 32,000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+[decks]
+density = true
+
+[timing]
+max_delay_ns = 8.68
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.68
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "adc_a_dclk"
+modes = ["func"]
+period_ns = 555.52
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "adc_b_dclk"
+modes = ["func"]
+period_ns = 555.52
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "adc_a_cnv"
+modes = ["func"]
+period_ns = 555.52
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "adc_b_cnv"
+modes = ["func"]
+period_ns = 555.52
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "spi_sclk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10000
+
+[[timing.port]]
+name = "adc_*_data*"
+modes = ["func"]
+input_ns = [0.0, 250.0]
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["func"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["func"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func"]
+output_ns = [0.0, 20.0]
+
+# one code at NUM_CORRELATORS = 16, ceil(2046 / 16) x 512 cycles
+[[goal]]
+figure = "bench_search_cycles"
+max = 65536
