@@ -16,6 +16,7 @@
     "rtl/tracking_lane.sv",
     "rtl/loop_unit.sv",
     "rtl/id_decoder.sv",
+    "rtl/snapshot_port.sv",
     "rtl/code_window.sv",
     "rtl/correlator.sv",
     "rtl/peak_detector.sv",
@@ -28,25 +29,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "adc_a_dclk", "period_ns": 555.52, "target_ns": 555.52},
-    {"port": "adc_b_dclk", "period_ns": 555.52, "target_ns": 555.52},
-    {"port": "spi_sclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "adc_a_dclk",
+      "period_ns": 555.52,
+      "target_ns": 555.52
+    },
+    {
+      "port": "adc_b_dclk",
+      "period_ns": 555.52,
+      "target_ns": 555.52
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "ocm_tb",
-    "files": ["tb/ocm_tb.sv"],
+    "files": [
+      "tb/ocm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=spi", "+test=search_slots", "+test=epoch_all", "+test=resets", "+test=capture", "+test=tracking", "+test=buffer"]
+    "plusargs": [
+      "+test=workload",
+      "+test=spi",
+      "+test=search_slots",
+      "+test=epoch_all",
+      "+test=resets",
+      "+test=capture",
+      "+test=tracking",
+      "+test=buffer"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/ocm_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_search_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,7 +1,7 @@
 package ocm_pkg;
 
   // sizing parameter, 12 to 24
-  parameter int NUM_CORRELATORS = 16;
+  parameter int NUM_CORRELATORS = 12;
   parameter int NUM_PASSES = (2046 + NUM_CORRELATORS - 1) / NUM_CORRELATORS;
 
   // code and sample counts

@@ -22,7 +22,7 @@ endmodule
 
 module sg13g2_IOPadIn (iovdd, iovss, vdd, vss, pad, p2c);
   inout iovdd, iovss, vdd, vss;
-  inout pad;
+  input pad;
   output p2c;
 
   assign p2c = pad;
@@ -30,7 +30,7 @@ endmodule
 
 module sg13g2_IOPadOut16mA (iovdd, iovss, vdd, vss, pad, c2p);
   inout iovdd, iovss, vdd, vss;
-  inout pad;
+  output pad;
   input c2p;
 
   assign pad = c2p;
