@@ -1,0 +1,28 @@
+# tool commands for the main Makefile
+
+THREADS ?= 6
+
+# synthesis: tools/synth.tcl OUT_DIR SDC RTL_FILES..
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# layout stages: one Tcl script each, run from the project root
+LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
+
+# The strict form stops on an SDC name that matches nothing and on anything else that is dropped or guessed.
+# The kit's pad LEF ends without END LIBRARY (ODB-9700), which is harmless.
+LAYOUT_STRICT = laypnr -no_splash --no-guess --allow ODB-9700 -threads $(THREADS) -exit
+
+# A check script (CHECK_SCRIPT) runs under the strict rules through the hook, and judges the timer's findings
+# itself (STA-9764 is one of them).
+LAYOUT_CHECK = laypnr -no_splash --no-guess --allow ODB-9700,STA-9764 -threads $(THREADS) -exit tools/check_hook.tcl
+
+# equivalence: reference from the RTL, then the checker on a job file
+REFERENCE = gatesyn ref --top taranto_ocm
+EQUIVALENCE = eqcheck
+
+# The checker takes a pad cell for a box, so the scan_en constant would not reach the scan enables behind the
+# scan_en pad. Both designs read the pads as the buffers that they are in logic instead.
+EQUIV_PADS = tools/pad_logic.lib
+
+# event simulation of the project's own benches
+SIMULATE = poppy sim
