@@ -29,7 +29,7 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
    * - 3
      - An SPI reset released through a synchronizer on SCLK loses the first two bits of every command, because SCLK is idle while CS_N is high and edges 1 and 2 clock the synchronizer.
      - serious
-     - The SPI domain is released directly by ``rst_n`` while CS_N is high. CS_N clears only the bit counter and the shift register.
+     - The SPI domain is released directly by ``rst_n`` while CS_N is high. CS_N high only marks the next edge as the first of a transaction.
      - ``+test=resets`` for the first command after reset, ``+test=spi`` for back-to-back commands (planned)
    * - 4
      - The host may raise CS_N 20 ns after the last bit, but the core needs up to 28 ns to take the command, so a search start is lost or read as zero.
@@ -89,7 +89,7 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
    * - 15
      - CS_N sampled on SCLK like MOSI could not clear the bit counter after an aborted transfer, since no SCLK edge comes while CS_N is high, so every later command was misframed.
      - serious
-     - CS_N high clears the bit counter and the shift register asynchronously, with recovery and removal timed against SCLK. The clear is held inactive in test mode.
+     - CS_N high sets a start flag asynchronously, so the first rising edge of the next transaction restarts the bit counter. The flag is released on the falling edge after that, so its recovery and removal are timed against SCLK with half a period of margin, and MOSI meets only a capture flop at the pad. The set is held inactive in test mode.
      - ``+test=spi``, aborting at every bit (planned)
    * - 16
      - Scan capture between clock domains was untimed in both modes.

@@ -236,7 +236,7 @@ Header bit 15 is 1 for a read and 0 for a write, and bits 14 to 0 are the word a
 
 A write has 48 rising edges and a read 56.
 Further edges before CS_N rises are ignored.
-MISO is 0 while CS_N is high, during the header and turnaround of a read, during a write, and after the data bits of a read.
+MISO is 0 during the header and turnaround of a read, during a write, and after the data bits of a read. It comes straight from a flop, so after a read aborted in its data bits it keeps the last bit until the next transaction's first rising edge, and the host must ignore it while CS_N is high.
 A write is performed only if all 48 edges occur before CS_N rises.
 A read is performed in the core once the 16th edge has sampled the header, and the returned value is the register or memory word as it stood at some point between the 16th and the 24th edge.
 
@@ -269,7 +269,7 @@ The host changes MOSI and CS_N while SCLK is low.
 The chip launches MISO on the rising edge, a full period ahead of the host's capture, because a 20 ns output delay leaves no room in half of a 40 ns period.
 
 CS_N high aborts a transaction at any bit.
-While CS_N is high the bit counter and the shift register are cleared asynchronously, at once, so the next CS_N falling edge always starts a new header.
+While CS_N is high a start flag is held set asynchronously, so the first rising SCLK edge after CS_N falls always takes header bit 15 and restarts the bit counter, whatever an aborted transaction left behind. The flag is released on the falling SCLK edge after that first rising edge, so its recovery and removal are timed against the falling edge, half a period after CS_N.
 A write aborted before its 48th edge is dropped.
 A read aborted after its 16th edge has still been performed, so reading RESULT0_SCORE or RESULT1_SCORE clears the slot's valid bit even if the data is not clocked out.
 A completed write is held in a command register until the core has taken it, so CS_N may rise at the earliest allowed time after the last edge without losing the write.
@@ -935,7 +935,7 @@ No port accepts a transfer while the logic behind it is in reset.
 The ADC capture register and its toggle are held in reset until the port's data clock has run, so the core sees no sample before then.
 The SPI slave is held in reset while ``rst_n`` is low, and the core leaves reset within 2 ``clk`` periods after the SPI slave, far sooner than any header can complete.
 
-A CS_N high level acts as a reset of the SPI bit counter and shift register alone.
+A CS_N high level acts as an asynchronous set of the SPI start flag alone. The bit counter and shift registers restart at the next transaction's first rising edge.
 It leaves the command register, the crossings and the core untouched, so a completed write is still performed and a read past its 16th edge has still been done.
 The ADC domains are in reset alone between the core release and the resumption of their data clocks.
 In that time the core runs normally and receives no samples.

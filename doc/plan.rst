@@ -759,7 +759,7 @@ Signals cross between domains only as single-bit toggles or levels through a ``s
 These crossings are the only asynchronous paths, and each exception in the constraints gives its reason.
 
 Three ``clock_mux`` instances select, under ``test_mode``, between each data clock or ``spi_sclk`` and the ``clk`` pad.
-With ``test_mode`` = 1 every register runs from ``clk``, every ``reset_sync`` is bypassed so that ``rst_n`` drives every reset directly, and the CS_N clear of the SPI domain is held inactive.
+With ``test_mode`` = 1 every register runs from ``clk``, every ``reset_sync`` is bypassed so that ``rst_n`` drives every reset directly, and the CS_N set of the SPI start flag is held inactive.
 Every flip-flop is a scan flip-flop on one of four chains from ``scan_in[3:0]`` to ``scan_out[3:0]``, enabled by ``scan_en``.
 No chain ends on the first stage of a synchronizer.
 ``scan_out[3:0]`` are tied to 0 in the RTL and connected to the chain ends when the chains are stitched.
@@ -796,10 +796,10 @@ Each domain is reset on its own path:
      - the ``spi_slave``, including the command register
      - asynchronous, directly from ``rst_n``
      - asynchronous, as ``rst_n`` rises
-   * - SPI bit counter and shift register
-     - bit counter and shift register only
+   * - SPI start flag
+     - the one flop that marks the first edge of a transaction
      - asynchronous, while ``rst_n`` is low or ``spi_cs_n`` is high
-     - as ``spi_cs_n`` falls, recovery and removal timed against ``spi_sclk``
+     - on the falling ``spi_sclk`` edge after the first rising edge, recovery and removal timed against that falling edge
 
 The SPI domain is released without a synchronizer because SCLK is idle while CS_N is high, so no edge would clock one.
 The host keeps CS_N high around the release, and the first SCLK edge of a transaction comes long after it.

@@ -13,14 +13,37 @@ module spi_slave (
   input  logic        read_ack_synced
 );
 
-  localparam logic [5:0] EDGE_HEADER = 6'd15;
+  localparam logic [5:0] EDGE_HEADER = 6'd16;
   localparam logic [5:0] EDGE_LOAD = 6'd23;
   localparam logic [5:0] EDGE_DATA = 6'd47;
 
-  // a high cs_n aborts the transfer at any bit; scan owns the reset in test mode
-  logic transfer_rst_n;
+  // capture flop at the pad
+  logic mosi_bit;
 
-  assign transfer_rst_n = rst_n & (test_mode | ~cs_n);
+  always_ff @(posedge sclk or negedge rst_n) begin
+    if (!rst_n) begin
+      mosi_bit <= 1'b0;
+    end else begin
+      mosi_bit <= mosi;
+    end
+  end
+
+  // A high cs_n clears only this flag, so the clear reaches one flop. It is released on the falling edge
+  // after the first rising edge, half a period after cs_n, which leaves the recovery check 22 ns.
+  logic start_clear_n;
+  logic start_done;
+  logic transfer_start;
+
+  assign start_clear_n = rst_n & (test_mode | ~cs_n);
+  assign transfer_start = ~start_done;
+
+  always_ff @(negedge sclk or negedge start_clear_n) begin
+    if (!start_clear_n) begin
+      start_done <= 1'b0;
+    end else begin
+      start_done <= 1'b1;
+    end
+  end
 
   // bit counter and shift registers
   logic [5:0]  bit_count;
@@ -30,19 +53,22 @@ module spi_slave (
   logic        command_read;
 
   assign read_ready = read_ack_synced == read_toggle;
-  assign miso = shift_out[31];
 
-  always_ff @(posedge sclk or negedge transfer_rst_n) begin
-    if (!transfer_rst_n) begin
+  always_ff @(posedge sclk or negedge rst_n) begin
+    if (!rst_n) begin
       bit_count <= '0;
       shift_in <= '0;
       shift_out <= '0;
     end else begin
-      if (bit_count != 6'd63) begin
+      if (transfer_start) begin
+        bit_count <= 6'd1;
+      end else if (bit_count != 6'd63) begin
         bit_count <= bit_count + 6'd1;
       end
-      shift_in <= {shift_in[29:0], mosi};
-      if (bit_count == EDGE_LOAD && command_read && read_ready) begin
+      shift_in <= {shift_in[29:0], mosi_bit};
+      if (transfer_start) begin
+        shift_out <= '0;
+      end else if (bit_count == EDGE_LOAD && command_read && read_ready) begin
         shift_out <= read_data;
       end else begin
         shift_out <= {shift_out[30:0], 1'b0};
@@ -50,24 +76,28 @@ module spi_slave (
     end
   end
 
+  assign miso = shift_out[31];
+
+  // The last data bit is still in the capture flop when the host stops the clock, so the write data is read
+  // from the shift register and that flop. Neither changes until the next transfer's first edge.
+  assign command_data = {shift_in[30:0], mosi_bit};
+
   // held command, cleared only by the reset pin
   always_ff @(posedge sclk or negedge rst_n) begin
     if (!rst_n) begin
       command_read <= 1'b0;
       command_address <= '0;
-      command_data <= '0;
       read_toggle <= 1'b0;
       write_toggle <= 1'b0;
     end else begin
-      if (bit_count == EDGE_HEADER) begin
+      if (!transfer_start && bit_count == EDGE_HEADER) begin
         command_read <= shift_in[14];
-        command_address <= {shift_in[13:0], mosi};
+        command_address <= {shift_in[13:0], mosi_bit};
         if (shift_in[14]) begin
           read_toggle <= ~read_toggle;
         end
       end
-      if (bit_count == EDGE_DATA && !command_read) begin
-        command_data <= {shift_in[30:0], mosi};
+      if (!transfer_start && bit_count == EDGE_DATA && !command_read) begin
         write_toggle <= ~write_toggle;
       end
     end
