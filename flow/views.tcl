@@ -1,0 +1,6 @@
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+foreach master $sram_masters {
+  read_lef [sram_view $master lef .lef]
+}

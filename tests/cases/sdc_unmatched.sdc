@@ -1,0 +1,2 @@
+source constraints/func.sdc
+set_false_path -to [get_ports spi_misso]
