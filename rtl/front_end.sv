@@ -30,11 +30,22 @@ module front_end #(
   localparam logic [7:0] READ_CYCLE = 8'((LANE_OFFSET + 255) % 256);
 
   // convert clock, high for the first half of each sample period
+  // The first period after reset is skipped, because frame cycle 0 has already passed when the register
+  // can first go high, and a shortened first pulse would reach the ADC.
+  logic cnv_started;
+  logic period_end;
+
+  assign period_end = &frame_cycle[5:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cnv_started <= 1'b0;
       adc_cnv <= 1'b0;
     end else begin
-      adc_cnv <= ~(frame_cycle[5] ^ (&frame_cycle[4:0]));
+      if (period_end) begin
+        cnv_started <= 1'b1;
+      end
+      adc_cnv <= (cnv_started | period_end) & ~(frame_cycle[5] ^ (&frame_cycle[4:0]));
     end
   end
 

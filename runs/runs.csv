@@ -1,0 +1,5 @@
+run,commit,stage,correlators,cells,cell_area_um2,utilization_pct,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,record
+r01,598d62e+,synthesis,16,41636,757823,,-1.518,-301.6,,,,r01_first_synthesis.rst
+r02,cf3935b,synthesis,12,36567,671011,52.7,-0.33,,,,,r01_first_synthesis.rst
+r03,cf3935b,detailed placement,12,36567,671011,58.2,-1.51,-103.8,-0.60,,,r03_spi_inputs.rst
+r04,e4358d6,detailed placement,12,36567,671011,58.2,0.300,0.0,-0.62,,,r03_spi_inputs.rst
