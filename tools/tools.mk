@@ -25,4 +25,4 @@ EQUIVALENCE = eqcheck
 EQUIV_PADS = tools/pad_logic.lib
 
 # event simulation of the project's own benches
-SIMULATE = poppy sim
+SIMULATE = poppy sim --threads 2 --build-threads 3
