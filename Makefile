@@ -140,5 +140,143 @@ bench:
 ci:
 	bash scripts/run_ci.sh bench replay-latency ci-flow equiv signoff-early
 
+# the project's own checks of the targets that sign-off does not measure
+CHECK_DIR = build/checks
+TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
+sram_lef = $(firstword $(wildcard $(PLATFORM)/lef/$(1).lef) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(1).lef)
+CHECK_LEFS = $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
+	$(foreach sram,$(SRAMS),$(call sram_lef,$(sram)))
+CELL_LIBERTY = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+SIM_MODELS = tests/models/kit_cells.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(foreach sram,$(SRAMS),$(SRAM_MODELS)/$(sram).v)
+
+.PHONY: checks checks-bad check-four-state check-four-state-bad check-tm2-spacing check-tm2-spacing-bad check-ir \
+	check-ir-estimate check-ir-signoff check-ir-bad check-size check-size-bad check-scan-shift check-scan-shift-bad
+
+checks: check-four-state check-tm2-spacing check-size check-ir check-scan-shift checks-bad
+
+checks-bad: check-four-state-bad check-tm2-spacing-bad check-size-bad check-ir-bad check-scan-shift-bad
+
+# no control output unknown after reset, on the RTL and the synthesized netlist
+FOUR_STATE = $(CHECK_DIR)/four_state
+
+check-four-state: $(NETLIST) tests/four_state_tb.sv scripts/liberty_cells.py
+	mkdir -p $(FOUR_STATE)
+	$(SIMULATE) +define+FUNCTIONAL $(SIM_MODELS) $(RTL_FILES) tests/four_state_tb.sv --top four_state_tb \
+		> $(FOUR_STATE)/rtl.log 2>&1 || (tail -20 $(FOUR_STATE)/rtl.log; false)
+	grep "^FOUR STATE PASS" $(FOUR_STATE)/rtl.log
+	python3 scripts/liberty_cells.py $(CELL_LIBERTY) $(FOUR_STATE)/cells.v tests/models/kit_cells.v $(NETLIST)
+	$(SIMULATE) +define+FUNCTIONAL $(FOUR_STATE)/cells.v $(SIM_MODELS) $(NETLIST) tests/four_state_tb.sv \
+		--top four_state_tb > $(FOUR_STATE)/netlist.log 2>&1 || (tail -20 $(FOUR_STATE)/netlist.log; false)
+	grep "^FOUR STATE PASS" $(FOUR_STATE)/netlist.log
+
+check-four-state-bad: tests/faults/frame_counter_reset.patch tests/four_state_tb.sv
+	rm -rf $(FOUR_STATE)/fault
+	mkdir -p $(FOUR_STATE)/fault
+	cp -r rtl $(FOUR_STATE)/fault/
+	patch -s -d $(FOUR_STATE)/fault -p1 < tests/faults/frame_counter_reset.patch
+	! $(SIMULATE) +define+FUNCTIONAL $(SIM_MODELS) $(addprefix $(FOUR_STATE)/fault/,$(RTL_FILES)) tests/four_state_tb.sv \
+		--top four_state_tb > $(FOUR_STATE)/fault.log 2>&1
+	grep -m 2 "^UNKNOWN" $(FOUR_STATE)/fault.log
+	grep "^FOUR STATE FAIL" $(FOUR_STATE)/fault.log
+
+# TM2.bR on the power grid, on the final GDS once there is one
+TM2_LAYOUT ?= $(firstword $(wildcard $(FLOW_DIR)/final/taranto_ocm.gds) $(FLOW_DIR)/5_detail_place.def)
+
+check-tm2-spacing: scripts/check_tm2_spacing.py
+	mkdir -p $(CHECK_DIR)
+	CHECK_LEFS="$(CHECK_LEFS)" $(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py $(TM2_LAYOUT)
+
+check-tm2-spacing-bad: scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def
+	mkdir -p $(CHECK_DIR)
+	! CHECK_LEFS=$(TECH_LEF) $(PYTHON_KLAYOUT) scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def \
+		> $(CHECK_DIR)/tm2_spacing_bad.log 2>&1
+	cat $(CHECK_DIR)/tm2_spacing_bad.log
+	grep -q "^FAIL tm2_spacing: 1 found" $(CHECK_DIR)/tm2_spacing_bad.log
+
+# cell count and utilization against the plan
+check-size: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/5_detail_place.odb scripts/check_size.py
+	CHECK_LEFS="$(CHECK_LEFS)" python3 scripts/check_size.py $(SYNTH_DIR)/summary.txt rtl/ocm_pkg.sv \
+		$(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/5_detail_place.def
+
+check-size-bad: $(FLOW_DIR)/1_floorplan.odb scripts/check_size.py tests/cases/synth_summary_over.txt
+	mkdir -p $(CHECK_DIR)
+	! CHECK_LEFS="$(CHECK_LEFS)" python3 scripts/check_size.py tests/cases/synth_summary_over.txt rtl/ocm_pkg.sv \
+		$(FLOW_DIR)/1_floorplan.def > $(CHECK_DIR)/size_bad.log 2>&1
+	cat $(CHECK_DIR)/size_bad.log
+	grep -q "exceed the ceiling" $(CHECK_DIR)/size_bad.log
+
+# static drop and DC current density of the grid
+# The estimate runs on the placed database with the core supply pads as sources. Sign-off judges the drop
+# of its own run, so only the current density is taken from its files.
+IR = $(CHECK_DIR)/ir
+IR_DATABASE ?= $(FLOW_DIR)/5_detail_place.odb
+SIGNOFF_IR ?= build/signoff/taranto_ocm/ir
+FINAL_DEF ?= $(FLOW_DIR)/final/taranto_ocm.def
+
+check-ir: check-ir-estimate check-ir-signoff
+
+check-ir-estimate: $(IR_DATABASE) scripts/ir_estimate.tcl scripts/supply_geometry.tcl scripts/check_ir.py
+	mkdir -p $(IR)
+	IR_DATABASE=$(IR_DATABASE) IR_OUT=$(IR) $(LAYOUT) scripts/ir_estimate.tcl > $(IR)/estimate.log 2>&1 \
+		|| (tail -20 $(IR)/estimate.log; false)
+	IR_DATABASE=$(IR_DATABASE) IR_GEOMETRY=$(IR)/geometry.csv $(LAYOUT) scripts/supply_geometry.tcl \
+		> $(IR)/geometry.log 2>&1 || (tail -20 $(IR)/geometry.log; false)
+	grep "^source" $(IR)/estimate.log
+	grep "^Total" $(IR)/power.txt
+	python3 scripts/check_ir.py $(TECH_LEF) $(IR)/geometry.csv $(IR) VDD=1.08 VSS=0
+
+check-ir-signoff: scripts/supply_geometry.tcl scripts/check_ir.py
+	mkdir -p $(IR)
+	test -f $(SIGNOFF_IR)/VDD.current.csv || { echo "FAIL ir: no sign-off run has written $(SIGNOFF_IR)"; exit 1; }
+	IR_DATABASE=$(FINAL_DEF) IR_GEOMETRY=$(IR)/final_geometry.csv $(LAYOUT) scripts/supply_geometry.tcl \
+		> $(IR)/final_geometry.log 2>&1 || (tail -20 $(IR)/final_geometry.log; false)
+	python3 scripts/check_ir.py $(TECH_LEF) $(IR)/final_geometry.csv $(SIGNOFF_IR) VDD=1.2 VSS=0 \
+		--density-only --suffix .current.csv
+
+check-ir-bad: scripts/check_ir.py tests/cases/ir_bad/geometry.csv tests/cases/ir_bad/VDD.em.csv \
+		tests/cases/ir_bad/VDD.voltage.csv
+	mkdir -p $(CHECK_DIR)
+	! python3 scripts/check_ir.py $(TECH_LEF) tests/cases/ir_bad/geometry.csv tests/cases/ir_bad VDD=1.08 \
+		> $(CHECK_DIR)/ir_bad.log 2>&1
+	cat $(CHECK_DIR)/ir_bad.log
+	grep -q "VDD drops 4.63%" $(CHECK_DIR)/ir_bad.log
+	grep -q "VDD has 2 pieces over" $(CHECK_DIR)/ir_bad.log
+
+# scan shift through every chain of the stitched netlist
+SCAN = $(CHECK_DIR)/scan
+SCAN_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final/taranto_ocm.v) $(FLOW_DIR)/6_scan_stitch.v)
+SCAN_CHAINS ?= $(FLOW_DIR)/6_scan_chains.tsv
+
+check-scan-shift: tests/scan_shift_tb.sv scripts/scan_chains.py scripts/liberty_cells.py
+	mkdir -p $(SCAN)
+	test -f $(SCAN_NETLIST) -a -f $(SCAN_CHAINS) || { echo "FAIL scan shift: no stitched netlist and chain list"; exit 1; }
+	python3 scripts/scan_chains.py $(SCAN_CHAINS) $(SCAN_NETLIST) $(SCAN)/lengths.txt
+	python3 scripts/liberty_cells.py $(CELL_LIBERTY) $(SCAN)/cells.v tests/models/kit_cells.v $(SCAN_NETLIST)
+	$(SIMULATE) +define+FUNCTIONAL $$(cat $(SCAN)/lengths.txt) $(SCAN)/cells.v $(SIM_MODELS) $(SCAN_NETLIST) \
+		tests/scan_shift_tb.sv --top scan_shift_tb > $(SCAN)/shift.log 2>&1 || (tail -20 $(SCAN)/shift.log; false)
+	grep "^chain\|^SCAN SHIFT" $(SCAN)/shift.log
+	grep -q "^SCAN SHIFT PASS" $(SCAN)/shift.log
+
+# A small sample netlist, stitched by script, passes, and a copy with one flop of chain 2 skipped fails.
+SCAN_SAMPLE = $(CHECK_DIR)/scan_sample
+
+check-scan-shift-bad: tests/scan_shift_tb.sv tests/scan_sample.py tests/break_chain.py tests/cases/scan_broken_chain.txt
+	python3 tests/scan_sample.py $(SCAN_SAMPLE)
+	python3 tests/break_chain.py $(SCAN_SAMPLE)/taranto_ocm.v $(SCAN_SAMPLE)/scan_chains.tsv \
+		tests/cases/scan_broken_chain.txt $(SCAN_SAMPLE)/broken.v
+	python3 scripts/scan_chains.py $(SCAN_SAMPLE)/scan_chains.tsv $(SCAN_SAMPLE)/taranto_ocm.v $(SCAN_SAMPLE)/lengths.txt
+	python3 scripts/liberty_cells.py $(CELL_LIBERTY) $(SCAN_SAMPLE)/cells.v tests/models/kit_cells.v \
+		$(SCAN_SAMPLE)/taranto_ocm.v
+	$(SIMULATE) $$(cat $(SCAN_SAMPLE)/lengths.txt) $(SCAN_SAMPLE)/cells.v tests/models/kit_cells.v \
+		$(SCAN_SAMPLE)/taranto_ocm.v tests/scan_shift_tb.sv --top scan_shift_tb > $(SCAN_SAMPLE)/good.log 2>&1 \
+		|| (tail -20 $(SCAN_SAMPLE)/good.log; false)
+	grep -q "^SCAN SHIFT PASS" $(SCAN_SAMPLE)/good.log
+	! $(SIMULATE) $$(cat $(SCAN_SAMPLE)/lengths.txt) $(SCAN_SAMPLE)/cells.v tests/models/kit_cells.v \
+		$(SCAN_SAMPLE)/broken.v tests/scan_shift_tb.sv --top scan_shift_tb > $(SCAN_SAMPLE)/broken.log 2>&1
+	grep "^chain\|^SCAN SHIFT" $(SCAN_SAMPLE)/broken.log
+	grep -q "^chain 2: shifts 16 cycles" $(SCAN_SAMPLE)/broken.log
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
