@@ -294,8 +294,8 @@ Convert clock
 -------------
 
 Each front end drives its ``adc_x_cnv`` pad from a register in the core domain.
-The register is high while ``frame_cycle[5]`` is 0, so the convert clock is ``clk`` / 64 with 32 cycles high and 32 low and rises at ADC sample counter 0.
-It is held low while the core is in reset and for the first 64 cycles after the release, so the first pulse is a full one.
+The register takes the inverse of ``frame_cycle[5]``, so the convert clock is ``clk`` / 64 with 32 cycles high and 32 low and rises one cycle after ADC sample counter 0.
+It is held low while the core is in reset.
 
 Tracking lane
 =============

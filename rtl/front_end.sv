@@ -29,23 +29,12 @@ module front_end #(
   localparam logic [4:0] STEP_OUTPUT = 5'd27;
   localparam logic [7:0] READ_CYCLE = 8'((LANE_OFFSET + 255) % 256);
 
-  // convert clock, high for the first half of each sample period
-  // The first period after reset is skipped, because frame cycle 0 has already passed when the register
-  // can first go high, and a shortened first pulse would reach the ADC.
-  logic cnv_started;
-  logic period_end;
-
-  assign period_end = &frame_cycle[5:0];
-
+  // convert clock, high for the first half of each sample period, one cycle behind the frame counter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cnv_started <= 1'b0;
       adc_cnv <= 1'b0;
     end else begin
-      if (period_end) begin
-        cnv_started <= 1'b1;
-      end
-      adc_cnv <= (cnv_started | period_end) & ~(frame_cycle[5] ^ (&frame_cycle[4:0]));
+      adc_cnv <= ~frame_cycle[5];
     end
   end
 
@@ -63,6 +52,12 @@ module front_end #(
     end
   end
 
+  // datapath step counter
+  logic [4:0] step;
+  logic       busy;
+
+  assign busy = step != STEP_IDLE;
+
   // the word is stable for a whole data clock period after the toggle
   logic toggle_synced;
   logic toggle_seen;
@@ -78,24 +73,25 @@ module front_end #(
 
   assign sample_strobe = toggle_synced ^ toggle_seen;
 
+  // a word that arrives while the previous one is still processed is dropped and counts as an overflow
+  logic word_lost;
+
+  assign word_lost = sample_strobe & busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
       x <= '0;
     end else begin
       toggle_seen <= toggle_synced;
-      if (sample_strobe) begin
+      if (sample_strobe && !busy) begin
         x <= adc_word;
       end
     end
   end
 
   // datapath clock runs only while a sample is processed
-  logic [4:0] step;
-  logic       busy;
-  logic       dsp_clk;
-
-  assign busy = step != STEP_IDLE;
+  logic dsp_clk;
 
   clock_gate u_dsp_gate (
     .clk         (clk),
@@ -299,7 +295,7 @@ module front_end #(
       end
 
       // sticky flags, a new event wins over a clear
-      ovf <= (ovf && !clear_ovf) || (group_done && !store);
+      ovf <= (ovf && !clear_ovf) || (group_done && !store) || word_lost;
       unf <= (unf && !clear_unf) || (read_point && primed && !take);
     end
   end

@@ -98,6 +98,11 @@ module register_file (
   output logic               alarm
 );
 
+  // a second stop while either lane still has one pending is dropped
+  logic stop_pending;
+
+  assign stop_pending = stop_pending_a | stop_pending_b;
+
   localparam logic [31:0] CHIP_ID = 32'h0C4D_0100;
 
   localparam logic [4:0] ADDR_ID = 5'h00;
@@ -242,17 +247,17 @@ module register_file (
       if (index == ADDR_LOOP_GAINS) begin
         loop_gains <= request_data[13:0];
       end
-      if (index == ADDR_CHAN_START_A) begin
+      if (index == ADDR_CHAN_START_A && !start_pending_a) begin
         start_channel_a <= request_data[5:0];
         start_seed_a <= request_data[15:6];
         start_epoch_a <= request_data[26:16];
       end
-      if (index == ADDR_CHAN_START_B) begin
+      if (index == ADDR_CHAN_START_B && !start_pending_b) begin
         start_channel_b <= request_data[5:0];
         start_seed_b <= request_data[15:6];
         start_epoch_b <= request_data[26:16];
       end
-      if (index == ADDR_CHAN_STOP) begin
+      if (index == ADDR_CHAN_STOP && !stop_pending) begin
         stop_channel <= request_data[5:0];
       end
       if (index == ADDR_SEARCH && !search_busy) begin
@@ -279,10 +284,10 @@ module register_file (
       clear_ovf_b <= 1'b0;
       clear_unf_b <= 1'b0;
     end else begin
-      start_go_a <= register_write && index == ADDR_CHAN_START_A && request_data[31];
-      start_go_b <= register_write && index == ADDR_CHAN_START_B && request_data[31];
-      stop_go_a <= register_write && index == ADDR_CHAN_STOP && request_data[31] && !request_data[6];
-      stop_go_b <= register_write && index == ADDR_CHAN_STOP && request_data[31] && request_data[6];
+      start_go_a <= register_write && index == ADDR_CHAN_START_A && request_data[31] && !start_pending_a;
+      start_go_b <= register_write && index == ADDR_CHAN_START_B && request_data[31] && !start_pending_b;
+      stop_go_a <= register_write && index == ADDR_CHAN_STOP && request_data[31] && !request_data[6] && !stop_pending;
+      stop_go_b <= register_write && index == ADDR_CHAN_STOP && request_data[31] && request_data[6] && !stop_pending;
       search_go <= register_write && index == ADDR_SEARCH && request_data[31];
       result0_read <= register_read && index == ADDR_RESULT0_SCORE;
       result1_read <= register_read && index == ADDR_RESULT1_SCORE;
