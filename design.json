@@ -58,6 +58,9 @@
   "bench": {
     "top": "ocm_tb",
     "files": [
+      "tb/spi_host.sv",
+      "tb/adc_source.sv",
+      "tb/pin_monitor.sv",
       "tb/ocm_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,143 @@
+============
+Verification
+============
+
+The chip is verified at its pins by one self-checking testbench, ``ocm_tb`` in ``tb/ocm_tb.sv``, against a bit-accurate reference model in ``model/ocm_model.py``.
+The testbench instantiates ``taranto_ocm`` as ``dut`` and drives nothing but its pins.
+It holds an SPI host, an ADC model on each port and a pin monitor, reads its expected values with ``$readmemh`` from ``tests/cases/``, and never looks inside the chip.
+Both were written from the specification and the interface description, not from the RTL.
+
+Reference model
+===============
+
+The model follows the specification step by step in integer arithmetic.
+It covers the front end (DC removal, the NCO with its quarter-wave table, mixer, decimation and saturation), the Gold code registers with their next and previous chips, the visit of a tracking channel with its E, P, L and N sums and code advance, the loop unit (code loop, DBPSK decision and reference, powers, lock and tone loop), the ID decoder with its CRC-16, the results words, and the search with split sums, scores and ``epoch_index``.
+The ``Chip`` class runs both lanes a sweep at a time, with channel starts and stops, so a bench can follow a whole sequence of sweeps.
+
+It is plain Python 3 with the standard library, and NumPy only for the search scores of all 2,046 hypotheses at once.
+``search_code_direct`` computes one hypothesis sample by sample as a correlator does, and the self test compares the two.
+``python3 model/ocm_model.py`` runs the self test, which also checks the examples that the specification gives (the chips of seeds ``10'h155`` and ``10'h001``, the FCS of ``16'h1234`` and ``16'h0001``, T[0], T[1] and T[255]).
+
+Test vectors
+============
+
+``python3 model/gen_cases.py`` writes every file below from fixed seeds, so the files change only when the model or the generator does.
+The search cases depend on ``NUM_CORRELATORS``, which the generator reads from ``rtl/ocm_pkg.sv``.
+The files must be written again whenever that value changes, and ``+test=search_slots`` stops with a message when the two differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - file
+     - contents
+     - run
+   * - ``adc_stream.hex``
+     - 18,432 ADC words by conversion number: zero up to conversion 48, then two Gold-coded 450 kHz tones (seeds ``10'h2C5`` and ``10'h2C4``, both with a bit change inside the first snapshot), a DC offset and noise
+     - workload, capture, tracking
+   * - ``stream_expect.hex``
+     - layout constants, the baseband stream near the capture for each of the four possible tone phases, the expected search results for 48 snapshot positions, and the first epoch of the tracked channel
+     - capture, tracking
+   * - ``epoch_contexts.hex``, ``epoch_expect.hex``
+     - 128 contexts one visit before their epoch, the loop gains, the expected tone offsets and results words, and every context after 1 to 16 visits
+     - epoch_all
+   * - ``workload_contexts.hex``, ``workload_snapshot.hex``, ``workload_expect.hex``
+     - 128 contexts with epochs spread over the first 300 visits, snapshot B with three codes, and the expected results
+     - workload
+   * - ``slots_snapshot.hex``, ``slots_expect.hex``
+     - snapshot A holding one code at a hypothesis of every correlator slot, and the expected result of each code
+     - search_slots
+
+Every file begins with a comment line that names the generator.
+
+Testbench
+=========
+
+The SPI host runs mode 0 at 40 ns (25 MHz).
+It launches MOSI 2 ns after each falling edge, samples MISO 1 ns before each rising edge, raises CS_N on the falling edge after the last rising edge and keeps CS_N high for 100 ns between transactions, which are the earliest times that the interface allows.
+It counts an error whenever MISO is 1 outside the 32 data bits of a read, and 10 ns after CS_N rises, except after a read aborted in its data bits, whose last bit may stay on MISO until the next transaction's first rising edge.
+
+Each ADC model converts on the rising edge of its convert clock and gives its data clock as that edge delayed by 30 ns, so the data clock period is 64 core clock periods (555.52 ns).
+It drives the inverted previous word from 15 ns to 120 ns after the data clock edge and the new word after that, so a capture at the wrong edge shows.
+The runs that use the model stream add up to 5 ns of random delay to each edge, which moves the crossing by one core cycle from sample to sample.
+A test can suppress data clock pulses, or add one between two regular pulses, to force an underflow or an overflow.
+
+The pin monitor checks in every run that both convert clocks run 32 cycles high and 32 low in step, are low in reset and start within 4 cycles of the reset release, that ``irq``, ``alarm`` and MISO are 0 in reset, and that ``irq`` and ``alarm`` stay 0 unless the run expects them.
+Every run sets CONTROL.alarm_enable after its first commands, so the alarm check is a check of all four buffer flags, and every run ends by reading STATUS and requiring the flags clear.
+A run prints ``BENCH PASS`` as its last line only when no check failed, and a watchdog ends it with ``BENCH FAIL``.
+
+Stream alignment
+================
+
+A TONE_WORD write takes effect at one of two ADC samples, so the runs on the model stream cannot know the NCO phase in advance.
+The model therefore gives the baseband stream for all four phases of the 450 kHz tone, and the bench finds the phase and the stream position of snapshot sample 0 from snapshot words 0 and 1, which match exactly one of the candidates.
+It then requires the specified relations: the phase lies within one sample of the write, consumed sample n is the decimation group of ADC words 4n to 4n + 3 counted from the first word taken (so the position equals ``snap_index`` plus the conversions that the ADC domain waited, divided by 4), and snapshot words 255 and 511 continue the stream.
+The expected scores, positions and first epoch then follow from the model exactly.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 24 10 8
+
+   * - run
+     - checks
+     - rule
+     - review
+     - seconds
+   * - workload
+     - Both lanes track all 128 preloaded channels with full-scale ADC input (FE_SHIFT 15) while searches run on preloaded snapshot B. One code and then two codes are timed from the 48th SCLK edge of the SEARCH write to ``irq``, and the difference is printed as ``FIGURE search_cycles`` and required to equal ``NUM_PASSES x 512``. Results slots, valid bits, a SCORE read aborted after edge 16, and all 256 results words after every channel's epoch, 47 of them frame completions (30 with a good FCS).
+     - Interface, Search results; specification, Loop unit and ID decoder
+     - 7
+     - 2.8
+   * - spi
+     - Reset values, every field of every register, read-only writes, 10 unmapped addresses, W1C with writes of 0 and of other bits, back-to-back commands at the 100 ns gap, a write and a rejected search started at 16 phases of the core clock with CS_N raised at the earliest time, writes aborted after each of edges 1 to 47, reads aborted at 19 places, extra edges, a slow SCLK, start requests out of range and while pending, and a stop while the lane is halted.
+     - Interface, SPI and Registers
+     - 3, 4, 14, 15
+     - 0.3
+   * - search_slots
+     - One search of N codes on preloaded snapshot A, each placed at a hypothesis of a different correlator slot in passes spread over the code, one of them with a bit change at snapshot sample 1023. Every result must give the placed phase and the model's score, and the bit-change code must score what it would without the change. A SEARCH written while busy is rejected, and the snapshot window is closed.
+     - Specification, Search and Replay pipeline
+     - 1, 2
+     - 4.0
+   * - epoch_all
+     - All 120 tracking channels of both lanes (and 8 channels with ``mode`` 0 and other fields set, which must stay unchanged) reach their epoch in one sweep, with non-default loop gains and both tone loops on. Results are read over SPI during that sweep and after it, then the tone offsets, every context word's upper half and some lower halves. A stop and a start are then requested while the lanes are halted, with a second stop and start that must be ignored.
+     - Specification, Visit of a tracking channel, Loop unit, ID decoder, Start, stop and initialization
+     - 5, 11
+     - 1.2
+   * - resets
+     - Minimum-length resets at 12 points of SPI reads and writes, at 14 core cycles after a data clock edge, during a search, a capture, a read and a crossing together, and with the data clocks held off after the release. After each, the first transaction 100 ns after the release, STATUS.ready within 300 cycles, reset values, and one consumed sample per frame on each port.
+     - Interface, Resets
+     - 3, 14
+     - 0.5
+   * - capture
+     - Port B's ADC domain is held in reset for four conversions, the tone word is set, and a capture with a search of three codes finds both channels of the model stream at the model's ``epoch_index`` and score, the first result being overrun.
+     - Interface, ADC ports and Search results
+     - 2, 9, 13
+     - 1.9
+   * - tracking
+     - A capture and search on port A, then CHAN_START with the reported ``epoch_index``. One code period later the channel's first epoch must give the model's status word, ID word and context.
+     - Specification, Start, stop and initialization
+     - 13
+     - 2.7
+   * - buffer
+     - A stretched data clock period sets no flag, and suppressed or added data clock pulses set the underflow and overflow flag of the right port, with the sample index behind by the no-sample sweeps. W1C of each flag, writes of 0, and ``alarm`` following alarm_enable and the flags within 12 cycles.
+     - Specification, Elastic buffer
+     - 6
+     - 0.03
+
+The times are one run on one core of the build machine, 13.4 seconds for all eight runs.
+The workload run also prints ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, which bound the part of the run where both lanes track and the searches run, as the window for power.
+Review finding 7 is the search figure of the workload run, and finding 9 is covered when the capture run passes in four-state simulation.
+
+Limits
+======
+
+The data clock is varied by up to 5 ns and in the buffer run, but the long run with one cycle of sample jitter on every sample that review finding 6 asks for is outside this testbench.
+The replay latency of 4 cycles cannot be seen at the pins and is measured by the project's own testbench.
+The workload checks its results words with sums chosen so that any live sample input within the FE_SHIFT 15 range leaves them unchanged, so its contexts are not compared.
+Scan mode (``test_mode`` = 1) is not exercised, and ``scan_en``, ``test_mode`` and ``scan_in`` stay 0.
+A search that wraps through seed 0 is started but its results are not compared.
+The upper clamp of the code loop (``code_phase`` 65535) cannot be reached, because F' is at most 33,278 at an epoch and ``corr`` at most 16,383.
+
