@@ -4,7 +4,7 @@ Design review
 
 Each row is a fault found in the plan before design work, with the case that shows it, its severity, the fix taken in the specification, and the test or run that covers it.
 Rows 13 to 16 come from a second pass over the specification.
-Tests marked planned do not exist yet.
+Tests marked planned do not exist yet, and a figure names the run that produced it.
 The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+test=``.
 
 .. list-table::
@@ -20,79 +20,79 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - One station on the code-window chain between correlators 7 and 8 pairs word a with the window of word a - 1 in correlators 8 to 15. Four phases of every pass are never tested, and a channel found there is reported 2 chips late and never locks.
      - serious
      - The window and the pass and epoch flags travel with the data word through the same registers to every correlator. An assertion at each correlator input compares their tags.
-     - ``+test=search_slots``, a channel at each correlator slot of a pass found at its true phase, and ``tests/replay_latency_tb.sv`` (planned)
+     - ``+test=search_slots``, a channel at each correlator slot of a pass found at its true phase, and ``tests/replay_latency_tb.sv`` (``make replay-latency``: 4 cycles on both ports)
    * - 2
      - A data bit change at snapshot sample 1023 cancels the peak at the true phase (A(2 x 1023 - 2046) = 0). A quarter of all searches lose 6 dB or more.
      - serious
      - Each correlator splits its sums where its hypothesis's code wraps, and the score is max(A(S1 + S2), A(S1 - S2)).
-     - ``+test=search_slots`` with a bit change at mid-snapshot, found at full score (planned)
+     - ``+test=search_slots`` with a bit change at mid-snapshot, found at full score
    * - 3
      - An SPI reset released through a synchronizer on SCLK loses the first two bits of every command, because SCLK is idle while CS_N is high and edges 1 and 2 clock the synchronizer.
      - serious
      - The SPI domain is released directly by ``rst_n`` while CS_N is high. CS_N high only marks the next edge as the first of a transaction.
-     - ``+test=resets`` for the first command after reset, ``+test=spi`` for back-to-back commands (planned)
+     - ``+test=resets`` for the first command after reset, ``+test=spi`` for back-to-back commands
    * - 4
      - The host may raise CS_N 20 ns after the last bit, but the core needs up to 28 ns to take the command, so a search start is lost or read as zero.
      - serious
      - A completed command is held in a register that only ``rst_n`` clears until the core takes it. The minimum gap between transactions is 100 ns.
-     - ``+test=spi``, CS_N raised at the earliest allowed time at every core clock phase (planned)
+     - ``+test=spi``, CS_N raised at the earliest allowed time at 16 core clock phases
    * - 5
      - With all 64 channels of both ports at one epoch, 128 dumps arrive in 256 cycles. Queues would need 8,000 to 16,000 flip-flops, or the same channels are dropped every period and never lock, and a dropped dump turns into a wrong bit rather than an erasure.
      - serious
      - One 256-cycle sweep frame for both lanes, a loop unit that takes a channel every two cycles in fixed slots, and loop and decoder results written back in the same visit. Nothing is queued or dropped.
-     - ``+test=epoch_all``, checking every channel's loop update and bit (planned)
+     - ``+test=epoch_all``, checking every channel's loop update and bit
    * - 6
      - Waiting for the last write-back stretches a sweep to 260 cycles against a 256-cycle sample interval. The sample buffer overflows after about 128 samples and every channel slips half a chip.
      - serious
      - Exactly 256 reads per sweep with no gap, a two-entry elastic buffer primed to one entry, and sticky overflow and underflow flags.
-     - ``+test=buffer``, a long run with one cycle of sample jitter, and the flags checked in every run (planned)
+     - ``+test=buffer`` (underflow, overflow, stretch), and the flags checked at the end of every run. The long run with one cycle of sample jitter is not written yet (planned); the bench's data clocks jitter by up to 5 ns
    * - 7
      - The search goal of 65,536 cycles holds only for 16 or more correlators, yet the sizing rule may choose 12 to 15. At 24 it accepts a search 49% slower than the count allows, and one idle cycle between codes also misses it.
      - serious
      - The goal is ceil(2046 / N) x 512 for the chosen N, locked with it. Codes follow each other with no idle cycle, and the peak detector holds two results. The floor of N stays at 12, since 12 to 24 correlators are accepted with the search time in inverse proportion.
-     - ``FIGURE search_cycles`` from ``+test=workload`` against the locked goal (planned)
+     - ``FIGURE search_cycles`` from ``+test=workload`` against the locked goal: 87,552 cycles at 12 correlators, against a goal locked at 65,536 for 16 (open, see ``signoff/pending``)
    * - 8
      - The clock entry slot was 24 um wide and led nowhere. Snapshot A covered it and overhung context B1, so the lanes reached the loop unit by a 2.2 mm detour that was sized as 1 mm.
      - serious
      - Macros flush with their pad edges, a 104 um channel between the context pairs that opens north beside snapshot A, and the loop unit placed there.
-     - ``make check-floorplan`` in CI, and the lengths in the bus plan taken from the routed design (planned)
+     - ``make check-floorplan`` in CI, and the lengths in the bus plan taken from the routed design (the bus plan is planned)
    * - 9
      - 2046 = 4 x 511 + 2, so snapshot word 511 was never written and every four-state replay scored X.
      - moderate
      - The snapshot holds 2,048 samples. Samples 2,046 and 2,047 are masked in the correlation.
-     - ``+test=capture`` in four-state simulation, with no unknown result (planned)
+     - ``+test=capture`` in four-state simulation, with no unknown result, and ``make check-four-state``
    * - 10
      - More pad sites face macros or the kept-out corner than there are supply pads, and a route along the east edge inside the core would cross the kept-out corner.
      - moderate
      - Pad wires that face a macro run in the 60 um gap between the pad ring and the core. Supply pads take those sites where possible.
-     - the sign-off routing check, and ``make check-floorplan`` for shapes in the kept-out corner (planned)
+     - the sign-off routing check, and ``make check-floorplan`` for shapes in the kept-out corner (the routing check waits for a routed layout)
    * - 11
      - Two decoder writes per channel in an epoch burst keep the single-port results SRAM busy for 256 cycles, and a host read waits 56 SCLK periods.
      - moderate
      - Time slots with at most one decoder write per visit in even cycles and the host in odd cycles.
-     - ``+test=epoch_all``, reading results over SPI during an all-channel epoch (planned)
+     - ``+test=epoch_all``, reading results over SPI during an all-channel epoch
    * - 12
      - The 64,000-cell ceiling is twice the 32,000 planned, and synthesis settings that move the count by half could take it to 96,000.
      - moderate
      - None. The ceiling guards against runaway synthesis. The 32,000-cell target is held by the cell count of the first synthesis and by the sizing rule.
-     - the cell count in the README's table of targets (planned)
+     - the cell count in the README's table of targets and ``make check-size`` (36,567 cells, run r02)
    * - 13
      - A search result had no time reference and no path into the lane. The capture and one code's search take 2,304 samples, and 2,304 mod 2,046 = 258 half-chips, so tracking would start 129 chips off.
      - serious
      - Each port counts ``sample_index`` modulo 2046, a capture records ``snap_index`` at snapshot sample 0, and each result carries ``epoch_index = (snap_index - h) mod 2046``. CHAN_START loads the channel at the visit whose sample index equals ``epoch_index``.
-     - ``+test=capture`` and ``+test=tracking`` (planned)
+     - ``+test=capture`` and ``+test=tracking``
    * - 14
      - Nothing initialized the context and results SRAMs, so the host could read a false ID or lock after power-up.
      - serious
      - An initialization sweep in frame 0 clears every context and results word and then sets STATUS.ready. Results reads before ready return 0, a channel start clears the ID word and a stop clears the status word.
-     - ``+test=resets`` (planned)
+     - ``+test=resets``
    * - 15
      - CS_N sampled on SCLK like MOSI could not clear the bit counter after an aborted transfer, since no SCLK edge comes while CS_N is high, so every later command was misframed.
      - serious
      - CS_N high sets a start flag asynchronously, so the first rising edge of the next transaction restarts the bit counter. The flag is released on the falling edge after that, so its recovery and removal are timed against SCLK with half a period of margin, and MOSI meets only a capture flop at the pad. The set is held inactive in test mode.
-     - ``+test=spi``, aborting at every bit (planned)
+     - ``+test=spi``, aborting after every bit count from 1 to 47
    * - 16
      - Scan capture between clock domains was untimed in both modes.
      - moderate
      - Mode shift holds ``test_mode`` = 1, leaves ``scan_en`` free and has no asynchronous clock exceptions, so shift and capture paths, crossings included, are timed for setup and hold.
-     - sign-off timing in mode shift (planned)
+     - timing in mode shift, at placement (+4.17 ns setup, run r04); sign-off timing waits for a routed layout
