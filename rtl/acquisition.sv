@@ -295,7 +295,12 @@ module acquisition
     end else if (host_write) begin
       write_data <= merged_word;
     end else if (sample_strobe) begin
-      write_data[16*capture_count[1:0] +: 16] <= sample_value;
+      case (capture_count[1:0])
+        2'd0: write_data[15:0] <= sample_value;
+        2'd1: write_data[31:16] <= sample_value;
+        2'd2: write_data[47:32] <= sample_value;
+        default: write_data[63:48] <= sample_value;
+      endcase
     end
   end
 

@@ -2,10 +2,19 @@ include = "signoff/taranto_ocm.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/flow/final/taranto_ocm"
+
 [files]
 synth = "build/synth/taranto_ocm.v"
-def = "build/flow/final/taranto_ocm.def"
-gds = "build/flow/final/taranto_ocm.gds"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# the kit's views with the pad cells added, as the flow reads them
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 [[mode]]
 name = "func"
@@ -77,3 +86,59 @@ output_ns = [0.0, 10.0]
 name = "alarm"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_front_end_a.adc_toggle", "u_core.u_front_end_b.adc_toggle", "u_core.u_host_interface.u_register_file.read_ack", "u_core.u_host_interface.u_spi_slave.read_toggle", "u_core.u_host_interface.u_spi_slave.write_toggle"]
+reason = "each ADC word and each SPI command is announced by a toggle that crosses through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_front_end_a.adc_word", "u_core.u_front_end_b.adc_word"]
+to = ["u_core.u_front_end_a.x", "u_core.u_front_end_b.x"]
+reason = "the captured ADC word holds for a whole data clock period and is taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_interface.u_spi_slave.mosi_bit", "u_core.u_host_interface.u_spi_slave.shift_in", "u_core.u_host_interface.u_spi_slave.command_address"]
+to = ["u_core.u_host_interface.u_register_file.request_data", "u_core.u_host_interface.u_register_file.request_address"]
+reason = "a finished command holds until the next transaction's first edge and is taken on the synchronized read or write toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_interface.u_register_file.read_data"]
+to = ["u_core.u_host_interface.u_spi_slave.shift_out"]
+reason = "read data holds until the next read and is loaded at the 24th edge only once the synchronized acknowledge has arrived"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.u_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset is the asynchronous input of each ADC domain's reset synchronizer, so those domains leave reset after the core"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n releases the SPI domain directly, because SCLK is idle while CS_N is high around the release and no edge can meet it; the other domains take it through reset_sync"
+
+[[coverage.exclude]]
+module = "loop_unit"
+text = ["end else if (phase_total > 18'sd65535) begin"]
+reason = "upper clamp of the code loop: F' is at most 33,278 at an epoch and corr at most 16,383, so phase_total is at most 49,661"
+
+[[coverage.exclude]]
+module = "acquisition"
+text = ["default: begin"]
+reason = "the search state register holds one of its five codes from reset on, and no input leads to the three unused codes"
+
+[[coverage.exclude]]
+module = "acquisition"
+text = ["assign code3[k] = parity3 ? chips3[(k+1)/2] : chips3[(k-1)/2];"]
+reason = "with NUM_CORRELATORS = 12 every window starts on the even half-chip N x p + 4w, so parity3 stays 0; remove this entry for an odd NUM_CORRELATORS"
+
+[[coverage.exclude]]
+module = "id_decoder"
+text = ["if (res_req) begin"]
+reason = "the register file opens the results window only once ready is set, which is when the decoder leaves initialization, so no host request arrives while it initializes"
