@@ -36,7 +36,7 @@ The files must be written again whenever that value changes, and ``+test=search_
      - 18,432 ADC words by conversion number: zero up to conversion 48, then two Gold-coded 450 kHz tones (seeds ``10'h2C5`` and ``10'h2C4``, both with a bit change inside the first snapshot), a DC offset and noise
      - workload, capture, tracking
    * - ``stream_expect.hex``
-     - layout constants, the baseband stream near the capture for each of the four possible tone phases, the expected search results for 48 snapshot positions, and the first epoch of the tracked channel
+     - layout constants, the NCO tone word, the baseband stream near the capture for each of four start samples of the tone word, the expected search results for 48 snapshot positions, and the first epoch of the tracked channel
      - capture, tracking
    * - ``epoch_contexts.hex``, ``epoch_expect.hex``
      - 128 contexts one visit before their epoch, the loop gains, the expected tone offsets and results words, and every context after 1 to 16 visits
@@ -69,9 +69,12 @@ A run prints ``BENCH PASS`` as its last line only when no check failed, and a wa
 Stream alignment
 ================
 
-A TONE_WORD write takes effect at one of two ADC samples, so the runs on the model stream cannot know the NCO phase in advance.
-The model therefore gives the baseband stream for all four phases of the 450 kHz tone, and the bench finds the phase and the stream position of snapshot sample 0 from snapshot words 0 and 1, which match exactly one of the candidates.
-It then requires the specified relations: the phase lies within one sample of the write, consumed sample n is the decimation group of ADC words 4n to 4n + 3 counted from the first word taken (so the position equals ``snap_index`` plus the conversions that the ADC domain waited, divided by 4), and snapshot words 255 and 511 continue the stream.
+The runs on the model stream set TONE_WORD to ``32'h40003A5B``, a quarter of the sample rate plus an offset of 14,939, so that the carries of the phase accumulator below ``phase[22]`` change the baseband samples.
+The model gives the baseband stream for the tone word taking effect at each of four consecutive ADC samples, and the bench finds the start sample and the stream position of snapshot sample 0 from snapshot words 0 and 1, which match exactly one of the candidates.
+It then requires the specified relations.
+The tone word takes effect at the first ADC word after the write, because the write reaches the core 27 to 35 cycles after a convert edge, far from the sample strobe about 7 cycles after it.
+Consumed sample n is the decimation group of ADC words 4n to 4n + 3 counted from the first word taken, so the position equals ``snap_index`` plus the conversions that the ADC domain waited, divided by 4.
+Snapshot words 255 and 511 continue the stream.
 The expected scores, positions and first epoch then follow from the model exactly.
 
 Runs
@@ -87,49 +90,102 @@ Runs
      - review
      - seconds
    * - workload
-     - Both lanes track all 128 preloaded channels with full-scale ADC input (FE_SHIFT 15) while searches run on preloaded snapshot B. One code and then two codes are timed from the 48th SCLK edge of the SEARCH write to ``irq``, and the difference is printed as ``FIGURE search_cycles`` and required to equal ``NUM_PASSES x 512``. Results slots, valid bits, a SCORE read aborted after edge 16, and all 256 results words after every channel's epoch, 47 of them frame completions (30 with a good FCS).
+     - Both lanes track all 128 preloaded channels with full-scale ADC input (FE_SHIFT 15) while searches run on preloaded snapshot B. One code and then two codes are timed from the 48th SCLK edge of the SEARCH write to ``irq``, and the difference is printed as ``FIGURE search_cycles`` and required to equal ``NUM_PASSES x 512``. Results slots, valid bits, a SCORE read aborted after edge 16, a slot 0 result that arrives while a RESULT0_SCORE read is the last command and must still be valid, IRQ_STATUS unchanged by writes of ones to other registers, and all 256 results words after every channel's epoch, 47 of them frame completions (30 with a good FCS).
      - Interface, Search results; specification, Loop unit and ID decoder
      - 7
-     - 2.8
+     - 3.0
    * - spi
-     - Reset values, every field of every register, read-only writes, 10 unmapped addresses, W1C with writes of 0 and of other bits, back-to-back commands at the 100 ns gap, a write and a rejected search started at 16 phases of the core clock with CS_N raised at the earliest time, writes aborted after each of edges 1 to 47, reads aborted at 19 places, extra edges, a slow SCLK, start requests out of range and while pending, and a stop while the lane is halted.
+     - Reset values, every field of every register, read-only writes, 10 unmapped addresses, W1C with writes of 0 and of other bits, back-to-back commands at the 100 ns gap, a write and a rejected search started at 16 phases of the core clock with CS_N raised at the earliest time, writes aborted after each of edges 1 to 47, reads aborted at 19 places, extra edges up to 70 per transaction, a slow SCLK, start requests out of range and while pending, and a stop while the lane is halted.
      - Interface, SPI and Registers
      - 3, 4, 14, 15
-     - 0.3
+     - 0.5
    * - search_slots
      - One search of N codes on preloaded snapshot A, each placed at a hypothesis of a different correlator slot in passes spread over the code, one of them with a bit change at snapshot sample 1023. Every result must give the placed phase and the model's score, and the bit-change code must score what it would without the change. A SEARCH written while busy is rejected, and the snapshot window is closed.
      - Specification, Search and Replay pipeline
      - 1, 2
-     - 4.0
+     - 8.4
    * - epoch_all
-     - All 120 tracking channels of both lanes (and 8 channels with ``mode`` 0 and other fields set, which must stay unchanged) reach their epoch in one sweep, with non-default loop gains and both tone loops on. Results are read over SPI during that sweep and after it, then the tone offsets, every context word's upper half and some lower halves. A stop and a start are then requested while the lanes are halted, with a second stop and start that must be ignored.
+     - All 120 tracking channels of both lanes (and 8 channels with ``mode`` 0 and other fields set, which must stay unchanged) reach their epoch in one sweep, with non-default loop gains and both tone loops on. Results are read over SPI during that sweep and after it, then the tone offsets, every context word's upper half and some lower halves. A stop and a start are then requested while the lanes are halted, with a second stop and start that must be ignored. A final reset must leave every context and results word that it samples at 0, because only the initialization sweep and the results clear of frame 0 reset the memories.
      - Specification, Visit of a tracking channel, Loop unit, ID decoder, Start, stop and initialization
      - 5, 11
-     - 1.2
+     - 2.5
    * - resets
      - Minimum-length resets at 12 points of SPI reads and writes, at 14 core cycles after a data clock edge, during a search, a capture, a read and a crossing together, and with the data clocks held off after the release. After each, the first transaction 100 ns after the release, STATUS.ready within 300 cycles, reset values, and one consumed sample per frame on each port.
      - Interface, Resets
      - 3, 14
-     - 0.5
+     - 1.0
    * - capture
-     - Port B's ADC domain is held in reset for four conversions, the tone word is set, and a capture with a search of three codes finds both channels of the model stream at the model's ``epoch_index`` and score, the first result being overrun.
+     - Port B's ADC domain is held in reset for four conversions, the tone word is set at the same conversion as in the tracking run, and a capture with a search of three codes finds both channels of the model stream at the model's ``epoch_index`` and score, the first result being overrun.
      - Interface, ADC ports and Search results
      - 2, 9, 13
-     - 1.9
+     - 3.6
    * - tracking
      - A capture and search on port A, then CHAN_START with the reported ``epoch_index``. One code period later the channel's first epoch must give the model's status word, ID word and context.
      - Specification, Start, stop and initialization
      - 13
-     - 2.7
+     - 3.3
    * - buffer
      - A stretched data clock period sets no flag, and suppressed or added data clock pulses set the underflow and overflow flag of the right port, with the sample index behind by the no-sample sweeps. W1C of each flag, writes of 0, and ``alarm`` following alarm_enable and the flags within 12 cycles.
      - Specification, Elastic buffer
      - 6
-     - 0.03
+     - 0.05
 
-The times are one run on one core of the build machine, 13.4 seconds for all eight runs.
+The times are the wall times of the runs in the sign-off bench check, which took about 22 seconds of simulation for all eight runs on the build machine.
 The workload run also prints ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, which bound the part of the run where both lanes track and the searches run, as the window for power.
 Review finding 7 is the search figure of the workload run, and finding 9 is covered when the capture run passes in four-state simulation.
+
+Mutants and coverage
+====================
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic, and the coverage check counts the lines and branches of the RTL over all eight runs.
+The figures below come from the runs whose output folder is named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - measure
+     - result
+     - bar
+     - output folder
+   * - mutants over all modules
+     - 28 of 30 caught
+     - 26 of 30
+     - ``build/mut/m4``
+   * - mutants in control logic
+     - 18 of 20 caught, 2 more proved equivalent
+     - 14 of 20
+     - ``build/mut/m4``
+   * - line coverage
+     - 1,517 of 1,517 (100 %)
+     - 90 %
+     - ``build/mut/c3``
+   * - branch coverage
+     - 765 of 766 (99.9 %)
+     - 90 %
+     - ``build/mut/c3``
+
+The first draw (``build/mut/m1``, with ``acquisition`` still left unmutated) caught 24 of 30 and 15 of 20.
+The tone word with low bits set, the exact tone start, the IRQ_STATUS writes, the SCORE read before a result and the reset at the end of ``epoch_all`` were added for the survivors of that draw, and each of them catches its mutant in ``build/mut/m2``.
+Coverage was already 99.5 % of lines and 99.2 % of branches before the exclusions and the 70-edge transactions (``build/mut/c1``).
+
+.. list-table:: Remaining survivors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - behaviour changed
+   * - ``u_spi_mux`` test clock input inverted
+     - The SPI shift logic runs on the falling ``clk`` edge in scan mode only, which the testbench does not exercise.
+   * - ``u_read_request_sync.q`` not reset
+     - None under the specified reset. The flop loads 0 at the first ``clk`` edge while ``rst_n`` is low, from a first stage that is held in reset, and the register file that reads it is itself in reset until then.
+   * - ``request_address`` loaded in every idle cycle
+     - None. The address is used only in the execute and wait states, and it is loaded from the same command register when the request is taken.
+   * - mixer accumulation enabled in steps 0 to 2
+     - None. The multiplier register has shifted out all 12 bits by then, so bit 0 is 0 in those steps.
+
+Four coverage exclusions in the sign-off configuration leave out code that no input reaches: the upper clamp of the code loop, the default state of the search sequencer, the odd-half-chip window expansion, which needs an odd ``NUM_CORRELATORS``, and a host results request while the decoder initializes, which the register file never sends.
+The one branch left is the scan-mode side of ``reset_sync``.
 
 Limits
 ======

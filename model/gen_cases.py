@@ -25,7 +25,8 @@ POSITION_COUNT = 48
 MAIN_EPOCH = 400
 STREAM_CONVERSIONS = 18432
 VISIT_LIMIT = 16
-QUARTER_TONE = 1 << 30
+# a quarter of the sample rate plus a small offset, so that the carries below phase[22] take part
+STREAM_TONE = (1 << 30) + 0x3A5B
 
 MAIN_SEED = 0x2C5
 SECOND_SEED = 0x2C4
@@ -435,7 +436,7 @@ def front_end_stream(words, first_word, tone_start):
     front_end = model.FrontEnd()
     samples = []
     for number in range(first_word, len(words)):
-        front_end.tone_word = QUARTER_TONE if number >= tone_start else 0
+        front_end.tone_word = STREAM_TONE if number >= tone_start else 0
         sample = front_end.push(words[number])
         if sample is not None:
             samples.append(sample)
@@ -499,7 +500,7 @@ def build_stream(rng, count):
                 model.advance(context)
 
     header = [count, POSITION_LOW, POSITION_COUNT, MAIN_EPOCH, MAIN_SEED, TONE_CONVERSION,
-              CAPTURE_CONVERSION, SIGNAL_START, VISIT_LIMIT, len(seeds)]
+              CAPTURE_CONVERSION, SIGNAL_START, VISIT_LIMIT, len(seeds), STREAM_TONE]
     write_hex("stream_expect.hex", header + fingerprints + capture + tracking, 32,
               "layout constants, fingerprints, capture table, tracking table")
 

@@ -32,7 +32,6 @@ module ocm_tb;
 
   localparam logic [31:0] CHIP_ID = 32'h0C4D0100;
   localparam int HALF_CHIPS = 2046;
-  localparam int QUARTER_TONE = 32'h4000_0000;
   localparam int SEARCH_CYCLES = NUM_PASSES * 512;
 
   localparam string CASES = "tests/cases/";
@@ -452,6 +451,9 @@ module ocm_tb;
     reg_expect(REG_TONE_WORD_B, 32'hC0DE_F00D, "write with 53 edges");
     u_spi.transfer({1'b1, 15'(REG_ID)}, 32'h0, 61, data);
     check("read with 61 edges", data, CHIP_ID);
+    u_spi.transfer({1'b0, 15'(REG_TONE_WORD_B)}, 32'h0BEE_F00D, 70, data);
+    u_spi.transfer({1'b1, 15'(REG_TONE_WORD_B)}, 32'h0, 70, data);
+    check("write and read with 70 edges", data, 32'h0BEE_F00D);
 
     // slow clock
     u_spi.half_period = 500.0;
@@ -806,18 +808,34 @@ module ocm_tb;
     reg_expect(WINDOW_RESULTS + expect_words[6] + 1, expect_words[results_base + expect_words[6] + 1],
                "status word of the started channel");
     reg_write(REG_CONTROL, control);
+
+    // the memories keep their contents through a reset, so only the initialization clears them
+    wait_cycles(600);
+    chip_reset(100.0);
+    wait_ready();
+    set_control(32'h10);
+    for (int index = 1; index < 1024; index += 37)
+      reg_expect(WINDOW_CONTEXT_A + index, 32'h0, $sformatf("context window %04x after a reset", WINDOW_CONTEXT_A + index));
+    for (int index = 0; index < 256; index += 15)
+      reg_expect(WINDOW_RESULTS + index, 32'h0, $sformatf("results word %0d after a reset", index));
+    reg_write(REG_CONTROL, 32'h13);
   endtask
 
   // searches on a preloaded snapshot, timed from the end of the command
 
-  task automatic timed_search(logic [31:0] command, output longint cycles);
+  task automatic timed_search(logic [31:0] command, output longint cycles, input int idle_read = -1);
     realtime seen;
+    realtime written;
+    logic [31:0] data;
     #(200.0);
     @(posedge clk);
     #(1.0);
     reg_write(REG_SEARCH, command);
+    written = u_spi.last_rise;
+    if (idle_read >= 0)
+      reg_read(idle_read, data);
     wait_irq(4 * SEARCH_CYCLES, seen);
-    cycles = longint'((seen - u_spi.last_rise) / period + 0.5);
+    cycles = longint'((seen - written) / period + 0.5);
   endtask
 
   task automatic clear_irq(logic [31:0] bits);
@@ -854,12 +872,16 @@ module ocm_tb;
 
     timed_search(32'h8000_0000 | (1 << 24) | (1 << 10) | seed, one_code);
     reg_expect(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS after one code");
+    reg_write(REG_STATUS, 32'h7);
+    reg_write(REG_FE_SHIFT, 32'hFF);
+    reg_expect(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS after writes of ones to other registers");
     reg_expect(REG_SNAP_INDEX, 32'h0, "SNAP_INDEX without a capture");
     read_result_slot(0, seed, modulo(-int'(expect_words[2])), expect_words[3], "one code, slot 0");
     reg_expect(REG_RESULT1_POS, 32'h0, "slot 1 unused by one code");
     clear_irq(32'h7);
 
-    timed_search(32'h8000_0000 | (1 << 24) | (2 << 10) | seed, two_codes);
+    // a SCORE read as the last command before the new result must not free the slot that the result fills
+    timed_search(32'h8000_0000 | (1 << 24) | (2 << 10) | seed, two_codes, REG_RESULT0_SCORE);
     $display("FIGURE search_cycles %0d", two_codes - one_code);
     if (two_codes - one_code != SEARCH_CYCLES)
       fail($sformatf("one more code took %0d cycles, expected %0d", two_codes - one_code, SEARCH_CYCLES));
@@ -927,6 +949,7 @@ module ocm_tb;
   int stream_low;
   int stream_count;
   int stream_seeds;
+  int stream_tone;
   int capture_base;
   int tracking_base;
 
@@ -943,12 +966,13 @@ module ocm_tb;
     stream_low = expect_words[1];
     stream_count = expect_words[2];
     stream_seeds = expect_words[9];
-    capture_base = 10 + 4 * 3 * (stream_count + 8);
+    stream_tone = expect_words[10];
+    capture_base = 11 + 4 * 3 * (stream_count + 8);
     tracking_base = capture_base + 4 * stream_count * stream_seeds * 2;
   endtask
 
   function automatic logic [15:0] fingerprint(int residue, int segment, int index);
-    return expect_words[10 + (residue * 3 + segment) * (stream_count + 8) + index][15:0];
+    return expect_words[11 + (residue * 3 + segment) * (stream_count + 8) + index][15:0];
   endfunction
 
   // finds the tone phase and the stream position of snapshot sample 0
@@ -994,8 +1018,10 @@ module ocm_tb;
     end
     $display("capture of port %0d: stream position %0d, snap_index %0d, tone start residue %0d",
              port, position, snap_index, residue);
-    if (residue != tone_conversion % 4 && residue != (tone_conversion + 1) % 4)
-      fail($sformatf("tone word took effect at residue %0d, written before conversion %0d", residue, tone_conversion));
+    // the write reaches the core 27 to 35 cycles after a convert edge, far from the sample strobe,
+    // so the first sample with the new tone word is known exactly
+    if (residue != tone_conversion % 4)
+      fail($sformatf("tone word took effect at residue %0d, written after conversion %0d", residue, tone_conversion));
     if (modulo(position - first_word_offset) != snap_index)
       fail($sformatf("snap_index %0d for stream position %0d: consumed sample n is not group n", snap_index, position));
 
@@ -1021,7 +1047,7 @@ module ocm_tb;
 
     // port B's ADC domain stays in reset for four conversions after the core
     start_chip(4);
-    write_after_conversion(REG_TONE_WORD_B, QUARTER_TONE, expect_words[5] + 8);
+    write_after_conversion(REG_TONE_WORD_B, stream_tone, expect_words[5]);
     reg_write(REG_IRQ_ENABLE, 32'h2);
     u_monitor.irq_allowed = 1'b1;
     write_after_conversion(REG_SEARCH, 32'h8000_0000 | (1 << 25) | (1 << 24) | (stream_seeds << 10) | (main_seed - 2),
@@ -1032,7 +1058,7 @@ module ocm_tb;
     reg_expect(REG_IRQ_STATUS, 32'h7, "code_done, search_done and overrun");
     reg_expect(REG_STATUS, 32'h1, "capture and search finished");
 
-    identify_stream(1, 1, expect_words[5] + 8, residue, position, snap_index);
+    identify_stream(1, 1, expect_words[5], residue, position, snap_index);
     entry = capture_base + 2 * stream_seeds * (residue * stream_count + position - stream_low);
     if (modulo(snap_index - int'(expect_words[entry + 4])) != modulo(snap_index + int'(expect_words[3]) - position))
       fail("model table and true phase differ");
@@ -1061,7 +1087,7 @@ module ocm_tb;
     main_seed = expect_words[4];
 
     start_chip();
-    write_after_conversion(REG_TONE_WORD_A, QUARTER_TONE, expect_words[5]);
+    write_after_conversion(REG_TONE_WORD_A, stream_tone, expect_words[5]);
     reg_write(REG_IRQ_ENABLE, 32'h2);
     u_monitor.irq_allowed = 1'b1;
     write_after_conversion(REG_SEARCH, 32'h8000_0000 | (1 << 25) | (1 << 10) | main_seed, expect_words[6]);
