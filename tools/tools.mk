@@ -12,6 +12,11 @@ LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 # The kit's pad LEF ends without END LIBRARY (ODB-9700), which is harmless.
 LAYOUT_STRICT = laypnr -no_splash --no-guess --allow ODB-9700 -threads $(THREADS) -exit
 
+# The global router's last full route must end with no overflow in its congestion table, and no later
+# incremental route may report any (GRT-9010).
+ROUTE_OVERFLOW = awk '/GRT-9010/ { warned = NR } /^Total / { table = NR; overflow = $$NF } \
+	END { exit !(table && overflow == 0 && warned < table) }'
+
 # A check script (CHECK_SCRIPT) runs under the strict rules through the hook, and judges the timer's findings
 # itself (STA-9764 is one of them).
 LAYOUT_CHECK = laypnr -no_splash --no-guess --allow ODB-9700,STA-9764 -threads $(THREADS) -exit tools/check_hook.tcl
