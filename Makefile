@@ -13,7 +13,8 @@ FLOW_DIR = build/flow
 export FLOW_BUILD = $(FLOW_DIR)
 
 .PHONY: replay-latency bench all synth outline floorplan scan pdn global-place place timing picture check-constraints \
-	check-floorplan check-tests ci-flow equiv signoff-early ci clean
+	check-floorplan check-tests ci-flow equiv signoff-early ci clean scan-chains clock-tree repair-timing global-route \
+	detail-route final gds check-chains routed-picture
 
 all: place picture
 
@@ -53,6 +54,69 @@ $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow
 
 $(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_global_place.odb flow/detail_place.tcl $(LIBRARIES)
 	$(LAYOUT) flow/detail_place.tcl > $(FLOW_DIR)/5_detail_place.log 2>&1 || (tail -20 $(FLOW_DIR)/5_detail_place.log; false)
+
+# stages after detailed placement; each restarts from the database of the stage before
+FINAL_DIR = $(FLOW_DIR)/final
+BACK_END = flow/corners.tcl flow/settings.tcl $(CONSTRAINTS)
+
+scan-chains: $(FLOW_DIR)/6_scan_stitch.odb
+clock-tree: $(FLOW_DIR)/7_clock_tree.odb
+repair-timing: $(FLOW_DIR)/8_repair_timing.odb
+global-route: $(FLOW_DIR)/9_global_route.odb
+detail-route: $(FLOW_DIR)/10_detail_route.odb
+final: $(FINAL_DIR)/taranto_ocm.def
+gds: $(FINAL_DIR)/taranto_ocm.gds
+
+$(FLOW_DIR)/6_scan_stitch.odb: $(FLOW_DIR)/5_detail_place.odb flow/scan_stitch.tcl $(LIBRARIES)
+	$(LAYOUT) flow/scan_stitch.tcl > $(FLOW_DIR)/6_scan_stitch.log 2>&1 || (tail -20 $(FLOW_DIR)/6_scan_stitch.log; false)
+
+$(FLOW_DIR)/7_clock_tree.odb: $(FLOW_DIR)/6_scan_stitch.odb flow/clock_tree.tcl $(BACK_END)
+	$(LAYOUT) flow/clock_tree.tcl > $(FLOW_DIR)/7_clock_tree.log 2>&1 || (tail -20 $(FLOW_DIR)/7_clock_tree.log; false)
+
+$(FLOW_DIR)/8_repair_timing.odb: $(FLOW_DIR)/7_clock_tree.odb flow/repair_timing.tcl $(BACK_END)
+	$(LAYOUT) flow/repair_timing.tcl > $(FLOW_DIR)/8_repair_timing.log 2>&1 || (tail -20 $(FLOW_DIR)/8_repair_timing.log; false)
+
+$(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/8_repair_timing.odb flow/global_route.tcl $(BACK_END)
+	$(LAYOUT) flow/global_route.tcl > $(FLOW_DIR)/9_global_route.log 2>&1 || (tail -20 $(FLOW_DIR)/9_global_route.log; false)
+	$(ROUTE_OVERFLOW) $(FLOW_DIR)/9_global_route.log || (rm -f $@; echo "global routes overflow, see $(FLOW_DIR)/9_congestion.rpt"; false)
+
+$(FLOW_DIR)/10_detail_route.odb: $(FLOW_DIR)/9_global_route.odb flow/detail_route.tcl $(BACK_END)
+	$(LAYOUT) flow/detail_route.tcl > $(FLOW_DIR)/10_detail_route.log 2>&1 || (tail -20 $(FLOW_DIR)/10_detail_route.log; false)
+
+$(FINAL_DIR)/taranto_ocm.def: $(FLOW_DIR)/10_detail_route.odb flow/final.tcl $(BACK_END)
+	$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/11_final.log 2>&1 || (tail -20 $(FLOW_DIR)/11_final.log; false)
+	head -4 $(FLOW_DIR)/11_final_timing.txt
+
+# The GDS takes the cells' own layouts, then fill and the kit's seal ring, whose metal lies within 37 um of
+# its outer edge. The ring therefore starts 47 um outside the die, 10 um clear of the pads.
+SEAL_MARGIN = 47
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(FINAL_DIR)/taranto_ocm.gds: $(FINAL_DIR)/taranto_ocm.def flow/stream_gds.py flow/fill_gds.py
+	STREAM_DEF=$< STREAM_GDS=$(FINAL_DIR)/taranto_ocm_cells.gds klayout -zz -r flow/stream_gds.py \
+		> $(FLOW_DIR)/12_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/12_gds.log; false)
+	FILL_INPUT=$(FINAL_DIR)/taranto_ocm_cells.gds FILL_DEF=$< FILL_OUTPUT=$(FINAL_DIR)/taranto_ocm_filled.gds \
+		klayout -zz -r flow/fill_gds.py >> $(FLOW_DIR)/12_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/12_gds.log; false)
+	side=$$(awk '/^DIEAREA/ { print $$7 / 1000 + 2 * $(SEAL_MARGIN) }' $<) && \
+		PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+		-rd width=$$side -rd height=$$side -rd offset_x=-$(SEAL_MARGIN) -rd offset_y=-$(SEAL_MARGIN) \
+		-rd input=$(abspath $(FINAL_DIR))/taranto_ocm_filled.gds -rd output=$(abspath $@) >> $(FLOW_DIR)/12_gds.log 2>&1
+	grep "mm2 of fill" $(FLOW_DIR)/12_gds.log
+
+# the chains as routed against their record, which the scan shift simulation reads
+check-chains: $(FINAL_DIR)/taranto_ocm.def flow/check_chains.tcl
+	CHECK_DEF=$< CHECK_CHAINS=$(FLOW_DIR)/6_scan_chains.tsv $(LAYOUT) flow/check_chains.tcl > $(FLOW_DIR)/check_chains.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/check_chains.log; false)
+	tail -2 $(FLOW_DIR)/check_chains.log
+
+routed-picture: doc/images/routed.png
+
+doc/images/routed.png: $(FINAL_DIR)/taranto_ocm.def flow/picture.tcl flow/shrink_picture.py
+	mkdir -p doc/images
+	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/routed_picture.log; false)
+	PICTURE_FULL=$(FLOW_DIR)/routed_full.png PICTURE_PNG=$@ klayout -zz -r flow/shrink_picture.py
+	test $$(stat -c %s $@) -lt 300000
 
 timing: $(FLOW_DIR)/5_timing_func.txt $(FLOW_DIR)/5_timing_shift.txt
 	head -3 $^
@@ -115,9 +179,10 @@ equiv: $(FLOW_DIR)/4_global_place.odb
 	sed 's|@LIBERTY@|[$(foreach lib,$(EQUIV_LIBS),"$(lib)",)]|; s|,\]|]|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIVALENCE) --config job.yaml
 
-# sign-off's early checks of the constraints on the globally placed layout
-signoff-early: $(FLOW_DIR)/4_global_place.odb
-	signoff run signoff/taranto_ocm.toml --early $(FLOW_DIR)/4_global_place.def
+# sign-off's early checks of the constraints, on the placed layout with its scan chains, so that the
+# exceptions on the scan ports meet their paths
+signoff-early: $(FLOW_DIR)/6_scan_stitch.odb
+	signoff run signoff/taranto_ocm.toml --early $(FLOW_DIR)/6_scan_stitch.def
 
 # the project's own bench of the replay latency on both ports
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -280,3 +345,16 @@ check-scan-shift-bad: tests/scan_shift_tb.sv tests/scan_sample.py tests/break_ch
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# bus plan measured on the routed layout
+BUS_DIR = build/bus
+BUS_LAYOUT ?= $(firstword $(wildcard $(FINAL_DIR)/taranto_ocm.def) $(FLOW_DIR)/10_detail_route.def)
+
+.PHONY: bus-plan
+
+bus-plan: scripts/bus_plan.py $(LIBRARIES)
+	mkdir -p $(BUS_DIR)
+	test -f $(BUS_LAYOUT) || { echo "FAIL bus plan: no routed layout $(BUS_LAYOUT)"; exit 1; }
+	openroad -python scripts/bus_plan.py $(BUS_LAYOUT) $(BUS_DIR)/bus_plan.txt > $(BUS_DIR)/bus_plan.log 2>&1 \
+		|| (grep "ERROR\|FLAG" $(BUS_DIR)/bus_plan.log; false)
+	cat $(BUS_DIR)/bus_plan.txt

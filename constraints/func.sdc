@@ -57,6 +57,11 @@ set tester [at_mean_arrival clk]
 set_input_delay {*}$tester -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$tester -min 0.0 [get_ports {scan_in[*]}]
 
+# The library checks a scan data pin whatever the scan enable, so the chain heads still time scan_in against
+# a core period, which the tester's budget exceeds. They get two periods.
+set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
+
 # reset
 # rst_n comes from the board with no relation to any clock. Its paths are bounded to one core period like a
 # crossing. Its release reaches the core and adc domains through reset synchronizers and the spi domain only

@@ -9,3 +9,18 @@ set macro_halo 10.0
 set signal_layers Metal1-Metal5
 set placement_density 0.6
 set layout_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# clock tree
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_skew 0.1
+set sram_clock_balance 0.1
+
+# repair after the tree
+set setup_margin 0.1
+set hold_margin 0.15
+
+# routing
+set routing_adjustments {Metal1 0.3 Metal2 0.0 Metal3 0.15 Metal4 0.0 Metal5 0.05}
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 3600

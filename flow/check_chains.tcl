@@ -1,0 +1,100 @@
+source flow/libraries.tcl
+source flow/views.tcl
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set failures {}
+
+proc fail {text} {
+  lappend ::failures $text
+}
+
+# scan loads of a net, through the buffers and inverter pairs that repair put on it; an inverted one fails
+proc next_load {net {inverted 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf_|dlygate|inv_)} $master -> kind]} {
+      set output [lindex [lmap other [$inst getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+      lappend found {*}[next_load [$output getNet] [expr {$inverted ^ ($kind eq "inv_")}]]
+    } elseif {[[$iterm getMTerm] getName] eq "SCD" || [string match scan_out_gate_* [$inst getName]]} {
+      if {$inverted} {
+        fail "[$inst getName] takes its scan data inverted"
+      }
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# recorded chains
+set recorded {}
+set channel [open $::env(CHECK_CHAINS)]
+gets $channel
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] chain position instance edge
+  dict lappend recorded $chain $instance
+}
+close $channel
+
+# traced chains, scan_in pad to scan_out pad
+set seen {}
+set lengths {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set net [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
+  set order {}
+  while {1} {
+    set loads [next_load $net]
+    if {[llength $loads] != 1} {
+      fail "chain $chain: [llength $loads] scan loads after [expr {[llength $order] ? [lindex $order end] : "scan_in"}]"
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[string match scan_out_gate_* [$inst getName]]} {
+      set pad_net [[$inst findITerm X] getNet]
+      if {[lsearch [lmap iterm [$pad_net getITerms] { [$iterm getInst] getName }] u_pad_scan_out_$chain] < 0} {
+        fail "chain $chain ends at [$inst getName], which does not drive scan_out\[$chain\]"
+      }
+      break
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $seen $name]} {
+      fail "chain $chain passes [$inst getName] twice"
+      break
+    }
+    dict set seen $name $chain
+    lappend order $name
+    set net [[$inst findITerm Q] getNet]
+  }
+  lappend lengths [llength $order]
+  if {![dict exists $recorded $chain] || [dict get $recorded $chain] ne $order} {
+    fail "chain $chain differs from its record"
+  }
+  if {[llength $order] && [string match *.stage1* [lindex $order end]]} {
+    fail "chain $chain ends on the synchronizer stage [lindex $order end]"
+  }
+}
+
+# every flop on a chain, and the chains balanced
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr flops
+    if {![dict exists $seen [string map {\\ {}} [$inst getName]]]} {
+      fail "[$inst getName] is on no chain"
+    }
+  }
+}
+if {$flops == 0 || [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "chain lengths [join $lengths { }] for $flops scan flops"
+}
+
+puts "chains [join $lengths { }], $flops scan flops"
+if {[llength $failures]} {
+  puts [join [lrange $failures 0 19] \n]
+  puts "FAIL chains: [llength $failures] found"
+  exit 1
+}
+puts "PASS chains"

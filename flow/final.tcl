@@ -1,0 +1,54 @@
+source flow/corners.tcl
+read_db $::env(FLOW_BUILD)/10_detail_route.odb
+set ::clock_tree_built 1
+read_sdc -mode func constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+source $platform/setRC.tcl
+
+# hand-off views, written ahead of extraction, which drops the router's patches
+set final $::env(FLOW_BUILD)/final
+file mkdir $final
+write_def $final/taranto_ocm.def
+write_verilog $final/taranto_ocm.v
+write_db $final/taranto_ocm.odb
+
+# timing on extracted wires
+# The rules give nominal wires. Sign-off widens them by about 11% towards each corner, so slow slacks read
+# a little better here than there. The port nets join their pads by the overlap of pin shapes alone, which
+# extraction counts as open.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $final/taranto_ocm.spef
+read_spef $final/taranto_ocm.spef
+
+set report [open $::env(FLOW_BUILD)/11_final_timing.txt w]
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  puts $report [format "%s: setup wns %.3f ns tns %.3f ns, hold wns %.3f ns tns %.3f ns" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+
+# clock latency and skew at the registers of each clock, slow corner of the functional mode
+foreach clock {clk adc_a_dclk adc_b_dclk spi_sclk} {
+  set arrivals [lmap pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+  }]
+  puts $report [format "%s: %d register clock pins, latency %.3f to %.3f ns, mean %.3f ns" $clock [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+}
+
+set cells 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [string match sg13g2_fill_* [$master getName]]} continue
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+}
+set core [[ord::get_db_block] getCoreArea]
+puts $report [format "cells %d, cell area %.0f um2, %.1f%% of the core with the SRAMs" $cells $area \
+  [expr {100 * ($area + 734760.0) / ([$core dx] * [$core dy] / 1e6)}]]
+close $report
+
+report_clock_skew -scenes func_slow >> $::env(FLOW_BUILD)/11_final_timing.txt
+report_checks -path_delay max -group_path_count 3 -scenes func_slow -digits 3 >> $::env(FLOW_BUILD)/11_final_timing.txt
+report_checks -path_delay min -group_path_count 3 -scenes shift_slow -digits 3 >> $::env(FLOW_BUILD)/11_final_timing.txt
