@@ -21,23 +21,25 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/environment.sdc
-source /opt/signoff/sdc.tcl
+
+# Port budgets count from the clock's edge at its pin, as the board sees it, so the clock tree inside the chip
+# is part of each path.
 
 # adc port a
-set adc_a_outside [at_mean_arrival adc_a_dclk]
+set adc_a_outside {-clock adc_a_dclk}
 set_input_delay {*}$adc_a_outside -max 250.0 [get_ports {adc_a_data[*]}]
 set_input_delay {*}$adc_a_outside -min 0.0 [get_ports {adc_a_data[*]}]
 
 # adc port b
-set adc_b_outside [at_mean_arrival adc_b_dclk]
+set adc_b_outside {-clock adc_b_dclk}
 set_input_delay {*}$adc_b_outside -max 250.0 [get_ports {adc_b_data[*]}]
 set_input_delay {*}$adc_b_outside -min 0.0 [get_ports {adc_b_data[*]}]
 
 # spi
 # The host launches mosi and cs_n on the falling sclk edge and the chip samples on the next rising edge.
-# The chip launches miso on a rising edge and the host captures it one full period later. cs_n also clears
-# the bit counter and shift registers asynchronously, and the same budget times their recovery and removal.
-set spi_outside [at_mean_arrival spi_sclk]
+# The chip launches miso on a rising edge and the host captures it one full period later. cs_n also sets
+# the start flag asynchronously, and the same budget times its recovery and removal against the falling edge.
+set spi_outside {-clock spi_sclk}
 set_input_delay {*}$spi_outside -clock_fall -max 18.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi_outside -clock_fall -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$spi_outside -max 20.0 [get_ports spi_miso]
@@ -53,7 +55,7 @@ set_false_path -to [get_ports {irq alarm}]
 # scan_in reaches only scan data pins, which scan_en shuts in this mode. It keeps the tester's budget of the
 # shift mode, so that every input is constrained. The chain tails reach scan_out only in test mode, so the
 # outputs stay low here and need no budget.
-set tester [at_mean_arrival clk]
+set tester {-clock clk}
 set_input_delay {*}$tester -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$tester -min 0.0 [get_ports {scan_in[*]}]
 

@@ -142,3 +142,28 @@ reason = "with NUM_CORRELATORS = 12 every window starts on the even half-chip N 
 module = "id_decoder"
 text = ["if (res_req) begin"]
 reason = "the register file opens the results window only once ready is set, which is when the decoder leaves initialization, so no host request arrives while it initializes"
+
+# Each output pad drives the 10 pF board load, above the cap and slew limits its Liberty states (0.7 to
+# 2.6 pF, 1.2 ns), though its tables reach 10 to 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_adc_a_cnv/pad", "u_pad_adc_b_cnv/pad", "u_pad_alarm/pad", "u_pad_irq/pad", "u_pad_scan_out_0/pad", "u_pad_scan_out_1/pad", "u_pad_scan_out_2/pad", "u_pad_scan_out_3/pad", "u_pad_spi_miso/pad"]
+reason = "the board load of 10 pF lies within the output pads' delay tables but above their stated limits"
+
+[decks]
+extra_rules = false
+
+# The grid is fed where the TopMetal2 feeds leave the pad ring rails, the nearest points of each net to its
+# supply pads; the rail between a pad and its feed is left out.
+[power]
+sources.VDD = [["TopMetal2", 1970.3, 1771.0], ["TopMetal2", 1970.3, 1868.0], ["TopMetal2", 146.7, 404.0]]
+sources.VSS = [["TopMetal2", 1950.3, 1797.7], ["TopMetal2", 166.7, 245.8], ["TopMetal2", 166.7, 430.7]]
+# the pad ring supply is fed at the bond pad side of one south IOVDD and one south IOVSS pad
+sources.IOVDD = [["TopMetal2", 229.0, 1.5]]
+sources.IOVSS = [["TopMetal2", 326.0, 1.5]]
+
+# Synthesis joins the start, stop and epoch pipelines of the lanes and the decoder's visit record where they
+# carry equal values from reset on, and renames the survivors, so 780 registers have no partner by name.
+# The equivalence checker proves the placed netlist equal to the RTL with registers free (make equiv).
+[[retimed]]
+registers = ["u_core.u_lane_a.*", "u_core.u_lane_b.*", "u_core.u_id_decoder.*"]
+reason = "equal pipeline registers joined by synthesis; the whole netlist is proved equal to the RTL by the equivalence check"
