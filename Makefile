@@ -12,7 +12,7 @@ NETLIST = $(SYNTH_DIR)/taranto_ocm.v
 FLOW_DIR = build/flow
 export FLOW_BUILD = $(FLOW_DIR)
 
-.PHONY: replay-latency bench all synth outline floorplan scan pdn global-place place timing picture check-constraints \
+.PHONY: replay-latency bench signoff all synth outline floorplan scan pdn global-place place timing picture check-constraints \
 	check-floorplan check-tests ci-flow equiv signoff-early ci clean scan-chains clock-tree repair-timing global-route \
 	detail-route final gds check-chains routed-picture
 
@@ -200,7 +200,12 @@ replay-latency:
 
 # sign-off's function checks, in a folder of their own
 bench:
-	signoff run signoff/taranto_ocm.toml --only lock,design,bench --out build/signoff_bench
+	signoff run signoff/taranto_ocm.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
+
+# every stage to the filled GDS, the whole sign-off run, then the project's own checks
+signoff: gds
+	signoff run signoff/taranto_ocm.toml
+	$(MAKE) checks replay-latency bus-plan check-chains
 
 ci:
 	bash scripts/run_ci.sh bench replay-latency ci-flow equiv signoff-early

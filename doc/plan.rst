@@ -1043,3 +1043,11 @@ The search time of one code is then ``ceil(2046 / N) x 512`` cycles, and the sea
    * - SRAM outputs
      - 8.42 ns less the derated clock-to-output delay
      - 2.5 ns (context), 1.4 ns (snapshot), 2.7 ns (results)
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``c1d2dc1`` with ``NUM_CORRELATORS`` = 12.
+The outline derived from that netlist is fixed: a core of 1,632.96 um square (2,666,558 um2) and a die of
+2,117 um square (4,481,689 um2), with 18 pads on each edge.
+A later change of the RTL needs a reason from a report, a review or a failing test.

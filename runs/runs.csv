@@ -3,3 +3,5 @@ r01,598d62e+,synthesis,16,41636,757823,,-1.518,-301.6,,,,r01_first_synthesis.rst
 r02,cf3935b,synthesis,12,36567,671011,52.7,-0.33,,,,,r01_first_synthesis.rst
 r03,cf3935b,detailed placement,12,36567,671011,58.2,-1.51,-103.8,-0.60,,,r03_spi_inputs.rst
 r04,e4358d6,detailed placement,12,36567,671011,58.2,0.300,0.0,-0.62,,,r03_spi_inputs.rst
+r05,637047f,routed and filled GDS,12,44139,855225,59.6,0.057,0.0,-0.450,0,25179,r05_first_full_signoff.rst
+r06,637047f+,routed (timing only),12,,,,1.130,,-1.521,0,,r05_first_full_signoff.rst
