@@ -29,6 +29,22 @@ proc next_load {net {inverted 0}} {
   return $found
 }
 
+# pads that a net drives, through buffers
+proc pads_reached {net} {
+  set pads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match u_pad_* [$inst getName]]} {
+      lappend pads [$inst getName]
+    } elseif {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+      set output [lindex [lmap other [$inst getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+      lappend pads {*}[pads_reached [$output getNet]]
+    }
+  }
+  return $pads
+}
+
 # recorded chains
 set recorded {}
 set channel [open $::env(CHECK_CHAINS)]
@@ -53,8 +69,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
     }
     set inst [[lindex $loads 0] getInst]
     if {[string match scan_out_gate_* [$inst getName]]} {
-      set pad_net [[$inst findITerm X] getNet]
-      if {[lsearch [lmap iterm [$pad_net getITerms] { [$iterm getInst] getName }] u_pad_scan_out_$chain] < 0} {
+      if {[lsearch [pads_reached [[$inst findITerm X] getNet]] u_pad_scan_out_$chain] < 0} {
         fail "chain $chain ends at [$inst getName], which does not drive scan_out\[$chain\]"
       }
       break

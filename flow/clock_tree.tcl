@@ -1,7 +1,6 @@
 source flow/corners.tcl
 read_db $::env(FLOW_BUILD)/6_scan_stitch.odb
-read_sdc -mode func constraints/func.sdc
-read_sdc -mode shift constraints/shift.sdc
+read_modes 0
 source $platform/setRC.tcl
 source flow/settings.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers

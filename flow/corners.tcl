@@ -34,3 +34,15 @@ foreach mode {func shift} {
   }
 }
 set_mode func
+
+# both modes' constraints; behind a built tree every clock is propagated in each mode
+proc read_modes {tree_built} {
+  foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$mode.sdc
+    if {$tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode func
+}

@@ -1,8 +1,6 @@
 source flow/corners.tcl
 read_db $::env(FLOW_BUILD)/9_global_route.odb
-set ::clock_tree_built 1
-read_sdc -mode func constraints/func.sdc
-read_sdc -mode shift constraints/shift.sdc
+read_modes 1
 source $platform/setRC.tcl
 source flow/settings.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers

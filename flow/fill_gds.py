@@ -39,41 +39,43 @@ def edges_of(region, distance):
     return region.sized(microns(distance)) - region.sized(-microns(distance))
 
 
-def pattern(name, tiles, footprint, inset):
-    """A tile cell, the box that it takes with half the space to its neighbours, and its tiles' least
-    distance to that box's edge."""
+def pattern(name, tiles, footprint):
+    """A tile cell and the box that it takes, which adds the space to the next tile on its upper and right
+    sides."""
     cell = layout.create_cell(name)
     for number, box in tiles:
         cell.shapes(layout.layer(number, 22)).insert(box)
-    return cell.cell_index(), footprint, microns(inset)
+    return cell.cell_index(), footprint
 
 
 # Front-end tiles come in a 5.8 x 4.4 um unit: two GatPoly bars across an Activ square, each bar 0.8 um
 # beyond the square at both ends. GatPoly bars alone then fill what the units leave, such as long runs of
 # filler cells, where no Activ square fits between the wells.
-front_end = pattern("fill_front_end", [(1, box_of(1.2, 0.5, 4.6, 3.9)),
-                                       (5, box_of(0.4, 0.4, 5.4, 1.8)), (5, box_of(0.4, 2.6, 5.4, 4.0))],
-                    box_of(0, 0, 5.8, 4.4), 0.4)
-gate_bars = pattern("fill_gatpoly", [(5, box_of(0.4, 0.4, 5.4, 1.8))], box_of(0, 0, 5.8, 2.2), 0.4)
+front_end = pattern("fill_front_end", [(1, box_of(0.8, 0.1, 4.2, 3.5)),
+                                       (5, box_of(0, 0, 5.0, 1.4)), (5, box_of(0, 2.2, 5.0, 3.6))],
+                    box_of(0, 0, 5.8, 4.4))
+gate_bars = pattern("fill_gatpoly", [(5, box_of(0, 0, 5.0, 1.4))], box_of(0, 0, 5.8, 2.2))
 
-# Metal tiles: squares of four microns, then of one micron in what is left. The pad ring holds little
-# Metal2, so Metal2 alone may enter the pads, gets the densest squares, and fills the gaps between its
-# upright wires with bars of 1 x 4 um before the small squares.
+# Metal tiles: squares of four microns, then bars of 1 x 4 um along the layer's wires and squares of one
+# micron in what is left. Metal2 and Metal3 carry most of the core's wire and take the densest tiles, and
+# Metal2, of which the pad ring holds little, may enter the pads.
 metals = {}
-for name, number, space in (("Metal1", 8, 2.0), ("Metal2", 10, 0.8), ("Metal3", 30, 2.0), ("Metal4", 50, 2.0),
-                            ("Metal5", 67, 2.0)):
-    half = space / 2
-    large = pattern("fill_%s_large" % name.lower(), [(number, box_of(half, half, half + 4.0, half + 4.0))],
-                    box_of(0, 0, 4.0 + space, 4.0 + space), half)
+for name, number, space, upright in (("Metal1", 8, 2.0, False), ("Metal2", 10, 0.42, True), ("Metal3", 30, 0.8, False),
+                                     ("Metal4", 50, 2.0, True), ("Metal5", 67, 2.0, False)):
+    large = pattern("fill_%s_large" % name.lower(), [(number, box_of(0, 0, 4.0, 4.0))],
+                    box_of(0, 0, 4.0 + space, 4.0 + space))
     bars = None
-    if name == "Metal2":
-        bars = pattern("fill_metal2_bars", [(number, box_of(0.21, 0.21, 1.21, 4.21))], box_of(0, 0, 1.42, 4.42), 0.21)
-    small = pattern("fill_%s_small" % name.lower(), [(number, box_of(0.3, 0.3, 1.3, 1.3))], box_of(0, 0, 1.6, 1.6), 0.3)
+    if space < 1.0:
+        width, height = (1.0, 4.0) if upright else (4.0, 1.0)
+        bars = pattern("fill_%s_bars" % name.lower(), [(number, box_of(0, 0, width, height))],
+                       box_of(0, 0, width + 0.42, height + 0.42))
+    small = pattern("fill_%s_small" % name.lower(), [(number, box_of(0, 0, 1.0, 1.0))],
+                    box_of(0, 0, 1.42 if bars else 1.6, 1.42 if bars else 1.6))
     metals[name] = (number, large, bars, small)
 top_metals = {}
 for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
-    top_metals[name] = (number, pattern("fill_%s" % name.lower(), [(number, box_of(1.525, 1.525, 6.525, 11.525))],
-                                        box_of(0, 0, 8.05, 13.05), 1.525))
+    top_metals[name] = (number, pattern("fill_%s" % name.lower(), [(number, box_of(0, 0, 5.0, 10.0))],
+                                        box_of(0, 0, 8.05, 13.05)))
 
 # outlines by kind of instance
 pads = pya.Region()
@@ -116,12 +118,12 @@ holders = {}
 
 
 def fill(room, tile, name, probe):
-    """Lays the tile into room, which its inset may overlap, and returns the tiles laid near the probe."""
-    cell_index, footprint, inset = tile
+    """Lays the tile wherever its whole box lies in room, and returns the tiles laid near the probe."""
+    cell_index, footprint = tile
     if name not in holders:
         holders[name] = layout.create_cell(name + "_array")
     holder = holders[name]
-    holder.fill_region(room.sized(inset), cell_index, footprint, pya.Point(0, 0), None, pya.Vector(0, 0), None)
+    holder.fill_region(room, cell_index, footprint, pya.Point(0, 0), None, pya.Vector(0, 0), None)
     placed = pya.Region()
     for index in layout.layer_indexes():
         placed += pya.Region(holder.begin_shapes_rec_overlapping(index, probe))

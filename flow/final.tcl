@@ -1,8 +1,6 @@
 source flow/corners.tcl
 read_db $::env(FLOW_BUILD)/10_detail_route.odb
-set ::clock_tree_built 1
-read_sdc -mode func constraints/func.sdc
-read_sdc -mode shift constraints/shift.sdc
+read_modes 1
 source $platform/setRC.tcl
 
 # hand-off views, written ahead of extraction, which drops the router's patches

@@ -1,8 +1,6 @@
 source flow/corners.tcl
 read_db $::env(FLOW_BUILD)/8_repair_timing.odb
-set ::clock_tree_built 1
-read_sdc -mode func constraints/func.sdc
-read_sdc -mode shift constraints/shift.sdc
+read_modes 1
 source $platform/setRC.tcl
 source flow/settings.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -29,13 +27,13 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -congestion_report_file $::env(FLOW_BUILD)/9_congestion.rpt -verbose
 
 # timing on the global routes
-# Repairs here are routed again at once, before the antenna pass sees the final wires.
+# The repaired netlist is routed anew rather than by increments, which here left overflow near the
+# channel mouth that a whole route clears.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
+global_route -congestion_report_file $::env(FLOW_BUILD)/9_congestion.rpt -verbose
 
 # antennas on the global routes
 repair_antennas sg13g2_antennanp -ratio_margin 30
