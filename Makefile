@@ -278,12 +278,12 @@ check-size-bad: $(FLOW_DIR)/1_floorplan.odb scripts/check_size.py tests/cases/sy
 	grep -q "exceed the ceiling" $(CHECK_DIR)/size_bad.log
 
 # static drop and DC current density of the grid
-# The estimate runs on the placed database with the core supply pads as sources. Sign-off judges the drop
+# The estimate runs on the routed database, with its clock tree, and the core supply pads as sources. Sign-off judges the drop
 # of its own run, so only the current density is taken from its files.
 IR = $(CHECK_DIR)/ir
-IR_DATABASE ?= $(FLOW_DIR)/5_detail_place.odb
+IR_DATABASE ?= $(FINAL_DIR)/taranto_ocm.odb
 SIGNOFF_IR ?= build/signoff/taranto_ocm/ir
-FINAL_DEF ?= $(FLOW_DIR)/final/taranto_ocm.def
+FINAL_DEF ?= $(FINAL_DIR)/taranto_ocm.odb
 
 check-ir: check-ir-estimate check-ir-signoff
 

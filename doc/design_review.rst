@@ -55,7 +55,7 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - The clock entry slot was 24 um wide and led nowhere. Snapshot A covered it and overhung context B1, so the lanes reached the loop unit by a 2.2 mm detour that was sized as 1 mm.
      - serious
      - Macros flush with their pad edges, a 104 um channel between the context pairs that opens north beside snapshot A, and the loop unit placed there.
-     - ``make check-floorplan`` in CI, and the lengths in the bus plan taken from the routed design (the bus plan is planned)
+     - ``make check-floorplan`` in CI, and the lengths in the bus plan taken from a routed layout (``make bus-plan``)
    * - 9
      - 2046 = 4 x 511 + 2, so snapshot word 511 was never written and every four-state replay scored X.
      - moderate
@@ -65,7 +65,7 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - More pad sites face macros or the kept-out corner than there are supply pads, and a route along the east edge inside the core would cross the kept-out corner.
      - moderate
      - Pad wires that face a macro run in the 60 um gap between the pad ring and the core. Supply pads take those sites where possible.
-     - the sign-off routing check, and ``make check-floorplan`` for shapes in the kept-out corner (the routing check waits for a routed layout)
+     - the sign-off routing check, and ``make check-floorplan`` for shapes in the kept-out corner, and the bus plan's check of the routed wires
    * - 11
      - Two decoder writes per channel in an epoch burst keep the single-port results SRAM busy for 256 cycles, and a host read waits 56 SCLK periods.
      - moderate
@@ -95,4 +95,4 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - Scan capture between clock domains was untimed in both modes.
      - moderate
      - Mode shift holds ``test_mode`` = 1, leaves ``scan_en`` free and has no asynchronous clock exceptions, so shift and capture paths, crossings included, are timed for setup and hold.
-     - timing in mode shift, at placement (+4.17 ns setup, run r04); sign-off timing waits for a routed layout
+     - sign-off timing in mode shift at every corner (setup +1.722 ns, hold +0.067 ns, run r07)
