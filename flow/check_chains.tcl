@@ -29,17 +29,17 @@ proc next_load {net {inverted 0}} {
   return $found
 }
 
-# pads that a net drives, through buffers
-proc pads_reached {net} {
+# pads that a net drives, through buffers and inverter pairs
+proc pads_reached {net {inverted 0}} {
   set pads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match u_pad_* [$inst getName]]} {
+    if {[string match u_pad_* [$inst getName]] && !$inverted} {
       lappend pads [$inst getName]
-    } elseif {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^sg13g2_(buf_|dlygate|inv_)} [[$inst getMaster] getName] -> kind]} {
       set output [lindex [lmap other [$inst getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
-      lappend pads {*}[pads_reached [$output getNet]]
+      lappend pads {*}[pads_reached [$output getNet] [expr {$inverted ^ ($kind eq "inv_")}]]
     }
   }
   return $pads

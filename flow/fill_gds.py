@@ -118,12 +118,14 @@ holders = {}
 
 
 def fill(room, tile, name, probe):
-    """Lays the tile wherever its whole box lies in room, and returns the tiles laid near the probe."""
+    """Lays the tile wherever its whole box lies in room, on a grid set for each piece of the room, and
+    returns the tiles laid near the probe. Pieces of a room stand at least twice the clearance apart, so
+    tiles of different grids keep their spacing."""
     cell_index, footprint = tile
     if name not in holders:
         holders[name] = layout.create_cell(name + "_array")
     holder = holders[name]
-    holder.fill_region(room, cell_index, footprint, pya.Point(0, 0), None, pya.Vector(0, 0), None)
+    holder.fill_region(room, cell_index, footprint, None, None, pya.Vector(0, 0), None)
     placed = pya.Region()
     for index in layout.layer_indexes():
         placed += pya.Region(holder.begin_shapes_rec_overlapping(index, probe))
