@@ -63,3 +63,10 @@ its DC limit) and with sign-off's currents (worst via at 57% of its limit).
 The same estimate on the placed database, before the clock tree, reads 5.31% and via stacks over their
 limit at the clock gates, which is why the check now reads the routed database.
 The kit's extra DRC rules were left out of the run for time, as a release run above 10,000 cells does.
+
+Run r08 (commit 6ee7e60) streamed the same routed layout again with the fill on a grid for each piece of the
+room and ran only the drc and lvs checks.
+DRC ran 591 rules with density and found no marker, and LVS compared 125,263 instances, 45,593 nets and 50
+ports with no open, short or port fault (``excerpts/r08_drc_lvs.txt``).
+The drc row is removed from the pending list.
+The other checks of r07 were not run again on this GDS.

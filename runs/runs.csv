@@ -6,3 +6,4 @@ r04,e4358d6,detailed placement,12,36567,671011,58.2,0.300,0.0,-0.62,,,r03_spi_in
 r05,637047f,routed and filled GDS,12,44139,855225,59.6,0.057,0.0,-0.450,0,25179,r05_first_full_signoff.rst
 r06,637047f+,routed (timing only),12,,,,1.130,,-1.521,0,,r05_first_full_signoff.rst
 r07,dc0e8fd,routed and filled GDS,12,45092,864741,60.0,1.081,0.0,0.067,0,2,r07_second_full_signoff.rst
+r08,6ee7e60,filled GDS (drc and lvs only),12,45097,864778,60.0,,,,0,0,r07_second_full_signoff.rst
