@@ -50,7 +50,7 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - The search goal of 65,536 cycles holds only for 16 or more correlators, yet the sizing rule may choose 12 to 15. At 24 it accepts a search 49% slower than the count allows, and one idle cycle between codes also misses it.
      - serious
      - The goal is ceil(2046 / N) x 512 for the chosen N, locked with it. Codes follow each other with no idle cycle, and the peak detector holds two results. The floor of N stays at 12, since 12 to 24 correlators are accepted with the search time in inverse proportion.
-     - ``FIGURE search_cycles`` from ``+test=workload`` against the locked goal: 87,552 cycles at 12 correlators, against a goal locked at 65,536 for 16 (open, see ``signoff/pending``)
+     - ``FIGURE search_cycles`` from ``+test=workload`` against the locked goal: 87,552 cycles at 12 correlators, against the goal locked at 87,552 for the chosen 12
    * - 8
      - The clock entry slot was 24 um wide and led nowhere. Snapshot A covered it and overhung context B1, so the lanes reached the loop unit by a 2.2 mm detour that was sized as 1 mm.
      - serious

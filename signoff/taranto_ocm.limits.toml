@@ -82,7 +82,12 @@ name = "spi_miso"
 modes = ["func"]
 output_ns = [0.0, 20.0]
 
-# one code at NUM_CORRELATORS = 16, ceil(2046 / 16) x 512 cycles
+# one code at NUM_CORRELATORS = 12, ceil(2046 / 12) x 512 cycles
 [[goal]]
 figure = "bench_search_cycles"
-max = 65536
+max = 87552
+
+# outline fixed at RTL freeze: die 2,117 um square
+[[goal]]
+figure = "die_area_um2"
+max = 4481689
