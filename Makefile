@@ -46,7 +46,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) $(LIBRARIES) $(CONSTRAINTS) flow/floorpl
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl $(LIBRARIES)
 	$(LAYOUT) flow/scan.tcl > $(FLOW_DIR)/2_scan.log 2>&1 || (tail -20 $(FLOW_DIR)/2_scan.log; false)
 
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl $(LIBRARIES)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl flow/pad_straps.tcl $(LIBRARIES)
 	$(LAYOUT) flow/pdn.tcl > $(FLOW_DIR)/3_pdn.log 2>&1 || (tail -20 $(FLOW_DIR)/3_pdn.log; false)
 
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/settings.tcl $(LIBRARIES) $(CONSTRAINTS)
@@ -282,6 +282,7 @@ check-size-bad: $(FLOW_DIR)/1_floorplan.odb scripts/check_size.py tests/cases/sy
 # of its own run, so only the current density is taken from its files.
 IR = $(CHECK_DIR)/ir
 IR_DATABASE ?= $(FINAL_DIR)/taranto_ocm.odb
+IR_SOURCES ?= $(FLOW_DIR)/3_pad_sources.txt
 SIGNOFF_IR ?= build/signoff/taranto_ocm/ir
 FINAL_DEF ?= $(FINAL_DIR)/taranto_ocm.odb
 
@@ -289,7 +290,7 @@ check-ir: check-ir-estimate check-ir-signoff
 
 check-ir-estimate: $(IR_DATABASE) scripts/ir_estimate.tcl scripts/supply_geometry.tcl scripts/check_ir.py
 	mkdir -p $(IR)
-	IR_DATABASE=$(IR_DATABASE) IR_OUT=$(IR) $(LAYOUT) scripts/ir_estimate.tcl > $(IR)/estimate.log 2>&1 \
+	IR_DATABASE=$(IR_DATABASE) IR_SOURCES=$(IR_SOURCES) IR_OUT=$(IR) $(LAYOUT) scripts/ir_estimate.tcl > $(IR)/estimate.log 2>&1 \
 		|| (tail -20 $(IR)/estimate.log; false)
 	IR_DATABASE=$(IR_DATABASE) IR_GEOMETRY=$(IR)/geometry.csv $(LAYOUT) scripts/supply_geometry.tcl \
 		> $(IR)/geometry.log 2>&1 || (tail -20 $(IR)/geometry.log; false)
