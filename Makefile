@@ -205,7 +205,7 @@ bench:
 # every stage to the filled GDS, the whole sign-off run, then the project's own checks
 signoff: gds
 	signoff run signoff/taranto_ocm.toml
-	$(MAKE) checks replay-latency bus-plan check-chains
+	$(MAKE) checks replay-latency replay-latency-netlist bus-plan check-chains
 
 ci:
 	bash scripts/run_ci.sh bench replay-latency ci-flow equiv signoff-early
@@ -224,9 +224,10 @@ SIM_MODELS = tests/models/kit_cells.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavior
 .PHONY: checks checks-bad check-four-state check-four-state-bad check-tm2-spacing check-tm2-spacing-bad check-ir \
 	check-ir-estimate check-ir-signoff check-ir-bad check-size check-size-bad check-scan-shift check-scan-shift-bad
 
-checks: check-four-state check-tm2-spacing check-size check-ir check-scan-shift checks-bad
+checks: check-four-state check-tm2-spacing check-size check-ir check-scan-shift check-scan-capture checks-bad
 
-checks-bad: check-four-state-bad check-tm2-spacing-bad check-size-bad check-ir-bad check-scan-shift-bad
+checks-bad: check-four-state-bad check-tm2-spacing-bad check-size-bad check-ir-bad check-scan-shift-bad \
+	check-scan-capture-bad
 
 # no control output unknown after reset, on the RTL and the synthesized netlist
 FOUR_STATE = $(CHECK_DIR)/four_state
@@ -364,3 +365,81 @@ bus-plan: scripts/bus_plan.py $(LIBRARIES)
 	openroad -python scripts/bus_plan.py $(BUS_LAYOUT) $(BUS_DIR)/bus_plan.txt > $(BUS_DIR)/bus_plan.log 2>&1 \
 		|| (grep "ERROR\|FLAG" $(BUS_DIR)/bus_plan.log; false)
 	cat $(BUS_DIR)/bus_plan.txt
+
+# capture through the chains of the stitched netlist, against the same netlist's next state from a state written
+# straight into every flop
+SCAN_CAPTURE = $(CHECK_DIR)/scan_capture
+CAPTURE_PATTERNS ?= 4
+CAPTURE_FILES = tests/scan_capture_tb.sv scripts/capture_patterns.py scripts/compare_capture.py scripts/liberty_cells.py
+
+.PHONY: check-scan-capture check-scan-capture-bad replay-latency-netlist replay-latency-netlist-bad
+
+# both runs of one pattern set: folder, chain record
+define capture_runs
+	python3 scripts/capture_patterns.py $(2) $(SCAN_NETLIST) $(SCAN_CAPTURE)/cells.v $(1) --patterns $(CAPTURE_PATTERNS) \
+		--macro-models $(SRAM_MODELS)
+	for mode in chains deposit; do \
+		$(SIMULATE) +define+FUNCTIONAL +incdir+$(1) +mode=$$mode +patterns=$(1)/patterns.mem +inputs=$(1)/inputs.mem \
+			+out=$(1)/$$mode.txt $(SCAN_CAPTURE)/cells.v $(SIM_MODELS) $(SCAN_NETLIST) tests/scan_capture_tb.sv \
+			--top scan_capture_tb > $(1)/$$mode.log 2>&1 || { tail -20 $(1)/$$mode.log; exit 1; }; \
+	done
+endef
+
+check-scan-capture: $(CAPTURE_FILES)
+	mkdir -p $(SCAN_CAPTURE)
+	test -f $(SCAN_NETLIST) -a -f $(SCAN_CHAINS) || { echo "FAIL scan capture: no stitched netlist and chain list"; exit 1; }
+	python3 scripts/liberty_cells.py $(CELL_LIBERTY) $(SCAN_CAPTURE)/cells.v tests/models/kit_cells.v $(SCAN_NETLIST)
+	$(call capture_runs,$(SCAN_CAPTURE),$(SCAN_CHAINS))
+	python3 scripts/compare_capture.py $(SCAN_CAPTURE)/flops.tsv $(SCAN_CAPTURE)/patterns.mem $(SCAN_CAPTURE)/chains.txt \
+		$(SCAN_CAPTURE)/deposit.txt $(SCAN_CAPTURE)/report.tsv | tee $(SCAN_CAPTURE)/compare.log
+	grep -q "^SCAN CAPTURE PASS" $(SCAN_CAPTURE)/compare.log
+
+# The same netlist with two flops of different chains traded in the chain record must fail, although the
+# shift lengths, and so the scan shift check, do not change.
+CAPTURE_SWAP = $(SCAN_CAPTURE)/swap
+
+check-scan-capture-bad: $(CAPTURE_FILES) tests/swap_flops.py tests/cases/scan_capture_swap.txt
+	mkdir -p $(CAPTURE_SWAP)
+	test -f $(SCAN_NETLIST) -a -f $(SCAN_CHAINS) || { echo "FAIL scan capture: no stitched netlist and chain list"; exit 1; }
+	python3 scripts/liberty_cells.py $(CELL_LIBERTY) $(SCAN_CAPTURE)/cells.v tests/models/kit_cells.v $(SCAN_NETLIST)
+	python3 tests/swap_flops.py $(SCAN_CHAINS) tests/cases/scan_capture_swap.txt $(CAPTURE_SWAP)/scan_chains.tsv
+	$(call capture_runs,$(CAPTURE_SWAP),$(CAPTURE_SWAP)/scan_chains.tsv)
+	! python3 scripts/compare_capture.py $(CAPTURE_SWAP)/flops.tsv $(CAPTURE_SWAP)/patterns.mem $(CAPTURE_SWAP)/chains.txt \
+		$(CAPTURE_SWAP)/deposit.txt $(CAPTURE_SWAP)/report.tsv > $(CAPTURE_SWAP)/compare.log
+	cat $(CAPTURE_SWAP)/compare.log
+	grep -q "^SCAN CAPTURE FAIL" $(CAPTURE_SWAP)/compare.log
+	grep -q "chain 0 position 700 .* loads" $(CAPTURE_SWAP)/compare.log
+	grep -q "chain 2 position 1300 .* loads" $(CAPTURE_SWAP)/compare.log
+
+# replay latency on the routed netlist, measured at the same macro pins and correlator input registers as the
+# RTL bench of replay-latency
+REPLAY_NETLIST ?= $(FINAL_DIR)/taranto_ocm.v
+REPLAY_NETLIST_DIR = build/tests/replay_netlist
+REPLAY_NETLIST_BENCH = tb/spi_host.sv tests/replay_latency_tb.sv tests/replay_latency_netlist_tb.sv
+
+# the simulation of one netlist: folder, netlist
+replay_netlist_sim = $(SIMULATE) +define+FUNCTIONAL +define+REPLAY_PROBE_ONLY +incdir+$(1) rtl/ocm_pkg.sv $(1)/cells.v \
+	$(SIM_MODELS) $(2) $(REPLAY_NETLIST_BENCH) --top replay_latency_netlist_tb > $(1)/replay_latency.log 2>&1
+
+replay-latency-netlist: $(REPLAY_NETLIST_BENCH) scripts/replay_taps.py scripts/liberty_cells.py
+	mkdir -p $(REPLAY_NETLIST_DIR)
+	test -f $(REPLAY_NETLIST) || { echo "FAIL replay latency: no netlist $(REPLAY_NETLIST)"; exit 1; }
+	python3 scripts/liberty_cells.py $(CELL_LIBERTY) $(REPLAY_NETLIST_DIR)/cells.v tests/models/kit_cells.v $(REPLAY_NETLIST)
+	python3 scripts/replay_taps.py $(REPLAY_NETLIST) $(REPLAY_NETLIST_DIR)/replay_taps.svh
+	$(call replay_netlist_sim,$(REPLAY_NETLIST_DIR),$(REPLAY_NETLIST)) || (tail -20 $(REPLAY_NETLIST_DIR)/replay_latency.log; false)
+	grep "^REPLAY LATENCY" $(REPLAY_NETLIST_DIR)/replay_latency.log
+	grep -q "^REPLAY LATENCY PASS" $(REPLAY_NETLIST_DIR)/replay_latency.log
+
+# A copy whose port B station registers load straight from the macro, one cycle early, must fail.
+REPLAY_BYPASS = $(REPLAY_NETLIST_DIR)/bypass
+
+replay-latency-netlist-bad: $(REPLAY_NETLIST_BENCH) scripts/replay_taps.py scripts/liberty_cells.py tests/bypass_station.py
+	mkdir -p $(REPLAY_BYPASS)
+	test -f $(REPLAY_NETLIST) || { echo "FAIL replay latency: no netlist $(REPLAY_NETLIST)"; exit 1; }
+	python3 tests/bypass_station.py $(REPLAY_NETLIST) b $(REPLAY_BYPASS)/taranto_ocm.v
+	python3 scripts/liberty_cells.py $(CELL_LIBERTY) $(REPLAY_BYPASS)/cells.v tests/models/kit_cells.v $(REPLAY_BYPASS)/taranto_ocm.v
+	python3 scripts/replay_taps.py $(REPLAY_BYPASS)/taranto_ocm.v $(REPLAY_BYPASS)/replay_taps.svh
+	! $(call replay_netlist_sim,$(REPLAY_BYPASS),$(REPLAY_BYPASS)/taranto_ocm.v)
+	grep "^REPLAY LATENCY" $(REPLAY_BYPASS)/replay_latency.log
+	grep -q "^REPLAY LATENCY netlist port B = 3 cycles" $(REPLAY_BYPASS)/replay_latency.log
+	grep -q "^REPLAY LATENCY FAIL" $(REPLAY_BYPASS)/replay_latency.log

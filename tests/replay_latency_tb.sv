@@ -1,10 +1,121 @@
 `timescale 1ns/1ps
 
+// reads are taken at the snapshot macro pins and arrivals at the correlator input registers, which the RTL and
+// the routed netlist both have, so the two benches measure the same path
+module replay_probe #(
+  parameter int CORRELATORS = 12,
+  parameter int WORDS = 512,
+  parameter int LIMIT_CYCLES = 4
+) (
+  input logic                      clk,
+  input logic                      measuring,
+  input logic                      port,
+  input logic [1:0]                read,
+  input logic [17:0]               address,
+  input logic [CORRELATORS-1:0]    valid,
+  input logic [CORRELATORS*32-1:0] words
+);
+
+  // low half of every word carries its own address, so each word is recognised at the correlators
+  function automatic logic [31:0] tag_of(input int port, input int word);
+    return {4'(port + 1), 3'd0, 9'(word), 7'd0, 9'(word)};
+  endfunction
+
+  // both probes see a register one edge after it was loaded, so the difference of their cycles is the latency
+  longint cycle = 0;
+  longint issued [0:WORDS-1];
+  int latency_seen [0:1][0:CORRELATORS-1];
+  int arrivals [0:1][0:CORRELATORS-1];
+  int errors = 0;
+
+  initial
+    foreach (latency_seen[p, c]) begin
+      latency_seen[p][c] = -1;
+      arrivals[p][c] = 0;
+    end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(posedge clk) begin
+    if (measuring) begin
+      if (read[port] === 1'b1)
+        issued[address[9 * port +: 9]] <= cycle;
+      else if (read[port] !== 1'b0) begin
+        $error("port %0d: snapshot read enable unknown", port);
+        errors++;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CORRELATORS; c++) begin : g_probe
+    always @(posedge clk) begin
+      automatic logic [31:0] low;
+      automatic int word;
+      automatic int latency;
+      if (measuring && valid[c] !== 1'b0) begin
+        low = words[32 * c +: 32];
+        word = int'(low[8:0]);
+        if (valid[c] !== 1'b1) begin
+          $error("port %0d correlator %0d: input_valid unknown", port, c);
+          errors++;
+        end else if (low !== tag_of(port, word)) begin
+          $error("port %0d correlator %0d: unexpected word %h", port, c, low);
+          errors++;
+        end else begin
+          latency = int'(cycle - issued[word]);
+          arrivals[port][c]++;
+          if (latency > latency_seen[port][c])
+            latency_seen[port][c] = latency;
+          if (latency != LIMIT_CYCLES) begin
+            $error("port %0d correlator %0d: word %0d arrived after %0d cycles", port, c, word, latency);
+            errors++;
+          end
+        end
+      end
+    end
+  end
+
+  // every correlator of a port alike, both ports alike and within the limit
+  task automatic judge(input string view);
+    for (int p = 0; p < 2; p++) begin
+      automatic int first = latency_seen[p][0];
+      for (int c = 0; c < CORRELATORS; c++) begin
+        if (latency_seen[p][c] != first) begin
+          $error("port %0d: correlator %0d latency %0d differs from %0d", p, c, latency_seen[p][c], first);
+          errors++;
+        end
+        if (arrivals[p][c] < WORDS) begin
+          $error("port %0d: correlator %0d took %0d words, fewer than a pass", p, c, arrivals[p][c]);
+          errors++;
+        end
+      end
+      $display("REPLAY LATENCY %sport %s = %0d cycles, the longest from snapshot address register to correlator input register",
+               view, p ? "B" : "A", first);
+    end
+
+    if (latency_seen[0][0] != latency_seen[1][0]) begin
+      $error("latency differs between ports");
+      errors++;
+    end
+    if (latency_seen[0][0] < 0 || latency_seen[0][0] > LIMIT_CYCLES || latency_seen[1][0] > LIMIT_CYCLES) begin
+      $error("latency above the %0d-cycle limit or not measured", LIMIT_CYCLES);
+      errors++;
+    end
+
+    if (errors == 0)
+      $display("REPLAY LATENCY PASS");
+    else
+      $display("REPLAY LATENCY FAIL (%0d errors)", errors);
+  endtask
+
+endmodule
+
+`ifndef REPLAY_PROBE_ONLY
+
 module replay_latency_tb;
   import ocm_pkg::*;
 
   localparam real PERIOD_NS = 8.68;
-  localparam int LIMIT_CYCLES = 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -55,10 +166,27 @@ module replay_latency_tb;
     .wdata (snapshot_wdata_b), .rdata (snapshot_rdata_b)
   );
 
-  // low half of every word carries its own address, so each word is recognised at the correlators
-  function automatic logic [31:0] tag_of(input int port, input int word);
-    return {4'(port + 1), 3'd0, 9'(word), 7'd0, 9'(word)};
-  endfunction
+  // probes
+  logic measuring = 1'b0;
+  logic measured_port = 1'b0;
+  logic [NUM_CORRELATORS-1:0] valid;
+  logic [NUM_CORRELATORS*32-1:0] words;
+
+  for (genvar c = 0; c < NUM_CORRELATORS; c++) begin : g_tap
+    assign valid[c] = dut.g_correlator[c].u_correlator.input_valid;
+    assign words[32 * c +: 32] = dut.g_correlator[c].u_correlator.input_word[31:0];
+  end
+
+  replay_probe #(.CORRELATORS (NUM_CORRELATORS), .WORDS (SNAPSHOT_WORDS)) u_probe (
+    .clk       (clk),
+    .measuring (measuring),
+    .port      (measured_port),
+    .read      ({u_snapshot_b.u_macro.A_MEN & u_snapshot_b.u_macro.A_REN,
+                 u_snapshot_a.u_macro.A_MEN & u_snapshot_a.u_macro.A_REN}),
+    .address   ({u_snapshot_b.u_macro.A_ADDR, u_snapshot_a.u_macro.A_ADDR}),
+    .valid     (valid),
+    .words     (words)
+  );
 
   task automatic window_write(input int port, input int word, input logic [31:0] data);
     @(posedge clk);
@@ -72,61 +200,19 @@ module replay_latency_tb;
     while (!snap_done) @(posedge clk);
   endtask
 
-  // both probes see a register one edge after it was loaded, so the difference of their cycles is the latency
-  longint cycle = 0;
-  longint issued [0:SNAPSHOT_WORDS-1];
-  int latency_seen [0:1][0:NUM_CORRELATORS-1];
-  int measured_port = 0;
-  bit measuring = 1'b0;
-  int errors = 0;
-
-  always @(posedge clk) cycle <= cycle + 1;
-
-  always @(posedge clk) begin
-    if (measuring && measured_port == 0 && dut.u_snapshot_port_a.sram_en && !dut.u_snapshot_port_a.sram_we)
-      issued[dut.u_snapshot_port_a.address] <= cycle;
-    if (measuring && measured_port == 1 && dut.u_snapshot_port_b.sram_en && !dut.u_snapshot_port_b.sram_we)
-      issued[dut.u_snapshot_port_b.address] <= cycle;
-  end
-
-  for (genvar c = 0; c < NUM_CORRELATORS; c++) begin : g_probe
-    always @(posedge clk) begin
-      automatic logic [31:0] low;
-      automatic int word;
-      automatic int latency;
-      if (measuring && dut.g_correlator[c].u_correlator.input_valid) begin
-        low = dut.g_correlator[c].u_correlator.input_word[31:0];
-        word = int'(low[8:0]);
-        if (low != tag_of(measured_port, word)) begin
-          $error("port %0d correlator %0d: unexpected word %h", measured_port, c, low);
-          errors++;
-        end else begin
-          latency = int'(cycle - issued[word]);
-          if (latency > latency_seen[measured_port][c])
-            latency_seen[measured_port][c] = latency;
-          if (latency != LIMIT_CYCLES) begin
-            $error("port %0d correlator %0d: word %0d arrived after %0d cycles", measured_port, c, word, latency);
-            errors++;
-          end
-        end
-      end
-    end
-  end
-
   initial begin
-    foreach (latency_seen[p, c]) latency_seen[p][c] = -1;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
 
     for (int port = 0; port < 2; port++) begin
       for (int word = 0; word < SNAPSHOT_WORDS; word++) begin
-        window_write(port, word, tag_of(port, word));
+        window_write(port, word, u_probe.tag_of(port, word));
       end
     end
 
     for (int port = 0; port < 2; port++) begin
-      measured_port = port;
+      measured_port = 1'(port);
       measuring = 1'b1;
       @(posedge clk);
       search_go <= 1'b1;
@@ -139,30 +225,7 @@ module replay_latency_tb;
       repeat (4) @(posedge clk);
     end
 
-    for (int port = 0; port < 2; port++) begin
-      automatic int first = latency_seen[port][0];
-      for (int c = 0; c < NUM_CORRELATORS; c++) begin
-        if (latency_seen[port][c] != first) begin
-          $error("port %0d: correlator %0d latency %0d differs from %0d", port, c, latency_seen[port][c], first);
-          errors++;
-        end
-      end
-      $display("REPLAY LATENCY port %s = %0d cycles, the longest from snapshot address register to correlator input register", port ? "B" : "A", first);
-    end
-
-    if (latency_seen[0][0] != latency_seen[1][0]) begin
-      $error("latency differs between ports");
-      errors++;
-    end
-    if (latency_seen[0][0] < 0 || latency_seen[0][0] > LIMIT_CYCLES || latency_seen[1][0] > LIMIT_CYCLES) begin
-      $error("latency above the %0d-cycle limit or not measured", LIMIT_CYCLES);
-      errors++;
-    end
-
-    if (errors == 0)
-      $display("REPLAY LATENCY PASS");
-    else
-      $display("REPLAY LATENCY FAIL (%0d errors)", errors);
+    u_probe.judge("RTL ");
     $finish;
   end
 
@@ -174,3 +237,5 @@ module replay_latency_tb;
   end
 
 endmodule
+
+`endif
