@@ -205,7 +205,7 @@ bench:
 # every stage to the filled GDS, the whole sign-off run, then the project's own checks
 signoff: gds
 	signoff run signoff/taranto_ocm.toml
-	$(MAKE) checks replay-latency replay-latency-netlist bus-plan check-chains
+	$(MAKE) checks replay-latency replay-latency-netlist bus-plan check-chains pads
 
 ci:
 	bash scripts/run_ci.sh bench replay-latency ci-flow equiv signoff-early
@@ -443,3 +443,29 @@ replay-latency-netlist-bad: $(REPLAY_NETLIST_BENCH) scripts/replay_taps.py scrip
 	grep "^REPLAY LATENCY" $(REPLAY_BYPASS)/replay_latency.log
 	grep -q "^REPLAY LATENCY netlist port B = 3 cycles" $(REPLAY_BYPASS)/replay_latency.log
 	grep -q "^REPLAY LATENCY FAIL" $(REPLAY_BYPASS)/replay_latency.log
+
+# pad table and bonding diagram from the final layout, checked against the pin table
+PADS_DIR = build/pads
+PADS_DEF ?= $(FINAL_DIR)/taranto_ocm.def
+
+.PHONY: pads pads-bad
+
+pads: scripts/pad_table.py doc/interface.rst
+	mkdir -p $(PADS_DIR) doc/images
+	test -f $(PADS_DEF) || { echo "FAIL pads: no layout $(PADS_DEF)"; exit 1; }
+	$(PYTHON_KLAYOUT) scripts/pad_table.py --def $(PADS_DEF) --seal-margin $(SEAL_MARGIN) --rst doc/pads.rst \
+		--picture doc/images/bonding.png > $(PADS_DIR)/pads.log 2>&1 || (cat $(PADS_DIR)/pads.log; false)
+	cat $(PADS_DIR)/pads.log
+	test $$(stat -c %s doc/images/bonding.png) -lt 300000
+
+# A ring with scan_in[2] left out, spi_miso turned into an input, two east pads swapped and a VDD pad on a
+# ground cell must fail on each.
+pads-bad: scripts/pad_table.py tests/cases/pads_bad.def doc/interface.rst
+	mkdir -p $(PADS_DIR)
+	! $(PYTHON_KLAYOUT) scripts/pad_table.py --def tests/cases/pads_bad.def > $(PADS_DIR)/pads_bad.log 2>&1
+	cat $(PADS_DIR)/pads_bad.log
+	grep -q "missing port scan_in\[2\]" $(PADS_DIR)/pads_bad.log
+	grep -q "spi_miso: direction INPUT in the layout, out in the pin table" $(PADS_DIR)/pads_bad.log
+	grep -q "east edge: signal pad 9 along the edge is u_pad_adc_b_data_4" $(PADS_DIR)/pads_bad.log
+	grep -q "u_pad_vdd_e0: cell sg13g2_IOPadVss on a VDD pad" $(PADS_DIR)/pads_bad.log
+	grep -q "^FAIL pads: 4 found" $(PADS_DIR)/pads_bad.log
