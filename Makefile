@@ -205,7 +205,7 @@ bench:
 # every stage to the filled GDS, the whole sign-off run, then the project's own checks
 signoff: gds
 	signoff run signoff/taranto_ocm.toml
-	$(MAKE) checks replay-latency replay-latency-netlist bus-plan check-chains pads
+	$(MAKE) checks replay-latency replay-latency-netlist bus-plan check-chains pads views
 
 ci:
 	bash scripts/run_ci.sh bench replay-latency ci-flow equiv signoff-early
@@ -469,3 +469,40 @@ pads-bad: scripts/pad_table.py tests/cases/pads_bad.def doc/interface.rst
 	grep -q "east edge: signal pad 9 along the edge is u_pad_adc_b_data_4" $(PADS_DIR)/pads_bad.log
 	grep -q "u_pad_vdd_e0: cell sg13g2_IOPadVss on a VDD pad" $(PADS_DIR)/pads_bad.log
 	grep -q "^FAIL pads: 4 found" $(PADS_DIR)/pads_bad.log
+
+# hand-off views of the final layout
+VIEWS_DATABASE ?= $(FINAL_DIR)/taranto_ocm.odb
+VIEWS_GDS ?= $(VIEWS_DATABASE:.odb=.gds)
+VIEWS_DIR ?= build/views
+VIEWS_CONFIG ?= signoff/taranto_ocm.toml
+VIEWS_CORNERS = $(shell python3 flow/handoff_lists.py $(VIEWS_CONFIG) corners)
+VIEWS_MODES = $(shell python3 flow/handoff_lists.py $(VIEWS_CONFIG) modes)
+VIEWS_FILES = taranto_ocm.gds taranto_ocm.lef taranto_ocm.v taranto_ocm_logic.v \
+	$(foreach corner,$(VIEWS_CORNERS),taranto_ocm_$(corner).lib taranto_ocm_$(corner).spef) \
+	$(foreach mode,$(VIEWS_MODES),taranto_ocm_$(mode).sdc)
+VIEWS_RUN = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CONFIG=$(VIEWS_CONFIG)
+
+.PHONY: views
+
+# The final stage writes the database beside the DEF.
+$(FINAL_DIR)/taranto_ocm.odb: $(FINAL_DIR)/taranto_ocm.def ;
+
+# The views are written apart from the final layout, which they are taken from. The session of the
+# abstract, netlists and constraints runs under the strict rules, so that a constraint which matches
+# nothing stops it. The corner sessions are not strict, because extraction reports the port nets as open
+# where they join their pads by the overlap of pin shapes alone.
+views: private THREADS = 3
+views: $(VIEWS_DATABASE) $(VIEWS_GDS) flow/handoff_views.tcl flow/handoff_lists.py flow/check_views.py \
+		$(VIEWS_CONFIG) $(CONSTRAINTS)
+	test -n "$(VIEWS_CORNERS)" -a -n "$(VIEWS_MODES)"
+	test $(abspath $(VIEWS_DIR)) != $(abspath $(dir $(VIEWS_DATABASE)))
+	mkdir -p $(VIEWS_DIR)/logs
+	rm -f $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES)) $(VIEWS_DIR)/logs/*
+	cp $(VIEWS_GDS) $(VIEWS_DIR)/taranto_ocm.gds
+	$(VIEWS_RUN) $(LAYOUT_STRICT) flow/handoff_views.tcl > $(VIEWS_DIR)/logs/views.log 2>&1 || (tail -20 $(VIEWS_DIR)/logs/views.log; false)
+	for corner in $(VIEWS_CORNERS); do \
+		VIEWS_CORNER=$$corner $(VIEWS_RUN) $(LAYOUT) flow/handoff_views.tcl > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
+		grep "^views:" $(VIEWS_DIR)/logs/$$corner.log; \
+	done
+	$(PYTHON_KLAYOUT) flow/check_views.py $(VIEWS_DIR) $(VIEWS_FILES)
