@@ -205,7 +205,8 @@ bench:
 # every stage to the filled GDS, the whole sign-off run, then the project's own checks
 signoff: gds
 	signoff run signoff/taranto_ocm.toml
-	$(MAKE) checks replay-latency replay-latency-netlist bus-plan check-chains pads views
+	$(MAKE) checks replay-latency replay-latency-netlist replay-latency-netlist-bad bus-plan bus-plan-bad check-chains \
+		pads pads-bad views
 
 ci:
 	bash scripts/run_ci.sh bench replay-latency ci-flow equiv signoff-early
@@ -353,18 +354,39 @@ check-scan-shift-bad: tests/scan_shift_tb.sv tests/scan_sample.py tests/break_ch
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
-# bus plan measured on the routed layout
+# bus plan measured on the routed layout, timed on its parasitics at the slow corner
 BUS_DIR = build/bus
 BUS_LAYOUT ?= $(firstword $(wildcard $(FINAL_DIR)/taranto_ocm.def) $(FLOW_DIR)/10_detail_route.def)
+BUS_SPEF ?= $(basename $(BUS_LAYOUT)).spef
+BUS_PLAN = timeout 1800 openroad -no_splash -threads 2 -python scripts/bus_plan.py
 
-.PHONY: bus-plan
+.PHONY: bus-plan bus-plan-bad
 
-bus-plan: scripts/bus_plan.py $(LIBRARIES)
+bus-plan: scripts/bus_plan.py $(LIBRARIES) flow/settings.tcl $(CONSTRAINTS)
 	mkdir -p $(BUS_DIR)
+	rm -f $(BUS_DIR)/bus_plan.txt
 	test -f $(BUS_LAYOUT) || { echo "FAIL bus plan: no routed layout $(BUS_LAYOUT)"; exit 1; }
-	openroad -python scripts/bus_plan.py $(BUS_LAYOUT) $(BUS_DIR)/bus_plan.txt > $(BUS_DIR)/bus_plan.log 2>&1 \
-		|| (grep "ERROR\|FLAG" $(BUS_DIR)/bus_plan.log; false)
+	$(BUS_PLAN) $(BUS_LAYOUT) $(BUS_DIR)/bus_plan.txt --spef $(BUS_SPEF) > $(BUS_DIR)/bus_plan.log 2>&1 \
+		|| { cat $(BUS_DIR)/bus_plan.txt 2>/dev/null || tail -20 $(BUS_DIR)/bus_plan.log; false; }
 	cat $(BUS_DIR)/bus_plan.txt
+
+# A copy of the routed layout with a wire over snapshot A, a wire and a cell in the kept-out corner and the
+# station of one replay bit bypassed, timed with a setup uncertainty that no leg meets.
+bus-plan-bad: scripts/bus_plan.py tests/cases/bus_plan_bad.py tests/cases/bus_plan_bad.sdc $(LIBRARIES)
+	mkdir -p $(BUS_DIR)
+	rm -f $(BUS_DIR)/bad.def $(BUS_DIR)/bad.txt
+	test -f $(BUS_LAYOUT) -a -f $(BUS_SPEF) || { echo "FAIL bus plan bad case: no $(BUS_LAYOUT) and $(BUS_SPEF)"; exit 1; }
+	python3 tests/cases/bus_plan_bad.py $(BUS_LAYOUT) $(BUS_DIR)/bad.def
+	! $(BUS_PLAN) $(BUS_DIR)/bad.def $(BUS_DIR)/bad.txt --spef $(BUS_SPEF) --sdc tests/cases/bus_plan_bad.sdc \
+		> $(BUS_DIR)/bad.log 2>&1
+	grep "^FAIL bus plan\|^bus plan:" $(BUS_DIR)/bad.log
+	grep -q "^FAIL bus plan: Metal2 over u_core.u_snapshot_a.u_macro: net bus_plan_bad_wire," $(BUS_DIR)/bad.log
+	grep -q "^FAIL bus plan: Metal4 in the kept-out corner: net bus_plan_bad_wire," $(BUS_DIR)/bad.log
+	grep -q "^FAIL bus plan: cell bus_plan_bad_cell (sg13g2_buf_1) in the kept-out corner" $(BUS_DIR)/bad.log
+	grep -q "^FAIL bus plan: replay bus A, address to correlator inputs: 3 at 12, 4 at 756 of 768 sinks" $(BUS_DIR)/bad.log
+	grep -q "^FAIL bus plan: replay latency differs between the ports" $(BUS_DIR)/bad.log
+	grep -q "^FAIL bus plan: replay bus B, station to correlator inputs: setup slack -" $(BUS_DIR)/bad.log
+	grep -q "^bus plan: [0-9]* failure" $(BUS_DIR)/bad.log
 
 # capture through the chains of the stitched netlist, against the same netlist's next state from a state written
 # straight into every flop
