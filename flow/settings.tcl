@@ -6,7 +6,9 @@ set keepout_side 300.0
 set macro_halo 10.0
 
 # placement and routing
-set signal_layers Metal1-Metal5
+# Metal1 keeps the cells' rails and pins, so signal routes start on Metal2; the router still reaches the
+# Metal1 pins from there.
+set signal_layers Metal2-Metal5
 set placement_density 0.6
 set layout_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -21,6 +23,6 @@ set setup_margin 0.1
 set hold_margin 0.15
 
 # routing
-set routing_adjustments {Metal1 0.3 Metal2 0.0 Metal3 0.15 Metal4 0.0 Metal5 0.05}
+set routing_adjustments {Metal1 0.3 Metal2 0.0 Metal3 0.05 Metal4 0.0 Metal5 0.05}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_time_limit 3600
