@@ -1051,3 +1051,14 @@ The RTL is frozen at commit ``c1d2dc1`` with ``NUM_CORRELATORS`` = 12.
 The outline derived from that netlist is fixed: a core of 1,632.96 um square (2,666,558 um2) and a die of
 2,117 um square (4,481,689 um2), with 18 pads on each edge.
 A later change of the RTL needs a reason from a report, a review or a failing test.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason
+   * - ``decision_noise`` in the loop unit is ``pilot_power`` itself, not a register of its own
+     - The register loaded ``power`` on the pipeline clock with the same reset as ``pilot_power``, so it only repeated it (equivalence report of the RTL comparison).
+   * - the lanes' stage flags ``valid_q``, ``epoch_q``, ``start_q`` and ``stop_q`` are packed vectors
+     - Sign-off's RTL comparison numbers an unpacked array's bits from 0 while synthesis keeps the stage numbers, so 780 registers paired with the wrong stage and the lanes and decoder had to be left out of the comparison. Packed, every stage pairs by name.

@@ -381,7 +381,6 @@ module loop_unit (
       decision_port <= 1'b0;
       decision_bit <= 1'b0;
       decision_pilot <= '0;
-      decision_noise <= '0;
       decision_locked <= 1'b0;
       tone_update <= 1'b0;
     end else begin
@@ -391,12 +390,13 @@ module loop_unit (
       decision_port <= lane[3];
       decision_bit <= bit_value;
       decision_pilot <= pilot_power;
-      decision_noise <= power;
       decision_locked <= locked;
       tone_update <= locked & tone_enable[3];
     end
   end
 
+  // by step 4 pilot_power has passed the pilot on and holds the noise power
+  assign decision_noise = pilot_power;
   assign decision_valid = valid[4];
 
   // tone loop in step 4

@@ -92,22 +92,18 @@ module tracking_lane
   logic        initializing;
   logic        running;
   logic        run_next;
-  logic        valid_q [1:15];
-  logic        epoch_q [5:14];
-  logic        start_q [3:12];
-  logic        stop_q [3:12];
+  // stage flags stay packed: the RTL comparison numbers an unpacked array's bits from 0 while synthesis
+  // keeps the stage numbers, and the two namings then pair the wrong stages
+  logic [15:1] valid_q;
+  logic [14:5] epoch_q;
+  logic [12:3] start_q;
+  logic [12:3] stop_q;
   logic [63:0] read_data;
   logic [63:0] word_q [3:15];
   logic        pipeline_busy;
 
   assign lane_ready = ~initializing;
-
-  always_comb begin
-    pipeline_busy = 1'b0;
-    for (int n = 1; n <= 15; n++) begin
-      pipeline_busy = pipeline_busy | valid_q[n];
-    end
-  end
+  assign pipeline_busy = |valid_q;
 
   // sample of the sweep
   logic              sweep_sample;
@@ -353,18 +349,12 @@ module tracking_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-      for (int n = 1; n <= 15; n++) begin
-        valid_q[n] <= 1'b0;
-      end
+      valid_q <= '0;
+      epoch_q <= '0;
+      start_q <= '0;
+      stop_q <= '0;
       for (int n = 3; n <= 15; n++) begin
         word_q[n] <= '0;
-      end
-      for (int n = 5; n <= 14; n++) begin
-        epoch_q[n] <= 1'b0;
-      end
-      for (int n = 3; n <= 12; n++) begin
-        start_q[n] <= 1'b0;
-        stop_q[n] <= 1'b0;
       end
       dump_word <= '0;
     end else begin

@@ -161,9 +161,3 @@ sources.VSS = [["TopMetal2", 1950.3, 1797.7], ["TopMetal2", 166.7, 245.8], ["Top
 sources.IOVDD = [["TopMetal2", 229.0, 1.5]]
 sources.IOVSS = [["TopMetal2", 326.0, 1.5]]
 
-# Synthesis joins the start, stop and epoch pipelines of the lanes and the decoder's visit record where they
-# carry equal values from reset on, and renames the survivors, so 780 registers have no partner by name.
-# The equivalence checker proves the placed netlist equal to the RTL with registers free (make equiv).
-[[retimed]]
-registers = ["u_core.u_lane_a.*", "u_core.u_lane_b.*", "u_core.u_id_decoder.*"]
-reason = "equal pipeline registers joined by synthesis; the whole netlist is proved equal to the RTL by the equivalence check"
