@@ -44,6 +44,99 @@ foreach pad {u_pad_adc_a_dclk u_pad_adc_b_dclk u_pad_spi_sclk} {
   }
 }
 
+proc capture_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      lappend flops $inst
+    } elseif {[regexp {^sg13g2_buf_} $master]} {
+      lappend flops {*}[capture_flops [[$inst findITerm X] getNet]]
+    }
+  }
+  return $flops
+}
+
+proc clock_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+# SRAM clocks ahead of their registers
+# An SRAM input needs about 1 ns of hold at the slow corner, against about 0.2 ns below zero for a flop, while
+# its read and write paths keep setup slack to spare. Each SRAM therefore moves up its own branch of the tree
+# to the level that clocks it about sram_clock_advance ahead of its registers. A buffer at that level keeps
+# the long wire off the tree, and a second one at the pins keeps the edge sharp. A level whose net already
+# drives eight pins is passed over, to keep the fanout limit.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+estimate_parasitics -placement
+set sram_clock_cell sg13g2_buf_8
+set sram_clock_cells_delay 0.45
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set pins [lmap pin {A_CLK B_CLK} { expr {[$inst findITerm $pin] ne "NULL" ? [$inst findITerm $pin] : [continue]} }]
+
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend flops {*}[capture_flops [$iterm getNet]]
+    }
+  }
+  set arrivals [lmap flop [lsort -unique $flops] { clock_arrival [string map {\\ \\\\} [$flop getName]]/CLK }]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_advance - $sram_clock_cells_delay}]
+
+  # the level of the branch nearest the target, with the polarity of the pins
+  set net [[lindex $pins 0] getNet]
+  set inverted 0
+  set tap ""
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} break
+    set arrival [clock_arrival [$driver getName]/[expr {[string match sg13g2_inv_* [[$driver getMaster] getName]] ? "Y" : "X"}]]
+    if {!$inverted && [load_count $net] < 8 && ($tap eq "" || abs($arrival - $target) < abs($tap_arrival - $target))} {
+      lassign [list $net $driver $arrival] tap tap_driver tap_arrival
+    }
+    set inverted [expr {$inverted ^ [string match sg13g2_inv_* [[$driver getMaster] getName]]}]
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$tap eq ""} {
+    error "$name has no level of the clock tree to move to"
+  }
+
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  set box [$tap_driver getBBox]
+  insert_buffer -buffer_cell $sram_clock_cell -load_pins [lmap iterm $pins { get_pins $name/[[$iterm getMTerm] getName] }] \
+    -buffer_name ${name}_tap_clock_buffer -net_name ${name}_tap_clock -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+
+  set pin_box [[lindex $pins 0] getBBox]
+  set macro_box [$inst getBBox]
+  if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+    set y [expr {([$macro_box yMin] - 5 * $dbu) / double($dbu)}]
+  } else {
+    set y [expr {([$macro_box yMax] + 2 * $dbu) / double($dbu)}]
+  }
+  insert_buffer -buffer_cell $sram_clock_cell -load_pins [lmap iterm $pins { get_pins $name/[[$iterm getMTerm] getName] }] \
+    -buffer_name ${name}_pin_clock_buffer -net_name ${name}_pin_clock -location [list [expr {[$pin_box xMin] / double($dbu)}] $y]
+  puts [format "%s: clock taken from %s at %.3f ns, aimed at %.3f ns" $name [$tap getName] $tap_arrival $target]
+}
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -79,23 +172,6 @@ puts "trunk branches at [$net getName] into [llength $loads] loads"
 # SRAM clocks against their capture flops
 # Each SRAM's read data is registered at its pins, perhaps behind one buffer. The clock at the SRAM must
 # reach it within the balance bound of those flops' mean arrival.
-proc capture_flops {net} {
-  set flops {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
-      lappend flops $inst
-    } elseif {[regexp {^sg13g2_buf_} $master]} {
-      lappend flops {*}[capture_flops [[$inst findITerm X] getNet]]
-    }
-  }
-  return $flops
-}
-proc clock_arrival {pin} {
-  get_property [get_pins $pin] arrival_max_rise
-}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set flops {}
@@ -109,8 +185,8 @@ foreach inst [$block getInsts] {
   set sram [clock_arrival [$inst getName]/A_CLK]
   puts [format "%s: clock %.3f ns, %d capture flops %.3f to %.3f, mean %.3f" [$inst getName] $sram \
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
-  if {abs($sram - $mean) > $sram_clock_balance} {
-    error "[$inst getName] is clocked [format %.3f [expr {$sram - $mean}]] ns from its capture flops"
+  if {abs($sram - $mean + $sram_clock_advance) > $sram_clock_balance} {
+    error "[$inst getName] is clocked [format %.3f [expr {$sram - $mean}]] ns from its capture flops, not about -$sram_clock_advance"
   }
 }
 

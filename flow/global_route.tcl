@@ -3,6 +3,7 @@ read_db $::env(FLOW_BUILD)/8_repair_timing.odb
 read_modes 1
 source $platform/setRC.tcl
 source flow/settings.tcl
+source flow/hold_margins.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $layout_dont_use
 
@@ -31,7 +32,7 @@ global_route -congestion_report_file $::env(FLOW_BUILD)/9_congestion.rpt -verbos
 # channel mouth that a whole route clears.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $register_hold_margin
 detailed_placement
 global_route -congestion_report_file $::env(FLOW_BUILD)/9_congestion.rpt -verbose
 

@@ -3,6 +3,7 @@ read_db $::env(FLOW_BUILD)/7_clock_tree.odb
 read_modes 1
 source $platform/setRC.tcl
 source flow/settings.tcl
+source flow/hold_margins.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $layout_dont_use
 
@@ -18,11 +19,10 @@ estimate_parasitics -placement
 report_scenes tree
 
 # repair at both corners in both modes
-# The hold margin covers the SRAMs' inputs, whose hold times grow once the wires are extracted.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 improve_placement
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $register_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -16,11 +16,15 @@ set layout_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_skew 0.1
-set sram_clock_balance 0.1
+# Each SRAM is clocked this far ahead of its registers, within the balance bound, since its inputs need
+# about 1 ns of hold at the slow corner while its read and write paths have setup to spare.
+set sram_clock_advance 0.8
+set sram_clock_balance 0.15
 
 # repair after the tree
 set setup_margin 0.1
 set hold_margin 0.15
+set register_hold_margin 0.05
 
 # routing
 set routing_adjustments {Metal1 0.3 Metal2 0.0 Metal3 0.05 Metal4 0.0 Metal5 0.05}
