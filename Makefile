@@ -14,7 +14,7 @@ export FLOW_BUILD = $(FLOW_DIR)
 
 .PHONY: replay-latency bench signoff all synth outline floorplan scan pdn global-place place timing picture check-constraints \
 	check-floorplan check-tests ci-flow equiv signoff-early ci clean scan-chains clock-tree repair-timing global-route \
-	detail-route final gds check-chains routed-picture
+	detail-route eco final gds check-chains routed-picture
 
 all: place picture
 
@@ -64,6 +64,7 @@ clock-tree: $(FLOW_DIR)/7_clock_tree.odb
 repair-timing: $(FLOW_DIR)/8_repair_timing.odb
 global-route: $(FLOW_DIR)/9_global_route.odb
 detail-route: $(FLOW_DIR)/10_detail_route.odb
+eco: $(FLOW_DIR)/11_eco_2.odb
 final: $(FINAL_DIR)/taranto_ocm.def
 gds: $(FINAL_DIR)/taranto_ocm.gds
 
@@ -83,7 +84,26 @@ $(FLOW_DIR)/9_global_route.odb: $(FLOW_DIR)/8_repair_timing.odb flow/global_rout
 $(FLOW_DIR)/10_detail_route.odb: $(FLOW_DIR)/9_global_route.odb flow/detail_route.tcl $(BACK_END)
 	$(LAYOUT) flow/detail_route.tcl > $(FLOW_DIR)/10_detail_route.log 2>&1 || (tail -20 $(FLOW_DIR)/10_detail_route.log; false)
 
-$(FINAL_DIR)/taranto_ocm.def: $(FLOW_DIR)/10_detail_route.odb flow/final.tcl $(BACK_END)
+# ECO on the routed layout, timed on sign-off's own extraction of it
+# The second round takes the few slew and load misses that the first one's new wires leave.
+eco_parasitics = $(FLOW_DIR)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef
+
+$(FLOW_DIR)/%_parasitics/parasitics/slow_1p08V_125C.spef: $(FLOW_DIR)/%.odb
+	signoff run signoff/taranto_ocm.toml --only parasitics -D layout=$(FLOW_DIR)/$* --out $(FLOW_DIR)/$*_parasitics \
+		-j $(THREADS) > $(FLOW_DIR)/$*_parasitics.log 2>&1 || (tail -20 $(FLOW_DIR)/$*_parasitics.log; false)
+
+eco_round = ECO_INPUT=$(FLOW_DIR)/$(1) ECO_OUTPUT=$(FLOW_DIR)/$(2) ECO_PARASITICS=$(FLOW_DIR)/$(1)_parasitics/parasitics \
+	$(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/$(2).log 2>&1 || (tail -20 $(FLOW_DIR)/$(2).log; false)
+
+$(FLOW_DIR)/11_eco_1.odb: $(call eco_parasitics,10_detail_route) flow/eco.tcl flow/hold_margins.tcl $(BACK_END)
+	$(call eco_round,10_detail_route,11_eco_1)
+	grep "^routed func_slow\|^eco:\|violations = " $(FLOW_DIR)/11_eco_1.log | tail -3
+
+$(FLOW_DIR)/11_eco_2.odb: $(call eco_parasitics,11_eco_1) flow/eco.tcl flow/hold_margins.tcl $(BACK_END)
+	$(call eco_round,11_eco_1,11_eco_2)
+	grep "^routed func_slow\|^eco:\|violations = " $(FLOW_DIR)/11_eco_2.log | tail -3
+
+$(FINAL_DIR)/taranto_ocm.def: $(FLOW_DIR)/11_eco_2.odb flow/final.tcl $(BACK_END)
 	$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/11_final.log 2>&1 || (tail -20 $(FLOW_DIR)/11_final.log; false)
 	head -4 $(FLOW_DIR)/11_final_timing.txt
 
@@ -528,3 +548,51 @@ views: $(VIEWS_DATABASE) $(VIEWS_GDS) flow/handoff_views.tcl flow/handoff_lists.
 		grep "^views:" $(VIEWS_DIR)/logs/$$corner.log; \
 	done
 	$(PYTHON_KLAYOUT) flow/check_views.py $(VIEWS_DIR) $(VIEWS_FILES)
+
+# long run of the chip testbench with one core clock period of jitter on both data clocks; it takes minutes,
+# so it stays out of the sign-off bench
+JITTER ?= build/tests/jitter
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+JITTER_RUN = $(SIMULATE) +define+FUNCTIONAL $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top ocm_tb +test=jitter_long
+
+.PHONY: bench-jitter bench-jitter-bad bench-jitter-late-start
+
+bench-jitter: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(JITTER)
+	$(JITTER_RUN) > $(JITTER)/jitter_long.log 2>&1 || (tail -20 $(JITTER)/jitter_long.log; false)
+	grep "^jitter_long\|STATUS\|^frame\|^port\|^the ports\|^ERROR\|^run" $(JITTER)/jitter_long.log
+	test "$$(tail -1 $(JITTER)/jitter_long.log)" = "BENCH PASS"
+
+# Without jitter the run proves nothing, so one with the data clocks fixed in one core cycle must fail. The
+# simulator exits 0 on a failed bench, so only the log is judged.
+bench-jitter-bad: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(JITTER)
+	-$(JITTER_RUN) +jitter_ns=0 +jitter_frames=1024 > $(JITTER)/jitter_none.log 2>&1
+	grep "^ERROR\|^run" $(JITTER)/jitter_none.log
+	grep -q "data clock edges in one core cycle" $(JITTER)/jitter_none.log
+	test "$$(tail -1 $(JITTER)/jitter_none.log)" = "BENCH FAIL"
+
+# A legal start that the buffer does not absorb: port B's data clock resumes two conversions after the core
+# release, with its edges 296 ns after the convert edges, so that its groups end next to lane B's read
+# cycle. With one cycle of jitter unf_b is set. This run fails and is listed as open in the verification
+# plan.
+bench-jitter-late-start: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(JITTER)
+	$(JITTER_RUN) +adc_b_first=2 +adc_b_delay_ns=296 +jitter_seed=2 +jitter_frames=1024 \
+		> $(JITTER)/jitter_late_start.log 2>&1 || (tail -20 $(JITTER)/jitter_late_start.log; false)
+	grep "^jitter_long\|STATUS\|^ERROR\|^run" $(JITTER)/jitter_late_start.log
+	test "$$(tail -1 $(JITTER)/jitter_late_start.log)" = "BENCH PASS"
+
+# cells added after synthesis, by kind and by the paths they serve
+ADDED_DATABASE ?= $(FINAL_DIR)/taranto_ocm.odb
+ADDED_NETLIST ?= $(NETLIST)
+ADDED_STAGES ?=
+ADDED_REPORT ?=
+
+.PHONY: added-cells
+
+# The count is serial, so one thread is enough.
+added-cells: THREADS = 1
+added-cells: scripts/added_cells.tcl
+	ADDED_DATABASE=$(ADDED_DATABASE) ADDED_NETLIST=$(ADDED_NETLIST) ADDED_STAGES="$(ADDED_STAGES)" \
+		ADDED_REPORT=$(ADDED_REPORT) $(LAYOUT) scripts/added_cells.tcl

@@ -26,6 +26,10 @@ set setup_margin 0.1
 set hold_margin 0.15
 set register_hold_margin 0.05
 
+# repair on the routed layout, timed on sign-off's extraction
+set eco_setup_margin 0.05
+set eco_limit_margin 15
+
 # routing
 set routing_adjustments {Metal1 0.3 Metal2 0.0 Metal3 0.05 Metal4 0.0 Metal5 0.05}
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -152,11 +152,10 @@ reason = "the board load of 10 pF lies within the output pads' delay tables but 
 [decks]
 extra_rules = false
 
-# The grid is fed where the TopMetal2 feeds leave the pad ring rails, the nearest points of each net to its
-# supply pads; the rail between a pad and its feed is left out.
 [power]
-sources.VDD = [["TopMetal2", 1970.3, 1771.0], ["TopMetal2", 1970.3, 1868.0], ["TopMetal2", 146.7, 404.0]]
-sources.VSS = [["TopMetal2", 1950.3, 1797.7], ["TopMetal2", 166.7, 245.8], ["TopMetal2", 166.7, 430.7]]
+# each core supply pad feeds the grid at its own strap, over the pad's supply rail
+sources.VDD = [["TopMetal2", 1972.5, 1680.3], ["TopMetal2", 1188.5, 1972.5], ["TopMetal2", 1578.5, 1972.5], ["TopMetal2", 407.5, 144.5], ["TopMetal2", 797.5, 144.5], ["TopMetal2", 144.5, 317.9]]
+sources.VSS = [["TopMetal2", 1954.0, 1760.0], ["TopMetal1", 1301.4, 1954.0], ["TopMetal1", 1679.4, 1954.0], ["TopMetal1", 507.6, 163.0], ["TopMetal1", 885.6, 163.0], ["TopMetal2", 163.0, 396.1]]
 # the pad ring supply is fed at the bond pad side of one south IOVDD and one south IOVSS pad
 sources.IOVDD = [["TopMetal2", 229.0, 1.5]]
 sources.IOVSS = [["TopMetal2", 326.0, 1.5]]
