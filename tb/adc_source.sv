@@ -16,6 +16,9 @@ module adc_source (
   logic [15:0] noise_state;
   realtime     dclk_delay;
   realtime     jitter;
+  realtime     jitter_fixed;
+  int unsigned jitter_state;
+  int          first_edge;
   realtime     hold_time;
   realtime     valid_delay;
   int          skip_pulses;
@@ -38,6 +41,9 @@ module adc_source (
     noise_state = 16'hACE1;
     dclk_delay = 30.0;
     jitter = 0.0;
+    jitter_fixed = -1.0;
+    jitter_state = 0;
+    first_edge = 0;
     hold_time = 15.0;
     valid_delay = 120.0;
     skip_pulses = 0;
@@ -77,10 +83,17 @@ module adc_source (
     word = word_for(number);
 
     // the data clock edge wanders over a core clock edge, so the crossing takes one cycle more or less
-    #(dclk_delay + jitter * $urandom_range(1000) / 1000.0);
+    // A run that sets jitter_fixed keeps that spread through the runs that it calls, whatever jitter they
+    // set, and draws from the port's own generator so that the two ports move independently.
+    if (jitter_fixed >= 0.0) begin
+      jitter_state = jitter_state * 32'd1664525 + 32'd1013904223;
+      #(dclk_delay + jitter_fixed * (jitter_state >> 16) / 65535.0);
+    end else begin
+      #(dclk_delay + jitter * $urandom_range(1000) / 1000.0);
+    end
     if (skip_pulses > 0) begin
       skip_pulses = skip_pulses - 1;
-    end else begin
+    end else if (number >= first_edge) begin
       dclk = 1'b1;
       pulses++;
       if (last_rise > 0.0)

@@ -119,17 +119,20 @@ module ocm_tb;
   longint  cycle;
   bit      finished;
 
-  // a short pulse at the start gives every asynchronous reset an edge before the first clock edge
+  // A falling edge on rst_n at the start, with test_mode high, gives every asynchronous reset an edge before
+  // the first clock edge. Test mode passes the pin straight through each reset synchronizer. Without it, an
+  // output that starts low never falls, and the ADC domains, whose data clocks stop during reset, keep their
+  // start values.
   initial begin
-    rst_n = 1'b0;
-    #1.0;
+    test_mode = 1'b1;
     rst_n = 1'b1;
     #1.0;
     rst_n = 1'b0;
+    #1.0;
+    test_mode = 1'b0;
   end
 
   initial begin
-    test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 4'h0;
     clk = 1'b0;
@@ -1137,6 +1140,149 @@ module ocm_tb;
     reg_write(REG_CONTROL, 32'h13);
   endtask
 
+  // jitter_long: the capture, tracking and workload runs, then a long run of both lanes, with every data
+  // clock edge moved by up to one core clock period on each port on its own
+
+  localparam int CHECK_FRAMES = 1024;
+
+  int      crossing_a [0:63];
+  int      crossing_b [0:63];
+  int      cycles_a;
+  int      cycles_b;
+  int      conversions_apart;
+  int      conversions_counted;
+  realtime convert_time;
+  bit      count_crossings = 1'b0;
+
+  // data clock edges by the core clock periods since their convert edge
+  always @(posedge adc_a_cnv) begin
+    if (count_crossings) begin
+      conversions_counted++;
+      if (cycles_a != cycles_b)
+        conversions_apart++;
+    end
+    convert_time = $realtime;
+  end
+
+  always @(posedge adc_a_dclk) begin
+    cycles_a = $rtoi(($realtime - convert_time) / period) % 64;
+    if (count_crossings)
+      crossing_a[cycles_a]++;
+  end
+
+  always @(posedge adc_b_dclk) begin
+    cycles_b = $rtoi(($realtime - convert_time) / period) % 64;
+    if (count_crossings)
+      crossing_b[cycles_b]++;
+  end
+
+  function automatic int jitter_frames();
+    int frames;
+    frames = 1 << 23;
+    void'($value$plusargs("jitter_frames=%d", frames));
+    return (frames + CHECK_FRAMES - 1) / CHECK_FRAMES * CHECK_FRAMES;
+  endfunction
+
+  task automatic check_flags(string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    $display("%s: STATUS %08x at %0t", what, status, $realtime);
+    if (status[7:4] != 4'h0)
+      fail($sformatf("%s: buffer flags set, ovf_a %0d unf_a %0d ovf_b %0d unf_b %0d", what, status[4], status[5],
+                     status[6], status[7]));
+  endtask
+
+  task automatic report_crossings(string port, int counts [0:63]);
+    int    total;
+    int    largest;
+    string spread;
+
+    total = 0;
+    largest = 0;
+    spread = "";
+    foreach (counts[bin])
+      if (counts[bin] > 0) begin
+        total += counts[bin];
+        spread = {spread, $sformatf(" %0d at %0d cycles", counts[bin], bin)};
+        if (counts[bin] > largest)
+          largest = counts[bin];
+      end
+    $display("port %s data clock edges:%s", port, spread);
+
+    // the crossing must have moved by a cycle on a good share of the edges, or the run proves nothing
+    if (total == 0 || largest > total * 0.9)
+      fail($sformatf("port %s: %0d of %0d data clock edges in one core cycle", port, largest, total));
+  endtask
+
+  task automatic test_jitter_long();
+    logic [31:0] last_index;
+    logic [31:0] index;
+    realtime     jitter;
+    realtime     delay_b;
+    int          first_b;
+    int unsigned seed;
+    int          frames;
+    int          conversion;
+    int          delta_a;
+    int          delta_b;
+
+    jitter = period;
+    delay_b = 30.0;
+    first_b = 0;
+    seed = 1;
+    void'($value$plusargs("jitter_ns=%f", jitter));
+    void'($value$plusargs("adc_b_delay_ns=%f", delay_b));
+    void'($value$plusargs("adc_b_first=%d", first_b));
+    void'($value$plusargs("jitter_seed=%d", seed));
+    frames = jitter_frames();
+    $display("jitter_long: %.2f ns of jitter on both data clocks, seed %0d, %0d frames", jitter, seed, frames);
+    u_adc_a.jitter_fixed = jitter;
+    u_adc_b.jitter_fixed = jitter;
+    u_adc_a.jitter_state = seed;
+    u_adc_b.jitter_state = ~seed;
+    count_crossings = 1'b1;
+
+    // the runs that compare with the model
+    test_capture();
+    check_flags("capture");
+    rst_n = 1'b0;
+    test_tracking();
+    check_flags("tracking");
+    rst_n = 1'b0;
+    u_adc_b.dclk_delay = delay_b;
+    u_adc_b.first_edge = first_b;
+    test_workload();
+    check_flags("workload");
+
+    // both lanes sweep the 128 channels on noise, one consumed sample per port and frame
+    u_adc_a.source = 2;
+    u_adc_b.source = 2;
+    wait_frame_start();
+    conversion = u_adc_a.conversions - 1;
+    reg_read(REG_SAMPLE_INDEX, last_index);
+    for (int frame = CHECK_FRAMES; frame <= frames; frame += CHECK_FRAMES) begin
+      wait_conversion(conversion + 4 * frame);
+      reg_read(REG_SAMPLE_INDEX, index);
+      delta_a = modulo(int'(index[10:0]) - int'(last_index[10:0]));
+      delta_b = modulo(int'(index[26:16]) - int'(last_index[26:16]));
+      if (delta_a != CHECK_FRAMES % HALF_CHIPS || delta_b != CHECK_FRAMES % HALF_CHIPS)
+        fail($sformatf("frame %0d: SAMPLE_INDEX %08x then %08x, ports A and B advanced %0d and %0d in %0d frames",
+                       frame, last_index, index, delta_a, delta_b, CHECK_FRAMES));
+      if (frame % (1024 * CHECK_FRAMES) == 0)
+        $display("frame %0d of %0d at %0t: SAMPLE_INDEX %08x", frame, frames, $realtime, index);
+      last_index = index;
+    end
+
+    check_flags($sformatf("after %0d frames", frames));
+    count_crossings = 1'b0;
+    report_crossings("A", crossing_a);
+    report_crossings("B", crossing_b);
+    $display("the ports crossed in different core cycles at %0d of %0d conversions", conversions_apart,
+             conversions_counted);
+    if (conversions_apart < conversions_counted / 10)
+      fail("the two data clocks moved together");
+  endtask
+
   initial begin
     realtime limit;
 
@@ -1150,6 +1296,7 @@ module ocm_tb;
       "epoch_all": limit = 8.0e6;
       "capture": limit = 9.0e6 + 3 * SEARCH_CYCLES * 9.0;
       "tracking": limit = 14.0e6;
+      "jitter_long": limit = 40.0e6 + jitter_frames() * 256.0 * 9.0;
       default: limit = 4.0e6;
     endcase
     fork
@@ -1170,6 +1317,7 @@ module ocm_tb;
       "capture": test_capture();
       "tracking": test_tracking();
       "buffer": test_buffer();
+      "jitter_long": test_jitter_long();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
