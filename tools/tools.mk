@@ -34,3 +34,6 @@ EQUIV_PADS = tools/pad_logic.lib
 
 # event simulation of the project's own benches
 SIMULATE = poppy sim --threads 2 --build-threads 3
+
+# the same simulation from a random start state of the chip's registers: $(call RANDOM_START,SEED)
+RANDOM_START = --seed $(1) --two-state=random:$(1) --two-state-module taranto_ocm
