@@ -555,7 +555,7 @@ JITTER ?= build/tests/jitter
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 JITTER_RUN = $(SIMULATE) +define+FUNCTIONAL $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top ocm_tb +test=jitter_long
 
-.PHONY: bench-jitter bench-jitter-bad bench-jitter-late-start
+.PHONY: bench-jitter bench-jitter-bad bench-jitter-late-start bench-random-start
 
 bench-jitter: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(JITTER)
@@ -596,3 +596,17 @@ added-cells: THREADS = 1
 added-cells: scripts/added_cells.tcl
 	ADDED_DATABASE=$(ADDED_DATABASE) ADDED_NETLIST=$(ADDED_NETLIST) ADDED_STAGES="$(ADDED_STAGES)" \
 		ADDED_REPORT=$(ADDED_REPORT) $(LAYOUT) scripts/added_cells.tcl
+
+# The capture run on the RTL from random start states of every register, which the sign-off bench does not
+# try: a start-up reset that misses a domain shows here as a snapshot that matches no model position.
+RANDOM_SEEDS = 1 2 3 4 5 6
+RANDOM_START_DIR = build/tests/random_start
+
+bench-random-start: $(RTL_FILES) $(BENCH_FILES)
+	mkdir -p $(RANDOM_START_DIR)
+	for seed in $(RANDOM_SEEDS); do \
+		$(SIMULATE) $(call RANDOM_START,$$seed) +define+FUNCTIONAL $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top ocm_tb \
+			+test=capture > $(RANDOM_START_DIR)/capture.seed$$seed.log 2>&1; \
+		echo "seed $$seed: $$(tail -1 $(RANDOM_START_DIR)/capture.seed$$seed.log)"; \
+	done
+	! grep -L "^BENCH PASS" $(RANDOM_START_DIR)/capture.seed*.log | grep .
