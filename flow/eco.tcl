@@ -54,6 +54,9 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Setup repair rebuilds logic and may leave a new gate far from its drivers, whose nets then need buffers.
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 repair_timing -hold -hold_margin $register_hold_margin
 detailed_placement
 check_placement -verbose
