@@ -64,7 +64,7 @@ clock-tree: $(FLOW_DIR)/7_clock_tree.odb
 repair-timing: $(FLOW_DIR)/8_repair_timing.odb
 global-route: $(FLOW_DIR)/9_global_route.odb
 detail-route: $(FLOW_DIR)/10_detail_route.odb
-eco: $(FLOW_DIR)/11_eco_2.odb
+eco: $(FLOW_DIR)/11_eco_3.odb
 final: $(FINAL_DIR)/taranto_ocm.def
 gds: $(FINAL_DIR)/taranto_ocm.gds
 
@@ -85,7 +85,8 @@ $(FLOW_DIR)/10_detail_route.odb: $(FLOW_DIR)/9_global_route.odb flow/detail_rout
 	$(LAYOUT) flow/detail_route.tcl > $(FLOW_DIR)/10_detail_route.log 2>&1 || (tail -20 $(FLOW_DIR)/10_detail_route.log; false)
 
 # ECO on the routed layout, timed on sign-off's own extraction of it
-# The second round takes the few slew and load misses that the first one's new wires leave.
+# Each round after the first takes the few misses that the new wires of the one before leave; on the layout
+# of the data-flow floorplan the third round was the first whose result sign-off passed.
 eco_parasitics = $(FLOW_DIR)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef
 
 $(FLOW_DIR)/%_parasitics/parasitics/slow_1p08V_125C.spef: $(FLOW_DIR)/%.odb
@@ -103,7 +104,11 @@ $(FLOW_DIR)/11_eco_2.odb: $(call eco_parasitics,11_eco_1) flow/eco.tcl flow/hold
 	$(call eco_round,11_eco_1,11_eco_2)
 	grep "^routed func_slow\|^eco:\|violations = " $(FLOW_DIR)/11_eco_2.log | tail -3
 
-$(FINAL_DIR)/taranto_ocm.def: $(FLOW_DIR)/11_eco_2.odb flow/final.tcl $(BACK_END)
+$(FLOW_DIR)/11_eco_3.odb: $(call eco_parasitics,11_eco_2) flow/eco.tcl flow/hold_margins.tcl $(BACK_END)
+	$(call eco_round,11_eco_2,11_eco_3)
+	grep "^routed func_slow\|^eco:\|violations = " $(FLOW_DIR)/11_eco_3.log | tail -3
+
+$(FINAL_DIR)/taranto_ocm.def: $(FLOW_DIR)/11_eco_3.odb flow/final.tcl $(BACK_END)
 	$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/11_final.log 2>&1 || (tail -20 $(FLOW_DIR)/11_final.log; false)
 	head -4 $(FLOW_DIR)/11_final_timing.txt
 

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $::env(FLOW_BUILD)/11_eco_2.odb
+read_db $::env(FLOW_BUILD)/11_eco_3.odb
 read_modes 1
 source $platform/setRC.tcl
 
