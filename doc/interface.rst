@@ -189,6 +189,10 @@ The ADC is expected to stop its data clock while the convert clock is stopped.
 The chip takes words in the order they are captured and processes them in groups of four, starting with the first word taken after reset.
 A word can be lost only if the data clock runs faster than the convert clock, which the port's overflow flag reports.
 
+Each group gives one baseband sample, which the port's lane takes at one of its sweep starts, one every 256 ``clk`` cycles.
+The lane waits for its first sample until that sample has been held for a whole ADC sample period, so depending on the data clock's phase and on when it resumed, the first sample is taken at the first or the second sweep start after its group.
+From then on each sweep takes the next group, and neither buffer flag is set with up to one ``clk`` period of jitter on the data clock edges, whatever the phase and whenever the data clock resumes.
+
 Channel signal
 ==============
 

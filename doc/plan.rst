@@ -264,10 +264,18 @@ The saturation is symmetric, so -128 never occurs.
 Elastic buffer
 --------------
 
-Each baseband sample {bq, bi} is written into a two-entry buffer.
-The lane takes one entry at its sweep start (frame cycle 0 for lane A, 2 for lane B) once the buffer is primed.
-``primed`` sets at the first sweep start at which the buffer holds exactly one entry, and stays set until the core reset.
+Each baseband sample {bq, bi} is written into a two-entry buffer, in the cycle in which its group is complete.
+The buffer is read in the cycle before each sweep start of the lane (frame cycle 255 for lane A, 1 for lane B), and the entry read reaches the lane at its sweep start.
+Once the buffer is primed, every read takes exactly one entry.
+``primed`` sets when the buffer holds an entry 64 cycles before a read (frame cycle 191 for lane A, 193 for lane B), and stays set until the core reset.
 Until then the lane takes nothing and its sweeps are no-sample sweeps.
+
+Priming in this way puts the first entry between 65 and 320 cycles ahead of its read, wherever in the frame the port's groups end.
+Later groups end within a cycle of the first one's frame cycle, so the buffer holds one or two entries at every read.
+No flag is set as long as every later group ends at most 64 cycles later and at most 192 cycles earlier in the frame than the first one.
+When the data clock runs from the core release, the groups end 94 cycles plus the ADC latency after a frame start, and the first entry is read at the first read after it is written.
+A data clock that resumes later can put the groups in the 64 cycles before a read, and the first entry then waits one more sweep.
+Without the 64-cycle hold, a first group that ends just before a read would be taken at once, and a later group delayed by one cycle of jitter into the read cycle would miss its read.
 
 .. list-table::
    :header-rows: 1
@@ -818,110 +826,140 @@ The snapshots are not cleared.
 Floorplan
 =========
 
-The core is square at 52% utilization, counting standard cells and macros over the core area.
-
-.. list-table:: Core size (planned)
-   :header-rows: 1
-   :widths: 50 50
-
-   * - item
-     - area
-   * - standard cells, 32,000 at about 14 um2
-     - 448,000 um2
-   * - four context SRAMs, 702.83 x 136.97
-     - 385,067 um2
-   * - two snapshot SRAMs, 784.48 x 191.34
-     - 300,205 um2
-   * - results SRAM, 416.64 x 118.78
-     - 49,488 um2
-   * - total
-     - 1,182,760 um2
-   * - core at 52%
-     - 2,274,538 um2, 1,508 um on a side, rounded to 1,510 um
-
-The pad ring adds 180 um of pads and corners and a 60 um gap on each side, so the die is 1,510 + 2 x 240 = 1,990 um, and the 18 pad sites of an edge share 1,990 - 2 x 180 = 1,630 um at a pitch of 90.6 um.
-These figures are planned.
-The outline is recomputed from the first synthesis of the full design and fixed at RTL freeze.
+The core is 1,632.96 um square (2,666,558 um2) and the die 2,117 um square, both fixed at RTL freeze from the first synthesis of the full design at 52% utilization, counting standard cells and macros over the core area.
+The pad ring takes 180 um of pads and corners on each side and a gap of about 62 um to the core, which holds the core supply ring.
+The 18 pads of an edge stand at a pitch of 97.6 um, rounded to the 1 um pad site.
+The kit's seal ring lies outside the die, from 47 um to 10 um beyond its edge.
 
 The northeast 300 x 300 um of the core is kept out.
 It holds no cells and no Metal1 to Metal5, and only the TopMetal1 and TopMetal2 supply straps cross it.
+A placement blockage, routing obstructions on Metal1 to Metal5 and rows that end at its west side keep it clear.
 
-Each port's memories lie along its own pad edge, flush with it.
-The context pairs stand 60 um above the south edge so that the south pads can reach the core, and the 104 um channel between the pairs carries the clock entry and opens north beside snapshot A, where the loop unit lies within about 400 um of both lanes.
-The correlator row runs east to west between the data pin edges of the two snapshots, so each replay bus climbs straight into the row without passing over a macro.
-Pads that face a macro or the kept-out corner reach the core through the 60 um gap on Metal2 to Metal5, and the supply pads take as many of those sites as possible.
+Macros
+------
 
-::
+Each port's memories lie along its own pad edge, flush with it, and each SRAM's pin edge faces the logic it serves.
+The context pairs stand 60 um above the south edge, and the 100 um channel between the two halves of each pair, which their pins face, holds the lane's context registers.
+Snapshot A stands on the west edge 40 um above its contexts, with its pins up, and snapshot B on the east edge 40 um below the kept-out corner, with its pins down, so the two pin edges face each other across a band of 432 um.
+The results SRAM stands on the north edge 10 um west of the kept-out corner, with its pins down.
 
-   north  FE A  [ results SRAM ]  host                    (kept out)
-          FE A                  [ snapshot B, pins down           ]
-          FE A  ............ correlator row ......................
-          [ snapshot A, pins up     ]  loop unit, decoder     FE B
-          [ context A1, pins down ]  clock  [ context B1, pins down ]
-            lane A                   entry    lane B
-          [ context A0, pins up   ]         [ context B0, pins up   ]
-   south
-
-.. list-table:: Regions for a 1,510 um core (planned, origin at the southwest core corner, um)
+.. list-table:: Macro placement (core coordinates of the lower left corner, um)
    :header-rows: 1
-   :widths: 34 22 26 18
+   :widths: 30 20 20 30
+
+   * - macro
+     - x
+     - y
+     - orientation, pin edge
+   * - context A0, A1
+     - 0
+     - 60.48, 298.62
+     - MX and R0, pins facing each other
+   * - context B0, B1
+     - 929.76
+     - 60.48, 298.62
+     - R180 and MY, pins facing each other
+   * - snapshot A
+     - 0
+     - 476.28
+     - MX, pins up at y 667.6
+   * - snapshot B
+     - 848.16
+     - 1,099.98
+     - R0, pins down
+   * - results SRAM
+     - 906.24
+     - 1,512.00
+     - R0, pins down
+
+Placement regions
+-----------------
+
+Global placement is bound by regions that follow the data flow (``flow/regions.tcl``).
+Each region's members are found by name pattern or by walking from a macro's pins, together with the logic cells within four levels in front of its registers that drive no other region's registers.
+Every box is drawn from the placed macros and the core and sized from its members' area, at 55% for the row and the front ends and 50% for the column at the middle of the row.
+The regions shape global placement only, and are removed before legalization, so that the clock tree and the repair can place buffers inside them.
+
+.. list-table:: Regions (core coordinates, um, for the netlist at RTL freeze plus the changes listed below)
+   :header-rows: 1
+   :widths: 34 22 22 22
 
    * - region
      - x
      - y
-     - orientation
-   * - context A0, A1
-     - 0 to 703
-     - 60 to 197, 297 to 434
-     - A0 pins up, A1 pins down
-   * - lane A
-     - 0 to 703
-     - 197 to 297
-     -
-   * - context B0, B1
-     - 807 to 1,510
-     - 60 to 197, 297 to 434
-     - as A0, A1, mirrored east to west
-   * - lane B
-     - 807 to 1,510
-     - 197 to 297
-     -
-   * - clock entry channel
-     - 703 to 807
-     - 0 to 474
-     -
-   * - snapshot A
+     - members
+   * - correlators 0 to 5, west to east
+     - 0 to 725, slots of 111 um, 12 um apart
+     - 717 to 1,051
+     - about 890 cells each
+   * - code window, its pipeline and the search control
+     - 737 to 896
+     - 717 to 833 and 935 to 1,051
+     - 767 cells
+   * - stations of port A, then of port B
+     - 737 to 896
+     - 833 to 884, 884 to 935
+     - 64 registers each
+   * - correlators 6 to 11, west to east
+     - 908 to 1,633
+     - 717 to 1,051
+     - about 890 cells each
+   * - snapshot A address and capture registers
      - 0 to 784
-     - 474 to 665
-     - pins up
-   * - loop unit, decoder, front end B
-     - 784 to 1,510
-     - 474 to 705
-     -
-   * - correlator row
-     - 250 to 1,510
-     - 705 to 939
-     -
-   * - snapshot B
-     - 726 to 1,510
-     - 979 to 1,170
-     - pins down
+     - 678 to 693
+     - 105 cells
+   * - snapshot B address and capture registers
+     - 848 to 1,633
+     - 1,075 to 1,090
+     - 103 cells
+   * - registers at the results SRAM's pins
+     - 906 to 1,323
+     - 1,472 to 1,502
+     - 238 cells
+   * - lane A context registers
+     - 0 to 703
+     - 208 to 289
+     - 494 cells
+   * - lane B context registers
+     - 930 to 1,633
+     - 208 to 289
+     - 497 cells
    * - front end A
-     - 0 to 250
-     - 665 to 1,391
-     -
-   * - results SRAM, host interface
-     - 250 to 1,210
-     - 1,170 to 1,510
-     - SRAM pins down
-   * - kept-out corner
-     - 1,210 to 1,510
-     - 1,210 to 1,510
-     -
+     - 0 to 326
+     - 1,112 to 1,303
+     - 1,785 cells
+   * - front end B
+     - 1,342 to 1,633
+     - 446 to 658
+     - 1,763 cells
 
-The long crossings are the two 64-bit replay buses (up to about 1.3 mm from a snapshot's pins to the far correlator), the dump chain along the row, the path from the decoder to the results SRAM, the tone offsets back to the front ends, and front end A to lane A and snapshot A.
-The bus plan gives each one's length, layers, stations and repeaters.
-Stations on these paths keep the fixed points of a visit and the 4-cycle replay latency, so the replay bus from the mid-row station reaches every correlator input in one cycle with repeaters only.
+The correlator row fills the band between the two pin strips, with twice the channel gap at its long edges, where the replay words turn from the strips into the row.
+Correlator c + 1 dumps into correlator c, so the dump chain runs from east to west and leaves correlator 0 at the west end.
+Front end A lies at the west edge above the row and front end B at the east edge below it, each beside the middle of its ADC data pads, which the snapshots and contexts leave free.
+The channel of 40 um between context A1 and snapshot A has a soft blockage, since logic placed there crowded its mouths in global routing.
+
+::
+
+   north  FE A    [ results SRAM, pins down ]         (kept out)
+                            [ snapshot B, pins down           ]
+          c0 c1 c2 c3 c4 c5 | window, stations | c6 c7 c8 c9 c10 c11
+          [ snapshot A, pins up     ]                    FE B
+          [ context A1, pins down ]       [ context B1, pins down ]
+             lane A context registers        lane B context registers
+          [ context A0, pins up   ]       [ context B0, pins up   ]
+   south
+
+The long crossings are the two 64-bit replay buses, the code window along the row, the dump chain, the path from the decoder to the results SRAM, the tone offsets back to the front ends, and front end A to lane A and snapshot A.
+The bus plan gives each one's length, layers, stations and repeaters as measured on the final layout.
+
+Power grid
+----------
+
+The core ring lies in the gap between the pads and the core, VDD outside and VSS inside, on TopMetal2 along the north and south edges and TopMetal1 along the west and east edges, 10 um wide and 5 um apart.
+TopMetal1 straps of 6 um and TopMetal2 straps of 4 um cross the core at a pitch of 75.6 um, and Metal5 straps at 25 um join the SRAMs' Metal4 supply pins.
+Each of the 12 core supply pads joins its own ring by straps inside its width, from the pad's supply rail to the ring: VDD straps on the pad's TopMetal2 pin, VSS straps on the layer that crosses the VDD ring without touching it, TopMetal2 on the west and east edges and TopMetal1 on the north and south ones.
+Every strap keeps 5 um from each other shape of its layer, the TopMetal2 wide-line spacing (TM2.bR), so a grid stripe that ends on the ring inside a pad's width splits its straps.
+The drop analysis is fed at each pad, on its strap.
 
 Sizes and margins
 =================

@@ -28,6 +28,7 @@ module front_end #(
   localparam logic [4:0] STEP_QUADRATURE = 5'd15;
   localparam logic [4:0] STEP_OUTPUT = 5'd27;
   localparam logic [7:0] READ_CYCLE = 8'((LANE_OFFSET + 255) % 256);
+  localparam logic [7:0] PRIME_CYCLE = 8'((LANE_OFFSET + 191) % 256);
 
   // convert clock, high for the first half of each sample period, one cycle behind the frame counter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -234,8 +235,9 @@ module front_end #(
   end
 
   // elastic buffer, two entries
-  // The first two data clock edges only release the capture reset, so each group ends 94 cycles
-  // plus the ADC latency after a frame start, far from the read points at cycles 255 and 1.
+  // Reading starts only once an entry is held 64 cycles before a read point. Otherwise a group that
+  // ends just before the read cycle is taken at once, and a later group that jitter moves into the
+  // read cycle misses its read and leaves the port a sample behind.
   logic [15:0] entry_0;
   logic [15:0] entry_1;
   logic        write_pointer;
@@ -243,12 +245,14 @@ module front_end #(
   logic [1:0]  count;
   logic [1:0]  count_after_take;
   logic        primed;
+  logic        prime_point;
   logic        read_point;
   logic        take;
   logic        store;
 
+  assign prime_point = frame_cycle == PRIME_CYCLE;
   assign read_point = frame_cycle == READ_CYCLE;
-  assign take = read_point && count != 2'd0;
+  assign take = read_point && primed && count != 2'd0;
   assign count_after_take = count - {1'b0, take};
   assign store = group_done && count_after_take != 2'd2;
 
@@ -276,6 +280,8 @@ module front_end #(
       end
       if (take) begin
         read_pointer <= ~read_pointer;
+      end
+      if (prime_point && count != 2'd0) begin
         primed <= 1'b1;
       end
       count <= count_after_take + {1'b0, store};
