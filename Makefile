@@ -577,10 +577,9 @@ bench-jitter-bad: $(RTL_FILES) $(BENCH_FILES)
 	grep -q "data clock edges in one core cycle" $(JITTER)/jitter_none.log
 	test "$$(tail -1 $(JITTER)/jitter_none.log)" = "BENCH FAIL"
 
-# A legal start that the buffer does not absorb: port B's data clock resumes two conversions after the core
-# release, with its edges 296 ns after the convert edges, so that its groups end next to lane B's read
-# cycle. With one cycle of jitter unf_b is set. This run fails and is listed as open in the verification
-# plan.
+# A late start: port B's data clock resumes two conversions after the core release, with its edges 296 ns
+# after the convert edges, so that its groups end next to lane B's read cycle. Before the buffer waited for
+# an entry held at its prime point, one cycle of jitter then set unf_b.
 bench-jitter-late-start: $(RTL_FILES) $(BENCH_FILES)
 	mkdir -p $(JITTER)
 	$(JITTER_RUN) +adc_b_first=2 +adc_b_delay_ns=296 +jitter_seed=2 +jitter_frames=1024 \

@@ -36,13 +36,7 @@ Each leg is found by the instance names of its source and sink registers, and th
    * - layers
      - share of the routed length of all nets of the leg on each metal layer
 
-The script fails when a pattern matches no instance, when a leg has more or fewer bits than the RTL, when a bit reaches no sink, and when a net of a crossing runs more than 1 um inside an SRAM outline on a layer other than Metal5 or touches the kept-out corner.
-The 1 um margin admits the wire that lands on a macro pin, since the pins reach 0.26 um into the outline.
-
-The figures below were measured on the experimental routed layout of 2026-12-25 02:24 UTC (detail route stage).
-A final layout was still being produced, and the figures will change when ``make bus-plan`` is run on it.
-In this layout the core is 1,632.96 um square, and positions below are in um from the core origin.
-No net of any crossing runs over an SRAM below Metal5 or into the kept-out corner.
+The checks that make ``make bus-plan`` fail follow under Checks.
 
 Choice of stations
 ==================
@@ -424,3 +418,71 @@ Every leg is one cycle.
 
 The front end A registers were placed near (590, 820), next to lane A and the acquisition engine, so the baseband legs are short.
 ``write_data`` sits between the two snapshots near (730, 975), which makes the leg to the far pins of snapshot A the longest of this crossing.
+
+Checks
+======
+
+``make bus-plan`` fails when the routed layout departs from the plan.
+Every finding is printed as a line that starts with ``FAIL bus plan:``, and a last line gives the count of failures by kind.
+A quantity that cannot be measured is a failure as well, so a missing layout, SPEF or constraint file, a Tcl error and a timeout of 30 minutes all end the run with a failure.
+
+.. list-table:: Checks of the bus plan
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - fails when
+   * - stations
+     - the register stages between the first and the last register of a crossing, counted on the netlist of the layout, differ from the plan at any sink, or the replay latency differs between the ports
+   * - slack
+     - the worst setup slack at the slow corner is negative on the paths of a leg or at any of its sinks
+   * - SRAM
+     - a wire or via of any net, special nets included, lies on Metal1 to Metal4 inside an SRAM outline other than as pin access
+   * - kept-out corner
+     - a cell, or a wire or via on Metal1 to Metal5, overlaps the northeast corner of the core
+   * - measurement
+     - a pattern matches no instance, a leg has more or fewer bits than the RTL, a bit reaches no sink, a sink has no setup check or a net of a leg has no parasitics
+
+The station count starts at the source registers of a crossing and follows the netlist through combinational cells to the data pins of the next registers and macros, one stage for each cycle.
+Scan, reset and clock pins are not followed, and every register keeps the first stage at which it is reached.
+
+.. list-table:: Cycles in the plan
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - crossing
+     - from and to
+     - cycles
+   * - replay bus A and B
+     - ``address`` to ``input_word`` of every correlator
+     - 4
+   * - code window
+     - ``u_code_window`` to ``input_code`` and ``input_epoch``, and ``valid0`` and ``flags0`` to ``input_valid``, ``input_first`` and ``input_last``
+     - 4
+   * - dump chain
+     - ``dump_out`` of correlator 11 to stage 1 of ``u_peak_detector``
+     - 12
+   * - results path
+     - ``sram_addr``, ``sram_wdata``, ``sram_en`` and ``sram_we`` through the macro to ``read_data``
+     - 2
+   * - NCO words
+     - ``tone_word_a``, ``tone_word_b`` and ``tone_offset`` to ``phase`` of each front end
+     - 2
+   * - front end A
+     - ``bb_i`` and ``bb_q`` to lane A, and to the data pins of each snapshot
+     - 1, 3
+
+Timing reads the slow-corner libraries of the flow, the functional constraints with every clock propagated, and the SPEF written with the final layout (``BUS_SPEF``, by default the file beside the DEF).
+Each leg has two slacks.
+The first is the worst path from the source pins of the leg to its sinks, and the second is the worst at those sinks over every path.
+They differ where other logic also feeds the sinks, as the mask of samples 2,046 and 2,047 does on the correlator inputs.
+
+A shape inside an SRAM outline is pin access when it belongs to the net of one of the macro's pins, lies on the pin layer or the layer above, and stays within 0.5 um of the pin shape.
+The router reaches some pins with a short jog beside them, up to 0.37 um off the pin shape, and the supply vias land on the macro's Metal4 pins.
+The kept-out corner is taken from the core area of the layout and ``keepout_side`` of the flow settings, so it follows a new floorplan.
+
+The clock entry is measured from the core pin of the clock pad along the trunk of the clock tree, through buffers that drive a single sink, to the first branch.
+It has no stations and no setup check.
+
+``make bus-plan-bad`` copies the routed layout, adds a Metal2 wire over snapshot A and a Metal4 wire and a buffer in the kept-out corner, and drives bit 0 of replay port A from its capture flop past the station.
+It runs the check with a setup uncertainty of 8 ns on the core clock and passes only when each of these faults is reported.

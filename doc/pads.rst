@@ -1,4 +1,4 @@
-.. Generated from the layout by ``python3 scripts/pad_table.py --def build/ref_r07/final/taranto_ocm.def --seal-margin 47 --rst doc/pads.rst --picture doc/images/bonding.png``
+.. Generated from the layout by ``python3 scripts/pad_table.py --def build/flow/final/taranto_ocm.def --seal-margin 47 --rst doc/pads.rst --picture doc/images/bonding.png``
 
 ====
 Pads

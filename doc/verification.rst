@@ -134,6 +134,68 @@ The times are the wall times of the runs in the sign-off bench check, which took
 The workload run also prints ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, which bound the part of the run where both lanes track and the searches run, as the window for power.
 Review finding 7 is the search figure of the workload run, and finding 9 is covered when the capture run passes in four-state simulation.
 
+Long jitter run
+===============
+
+``+test=jitter_long`` runs through ``make bench-jitter`` rather than in the sign-off bench, because it takes about 8 minutes.
+Each data clock edge comes 30 ns plus a uniform random delay of up to one ``clk`` period (8.68 ns) after its convert edge, drawn from a generator of each port's own (``+jitter_seed``, 1 by default).
+The edge falls on either side of the ``clk`` edge at 34.72 ns, so each port's crossing takes one cycle more or less from sample to sample, independently of the other port.
+Under this jitter the run performs the capture, tracking and workload runs in turn, each from a reset and with all of its comparisons against the model, and reads STATUS after each.
+Both lanes then sweep the 128 workload channels on noise for 8,388,608 frames (18.64 s, about 4,100 code periods).
+SAMPLE_INDEX is read every 1,024 frames at the same frame phase and must advance by exactly 1,024 on both ports, so that a sample lost or taken twice is seen even without a flag.
+At the end ovf_a, unf_a, ovf_b and unf_b must be 0, and the pin monitor watches ``alarm`` throughout.
+The run counts each data clock edge by the ``clk`` periods since its convert edge, and it fails if more than 90 % of a port's edges fall in one cycle or if the two ports cross in different cycles at fewer than 10 % of the conversions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 38 12
+
+   * - target
+     - data clocks
+     - result
+     - log
+   * - ``bench-jitter``
+     - both from conversion 0 at 30 ns
+     - pass, STATUS 00000001 after each part and at the end, edges at 3 and 4 cycles in 54.4 % and 45.6 % on each port, ports apart at 49.6 % of 33,597,732 conversions
+     - ``build/tests/jitter/jitter_long.log``
+   * - ``bench-jitter-bad``
+     - no jitter, 1,024 frames
+     - fail as required, every edge of each port in one core cycle
+     - ``build/tests/jitter/jitter_none.log``
+   * - ``bench-jitter-late-start``
+     - port B from conversion 2 at 296 ns, seed 2, 1,024 frames
+     - pass
+     - ``build/tests/jitter/jitter_late_start.log``
+
+With the data clock of port B starting at conversion 2 and its edges 296 ns after the convert edges, port B completes its groups in frame cycle 0 or 1, next to lane B's read in cycle 1.
+Before the buffer was primed by the entry held at the prime point, the first group completed before a read was taken at once, and a later group that one cycle of jitter moved into the read cycle was too late for its read, so the sweep had no sample and unf_b was set (STATUS 00000081 five frames after the workload reset).
+The interface lets the ADC domains leave reset whenever their data clocks resume, so the start is legal, and the run was the reason for the change of the buffer.
+Late starts of five seeds on port A (281 ns), on port B (296 ns) and on both together failed 12 of the 15 before the change and pass all after it.
+From the normal start the groups complete 97 or 98 cycles after a frame start, and the same run shortened to 4,096 frames also passed with 86.8 ns and 200 ns of jitter.
+
+Random start
+============
+
+``make bench-random-start`` runs ``+test=capture`` on the RTL from six random start states of every register of the chip, which the sign-off bench, starting from zeros, does not try.
+The bench's start-up reset pulse on ``rst_n`` comes with ``test_mode`` high, which passes the pin straight through each reset synchronizer, so that every asynchronous reset sees a falling edge before the first clock edge.
+Without it a synchronizer that starts at 0 gives no edge, and the ADC domains, whose data clocks stop during reset, keep their start values: port B took one ADC word more and every decimation group moved by one conversion, so the snapshot matched no position of the model stream.
+That is what failed the capture run on the final netlist from random start seed3 in sign-off run r07.
+With the bench of the commit before the fix, seeds 1, 3 and 6 of the six fail, and with the fix all six pass.
+
+Gate level
+==========
+
+The sign-off gatesim check runs the bench on the synthesized and the final netlist from random starts.
+Two checks of the project's own run on the routed netlist.
+
+``make check-scan-capture`` loads four pseudo-random patterns through the four chains, applies one capture clock with ``scan_en`` low, unloads, and compares every flop with a second simulation of the same netlist that writes the pattern into every flop directly and applies the same clock.
+Flops that take SRAM read data (the two snapshot ports, the two lanes and the decoder, 288 flops) are unknown at the capture edge in both runs, because scan does not load the macros, and are counted rather than compared.
+The flop ahead of chain 1's falling-edge last flop is observed only on odd patterns, which raise ``scan_en`` before that edge.
+``make check-scan-capture-bad`` trades two flops of different chains in the chain record, which the shift check does not see, and must fail.
+
+``make replay-latency-netlist`` drives the chip at its pins, starts a search over SPI and measures snapshot address to correlator input on both ports at the macro pins and the correlators' input registers, as ``make replay-latency`` does on the RTL.
+``make replay-latency-netlist-bad`` takes a copy of the netlist whose port B station loads straight from the macro, one cycle early, and must fail.
+
 Mutants and coverage
 ====================
 
@@ -190,10 +252,10 @@ The one branch left is the scan-mode side of ``reset_sync``.
 Limits
 ======
 
-The data clock is varied by up to 5 ns and in the buffer run, but the long run with one cycle of sample jitter on every sample that review finding 6 asks for is outside this testbench.
-The replay latency of 4 cycles cannot be seen at the pins and is measured by the project's own testbench.
+The sign-off bench varies the data clock by up to 5 ns and in the buffer run; the long run with one cycle of sample jitter that review finding 6 asks for is ``make bench-jitter``.
+The replay latency of 4 cycles cannot be seen at the pins alone, so the project's own benches measure it at the snapshot macro pins and the correlator input registers.
 The workload checks its results words with sums chosen so that any live sample input within the FE_SHIFT 15 range leaves them unchanged, so its contexts are not compared.
-Scan mode (``test_mode`` = 1) is not exercised, and ``scan_en``, ``test_mode`` and ``scan_in`` stay 0.
+The chip bench does not exercise scan mode (``test_mode`` = 1) beyond the start-up reset pulse, and ``scan_en`` and ``scan_in`` stay 0; scan shift and capture are simulated on the routed netlist by the project's own checks.
 A search that wraps through seed 0 is started but its results are not compared.
 The upper clamp of the code loop (``code_phase`` 65535) cannot be reached, because F' is at most 33,278 at an epoch and ``corr`` at most 16,383.
 
