@@ -27,7 +27,7 @@ set hold_margin 0.15
 set register_hold_margin 0.05
 
 # repair on the routed layout, timed on sign-off's extraction
-set eco_setup_margin 0.05
+set eco_setup_margin 0.1
 set eco_limit_margin 15
 
 # routing
