@@ -60,7 +60,9 @@ set_input_delay {*}$tester -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$tester -min 0.0 [get_ports {scan_in[*]}]
 
 # The library checks a scan data pin whatever the scan enable, so the chain heads still time scan_in against
-# a core period, which the tester's budget exceeds. They get two periods.
+# a core period, which the tester's budget exceeds. They get two periods. With scan_en held low these pins
+# select nothing, and the chip bench changes scan_in at every clock edge in every run, which passes on the
+# final netlist.
 set_multicycle_path -setup 2 -from [get_ports {scan_in[*]}]
 set_multicycle_path -hold 1 -from [get_ports {scan_in[*]}]
 

@@ -45,7 +45,7 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - Waiting for the last write-back stretches a sweep to 260 cycles against a 256-cycle sample interval. The sample buffer overflows after about 128 samples and every channel slips half a chip.
      - serious
      - Exactly 256 reads per sweep with no gap, a two-entry elastic buffer primed to one entry, and sticky overflow and underflow flags.
-     - ``+test=buffer`` (underflow, overflow, stretch), the flags checked at the end of every run, and ``+test=jitter_long`` (``make bench-jitter``): the capture, tracking and workload runs and 8,388,608 frames of both lanes with up to one ``clk`` period of jitter on each data clock, every flag clear and one consumed sample per frame on both ports. The run found that a data clock resuming two conversions after the core release, with its edges about 296 ns after the convert edges, set unf_b under the same jitter, because the buffer was never primed; a read now takes an entry only once one was held 64 cycles before the read point, and ``make bench-jitter-late-start`` passes
+     - ``+test=buffer`` (underflow, overflow, stretch, and a late start on both ports with one cycle of jitter, in which every frame must consume exactly one sample on each port), the flags checked at the end of every run, and ``+test=jitter_long`` (``make bench-jitter``): the capture, tracking and workload runs and 8,388,608 frames of both lanes with up to one ``clk`` period of jitter on each data clock, every flag clear and one consumed sample per frame on both ports. The run found that a data clock resuming two conversions after the core release, with its edges about 296 ns after the convert edges, set unf_b under the same jitter, because the buffer was never primed; a read now takes an entry only once one was held 64 cycles before the read point, and ``make bench-jitter-late-start`` passes
    * - 7
      - The search goal of 65,536 cycles holds only for 16 or more correlators, yet the sizing rule may choose 12 to 15. At 24 it accepts a search 49% slower than the count allows, and one idle cycle between codes also misses it.
      - serious

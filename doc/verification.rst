@@ -125,10 +125,10 @@ Runs
      - 13
      - 3.3
    * - buffer
-     - A stretched data clock period sets no flag, and suppressed or added data clock pulses set the underflow and overflow flag of the right port, with the sample index behind by the no-sample sweeps. W1C of each flag, writes of 0, and ``alarm`` following alarm_enable and the flags within 12 cycles.
+     - A stretched data clock period sets no flag, and suppressed or added data clock pulses set the underflow and overflow flag of the right port, with the sample index behind by the no-sample sweeps. W1C of each flag, writes of 0, and ``alarm`` following alarm_enable and the flags within 12 cycles. After a reset both data clocks resume two conversions late, with edges 281 ns (port A) and 296 ns (port B) after the convert edge and one ``clk`` period of jitter, so that every group ends next to its lane's read cycle; over 128 frames SAMPLE_INDEX must advance by exactly two every two frames on both ports, and no flag may be set.
      - Specification, Elastic buffer
      - 6
-     - 0.05
+     - 0.10
 
 The times are the wall times of the runs in the sign-off bench check, which took about 22 seconds of simulation for all eight runs on the build machine.
 The workload run also prints ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, which bound the part of the run where both lanes track and the searches run, as the window for power.

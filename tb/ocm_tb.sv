@@ -148,6 +148,12 @@ module ocm_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // scan_in changes at every core clock edge while scan_en is low, so that every run on a netlist also
+  // shows that the chain heads' scan data pins, which the functional constraints give two periods, change
+  // nothing in operation
+  always @(posedge clk)
+    scan_in <= 4'(cycle ^ (cycle >> 5));
+
   // checking
 
   task automatic fail(string message);
@@ -484,10 +490,19 @@ module ocm_tb;
     reg_expect(REG_STATUS, 32'h101, "stop done once the lane runs");
   endtask
 
-  // buffer: data clock stopped, stretched and overdriven
+  // buffer: data clock stopped, stretched, overdriven and resumed late
+
+  localparam int LATE_START_FRAMES = 128;
+  localparam int unsigned LATE_START_SEED = 2;
 
   task automatic test_buffer();
     logic [31:0] data;
+    logic [31:0] last_index;
+    int          consumed_frame;
+    int          delta_a;
+    int          delta_b;
+    realtime     jitter_a;
+    realtime     jitter_b;
 
     start_chip();
     u_adc_a.source = 2;
@@ -556,6 +571,52 @@ module ocm_tb;
     if (!(modulo(int'(data[26:16]) - int'(data[10:0])) inside {0, 1}))
       fail($sformatf("SAMPLE_INDEX %08x: port B with a full buffer should have missed one sweep", data));
     u_monitor.alarm_allowed = 1'b0;
+
+    // late start on both ports with one cycle of jitter
+    // The data clocks resume two conversions after the release, with edges that end every group next to
+    // the lane's read cycle. A buffer that reads before it is primed takes the first group at once and then
+    // drops the first group that jitter moves past its read, so the port falls back by one sample. The index
+    // is read every two frames from the release on, because the drop can come within a few frames.
+    jitter_a = u_adc_a.jitter_fixed;
+    jitter_b = u_adc_b.jitter_fixed;
+    rst_n = 1'b0;
+    u_adc_a.first_edge = 2;
+    u_adc_a.dclk_delay = 281.0;
+    u_adc_a.jitter_fixed = period;
+    u_adc_a.jitter_state = LATE_START_SEED;
+    u_adc_b.first_edge = 2;
+    u_adc_b.dclk_delay = 296.0;
+    u_adc_b.jitter_fixed = period;
+    u_adc_b.jitter_state = ~LATE_START_SEED;
+    #(202.0);
+    rst_n = 1'b1;
+    u_spi.cs_high_since = $realtime;
+
+    consumed_frame = -1;
+    for (int frame = 1; frame <= LATE_START_FRAMES + 1; frame += 2) begin
+      wait_conversion(4 * frame);
+      reg_read(REG_SAMPLE_INDEX, data);
+      if (consumed_frame >= 0) begin
+        delta_a = modulo(int'(data[10:0]) - int'(last_index[10:0]));
+        delta_b = modulo(int'(data[26:16]) - int'(last_index[26:16]));
+        if (delta_a != 2 || delta_b != 2)
+          fail($sformatf("late start: SAMPLE_INDEX %08x in frame %0d, %08x in frame %0d, A and B advanced %0d and %0d",
+                         last_index, frame - 2, data, frame, delta_a, delta_b));
+      end else if (data != 32'h0) begin
+        consumed_frame = frame;
+      end
+      last_index = data;
+    end
+    if (consumed_frame < 0 || consumed_frame > 8)
+      fail($sformatf("late start: no sample consumed by frame %0d", consumed_frame < 0 ? LATE_START_FRAMES : 8));
+    reg_expect(REG_STATUS, 32'h1, "no flag after a late start with jitter");
+
+    u_adc_a.first_edge = 0;
+    u_adc_a.dclk_delay = 30.0;
+    u_adc_a.jitter_fixed = jitter_a;
+    u_adc_b.first_edge = 0;
+    u_adc_b.dclk_delay = 30.0;
+    u_adc_b.jitter_fixed = jitter_b;
   endtask
 
   // resets
