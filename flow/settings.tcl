@@ -17,9 +17,11 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_skew 0.1
 # Each SRAM is clocked this far ahead of its registers, within the balance bound, since its inputs need
-# about 1 ns of hold at the slow corner while its read and write paths have setup to spare.
+# about 1 ns of hold at the slow corner while its read and write paths have setup to spare. The levels of
+# the tree stand 0.15 to 0.2 ns apart, and a level that already drives eight pins is passed over, so the
+# nearest usable level can miss the aim by up to 0.3 ns.
 set sram_clock_advance 0.8
-set sram_clock_balance 0.15
+set sram_clock_balance 0.3
 
 # repair after the tree
 set setup_margin 0.1
