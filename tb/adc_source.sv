@@ -28,6 +28,11 @@ module adc_source (
   realtime     last_period;
   logic [13:0] word_now;
 
+  // Convert edges before the first chip reset are ignored. A netlist's flops load once at time zero, which
+  // can raise cnv, and that conversion would still be in flight when start_chip sets skip_pulses and would
+  // use up one of them.
+  bit          started = 1'b0;
+
   localparam int SOURCE_ZERO = 0;
   localparam int SOURCE_STREAM = 1;
   localparam int SOURCE_NOISE = 2;
@@ -70,10 +75,12 @@ module adc_source (
   endfunction
 
   // conversions are numbered from the first convert edge after each reset
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     conversions = 0;
+    started = 1'b1;
+  end
 
-  always @(posedge cnv) begin : convert
+  always @(posedge cnv iff started) begin : convert
     int number;
     logic [13:0] word;
 
