@@ -164,8 +164,10 @@ check-constraints: $(FLOW_DIR)/4_global_place.odb flow/check_constraints.tcl
 	CHECK_SCRIPT=flow/check_constraints.tcl CHECK_SDC=constraints/func.sdc $(LAYOUT_CHECK)
 	CHECK_SCRIPT=flow/check_constraints.tcl CHECK_SDC=constraints/shift.sdc $(LAYOUT_CHECK)
 
-check-floorplan: $(FLOW_DIR)/4_global_place.odb flow/check_floorplan.tcl
-	CHECK_DEF=$(FLOW_DIR)/4_global_place.def $(LAYOUT) flow/check_floorplan.tcl
+# The check reads the legalized placement: global placement may leave a cell overlapping the kept-out
+# corner's edge, which the legalizer then moves out.
+check-floorplan: $(FLOW_DIR)/5_detail_place.odb flow/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_DIR)/5_detail_place.def $(LAYOUT) flow/check_floorplan.tcl
 
 # Each check must reject a layout or a constraint set that breaks its rules.
 BAD_CASES = tests/cases/floorplan_bad.def tests/cases/floorplan_small_core.def tests/cases/sdc_incomplete.sdc \

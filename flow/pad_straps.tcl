@@ -58,6 +58,19 @@ proc pad_rail {inst pin_name layer_name edge} {
   return {}
 }
 
+# The grid's own TopMetal1 to TopMetal2 vias carry the generate rule that the grid generator made for them,
+# and a via without one stops the abstract writer of the hand-off views, so the straps' vias take it too.
+proc top_via_rule {} {
+  global block
+  foreach via [$block getVias] {
+    if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"
+        && [$via getViaGenerateRule] ne "NULL"} {
+      return [$via getViaGenerateRule]
+    }
+  }
+  error "pad straps: the grid has no TopMetal1 to TopMetal2 via to take a generate rule from"
+}
+
 # a cut array that fills a rectangle between TopMetal1 and TopMetal2
 proc top_via {width height} {
   global block tech dbu
@@ -87,6 +100,7 @@ proc top_via {width height} {
     }
     set via [odb::dbVia_create $block $name]
     $via setViaParams $params
+    $via setViaGenerateRule [top_via_rule]
   }
   list $via [expr {$columns * $rows}]
 }
