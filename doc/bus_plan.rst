@@ -25,6 +25,8 @@ Each leg is found by the instance names of its source and sink registers, and th
      - definition
    * - bits
      - source pins of the leg, which must equal the RTL width
+   * - sinks
+     - register data pins and macro pins that the bits of the leg reach
    * - length
      - routed wire along the tree from the driver pin to a sink pin, summed over every net on the way, for the sink of the leg that lies farthest by this measure
    * - span
@@ -33,10 +35,19 @@ Each leg is found by the instance names of its source and sink registers, and th
      - most buffers on the path of any bit, counting inverters only where they were inserted after synthesis
    * - delay cells
      - most hold delay cells on the path of any bit
+   * - slack
+     - worst setup slack at the slow corner on the paths of the leg, and at its sinks over every path (see Checks)
    * - layers
      - share of the routed length of all nets of the leg on each metal layer
 
 The checks that make ``make bus-plan`` fail follow under Checks.
+
+The figures below were measured on the final routed layout of run r14 (commit aa25f99), timed on the SPEF written with it.
+Positions are in um from the core origin, which lies at (241.92, 241.92) um in the die.
+In this layout every crossing has its planned number of cycles at every sink, and no leg has negative slack.
+Inside the SRAM outlines 7,230 shapes are pin access, and no other wire or via lies below Metal5.
+No cell or shape enters the kept-out corner.
+Metal1 carries less than 0.5% of the wire of every leg, so it does not appear in the layer columns.
 
 Choice of stations
 ==================
@@ -48,7 +59,7 @@ The first cycle carries the address from its register at the snapshot pins into 
 The second is the macro access, whose derated clock-to-output delay of up to 7.04 ns leaves 1.38 ns, so the capture flops sit at the data pins with no logic in front of them.
 The third carries the word from the capture flops to the station in the middle of the correlator row.
 The fourth carries it through the port multiplexer and a repeater tree into the input registers of all 12 correlators.
-The station splits the way from the capture flops to the far correlator into two legs, measured below at about 1.0 mm and 1.5 mm of routed wire on each port.
+The station splits the way from the capture flops to the far correlator into two legs, measured below at about 1.0 mm and 1.4 to 1.6 mm of routed wire.
 The code window, its flags and its tag travel through the same number of registers, so no correlator needs a window delayed against its word.
 The other crossings have no latency target, and each of their legs is one cycle between registers that the function needs anyway.
 
@@ -86,91 +97,128 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - correlation
      -
 
-.. list-table:: Replay bus A, experimental layout
+.. list-table:: Replay bus A, run r14
    :header-rows: 1
-   :widths: 28 7 9 9 10 8 29
+   :widths: 22 5 6 8 7 9 7 7 8 21
 
    * - leg
      - bits
+     - sinks
      - length (um)
      - span (um)
      - repeaters
      - delay cells
+     - slack (ns)
+     - slack at sinks (ns)
      - layers
    * - address register to macro
      - 9
-     - 573
-     - 545
+     - 9
+     - 119
+     - 86
+     - 3
      - 1
-     - 2
-     - M1 1%, M2 12%, M3 33%, M4 39%, M5 16%
+     - 7.284
+     - 7.284
+     - M2 38%, M3 54%, M4 8%
    * - macro to capture flops
      - 64
-     - 38
-     - 38
+     - 64
+     - 80
+     - 77
      - 1
      - 0
-     - M1 14%, M2 69%, M3 13%, M4 3%
+     - 1.936
+     - 1.936
+     - M2 38%, M3 19%, M4 20%, M5 23%
    * - capture flops to station
      - 64
-     - 1,032
-     - 1,031
-     - 2
+     - 64
+     - 968
+     - 965
+     - 1
      - 0
-     - M2 8%, M3 20%, M4 46%, M5 25%
+     - 5.941
+     - 5.941
+     - M2 18%, M3 26%, M4 31%, M5 26%
    * - station to correlator inputs
      - 64
-     - 1,535
-     - 876
-     - 2
+     - 768
+     - 1,403
+     - 1,005
+     - 1
      - 0
-     - M1 1%, M2 15%, M3 41%, M4 30%, M5 13%
+     - 4.717
+     - 2.947
+     - M2 7%, M3 36%, M4 12%, M5 44%
 
-.. list-table:: Replay bus B, experimental layout
+.. list-table:: Replay bus B, run r14
    :header-rows: 1
-   :widths: 28 7 9 9 10 8 29
+   :widths: 22 5 6 8 7 9 7 7 8 21
 
    * - leg
      - bits
+     - sinks
      - length (um)
      - span (um)
      - repeaters
      - delay cells
+     - slack (ns)
+     - slack at sinks (ns)
      - layers
    * - address register to macro
      - 9
-     - 292
-     - 255
-     - 1
-     - 1
-     - M1 1%, M2 16%, M3 48%, M4 9%, M5 25%
+     - 9
+     - 65
+     - 60
+     - 0
+     - 0
+     - 7.289
+     - 7.289
+     - M2 41%, M3 53%, M4 5%
    * - macro to capture flops
      - 64
-     - 37
-     - 35
+     - 64
+     - 67
+     - 67
      - 1
      - 0
-     - M1 15%, M2 70%, M3 13%, M4 2%
+     - 2.154
+     - 2.154
+     - M2 43%, M3 30%, M4 15%, M5 12%
    * - capture flops to station
      - 64
-     - 994
-     - 995
-     - 1
+     - 64
+     - 955
+     - 940
      - 0
-     - M2 9%, M3 29%, M4 8%, M5 53%
+     - 0
+     - 6.278
+     - 6.278
+     - M2 15%, M3 38%, M4 23%, M5 24%
    * - station to correlator inputs
      - 64
-     - 1,537
-     - 873
-     - 2
+     - 768
+     - 1,561
+     - 971
+     - 1
      - 0
-     - M1 1%, M2 15%, M3 42%, M4 30%, M5 12%
+     - 4.686
+     - 2.947
+     - M2 7%, M3 38%, M4 11%, M5 45%
 
-The capture flops lie within 40 um of the data pins on both ports, but the repair put one buffer between the macro output and the capture flop on some bits.
-The address registers were not placed at the pins, so the address of port A travels up to 545 um and passes two hold delay cells.
-Both stations were placed together near (640, 1,040), between the pin edge of snapshot A at y 667 and that of snapshot B at y 1,100.
-The last leg is much longer than its span because the correlators were not placed in one straight row.
-Correlators 0 to 7 stand in a column near x 420 from y 950 to 1,400, and correlators 8 to 11 run east from there to x 800, so the repeater tree reaches correlator 11 last.
+On both ports the station count finds 4 cycles from the address at all 768 correlator inputs.
+The address and capture registers of each port are placed in a strip along its macro's pin edge, at y 678 to 693 above snapshot A and at y 1,075 to 1,090 below snapshot B.
+The address leg is at most 119 um long, and only port A has a hold delay cell on it.
+The capture flops lie within 77 um of the data pins, and the repair put one buffer in front of them on some bits of each port.
+This leg keeps 1.94 ns on port A and 2.15 ns on port B, more than the 1.38 ns of the budget, because the flow clocks each SRAM about 0.8 ns ahead of its registers.
+
+Both stations are placed in the column at the middle of the row (x 737 to 896), port A at y 833 to 884 and port B at y 884 to 935.
+The leg from the capture flops to the station is about 0.96 mm on both ports, close to its span, and needs at most one repeater.
+The correlators stand in one row between the two pin strips (y 717 to 1,051), six on each side of the column, so the last leg fans out to both ends of the row.
+On port A its longest path ends at correlator 11, at the east end.
+On port B the longest path, 1,561 um through two logic cells and no buffer, ends at correlator 5, which stands beside the column less than 500 um from the station, so this path runs far off the direct way.
+Both ports keep 2.95 ns at the correlator inputs, where the mask of samples 2,046 and 2,047 also feeds the sinks.
 
 Code window
 ===========
@@ -181,47 +229,64 @@ It leaves ``u_code_window`` in the cycle of the replay address and passes ``chip
 From stage 3 it is expanded to half-chip positions and reaches ``input_code`` and ``input_epoch`` of every correlator at edge 4, together with the word.
 The tags that the correlator assertion compares feed nothing else, so synthesis removes them and they are not in the layout.
 
-.. list-table:: Code window, experimental layout
+.. list-table:: Code window, run r14
    :header-rows: 1
-   :widths: 28 7 9 9 10 8 29
+   :widths: 22 5 6 8 7 9 7 7 8 21
 
    * - leg
      - bits
+     - sinks
      - length (um)
      - span (um)
      - repeaters
      - delay cells
+     - slack (ns)
+     - slack at sinks (ns)
      - layers
    * - generator to stage 1
      - 17
-     - 93
-     - 81
+     - 17
+     - 69
+     - 70
      - 0
      - 0
-     - M1 7%, M2 43%, M3 47%, M4 3%
+     - 7.525
+     - 7.525
+     - M2 41%, M3 56%, M4 3%
    * - stage 1 to stage 2
      - 17
-     - 39
-     - 39
+     - 17
+     - 43
+     - 38
      - 0
      - 0
-     - M1 4%, M2 41%, M3 55%
+     - 7.635
+     - 7.635
+     - M2 41%, M3 45%, M4 14%
    * - stage 2 to stage 3
      - 17
-     - 25
-     - 26
+     - 17
+     - 113
+     - 111
      - 0
      - 0
-     - M1 5%, M2 52%, M3 43%
+     - 7.339
+     - 7.339
+     - M2 58%, M3 39%, M4 3%
    * - stage 3 to correlator inputs
      - 20
-     - 1,420
-     - 715
+     - 132
+     - 1,430
+     - 1,090
      - 3
      - 0
-     - M1 1%, M2 14%, M3 39%, M4 33%, M5 13%
+     - 4.066
+     - 4.066
+     - M2 7%, M3 35%, M4 11%, M5 46%
 
-Stages 1 to 3 are placed close together, so all of the length falls on the row leg, like the last leg of the replay bus.
+The station count finds 4 cycles at all 96 code and epoch inputs and at all 36 flag inputs of the correlators.
+The generator and stages 1 to 3 are placed in the column at the middle of the row, at most 113 um apart, so nearly all of the length falls on the row leg.
+Like the last replay leg, the row leg fans out to both ends of the row, and its longest path ends at correlator 0, at the west end.
 
 Dump chain
 ==========
@@ -230,33 +295,45 @@ The dump chain moves the four 19-bit sums of every correlator (76 bits) to the p
 Each correlator's ``dump_out`` register is one station, so a link from correlator c + 1 to correlator c is one cycle, and the chain drains in 12 of the 512 cycles of a pass.
 From correlator 0 the sums pass the S1 + S2 and S1 - S2 adders into the first stage of ``u_peak_detector`` (``plus_i1``, ``plus_q1``, ``minus_i1``, ``minus_q1``).
 
-.. list-table:: Dump chain, experimental layout
+.. list-table:: Dump chain, run r14
    :header-rows: 1
-   :widths: 28 7 9 9 10 8 29
+   :widths: 22 5 6 8 7 9 7 7 8 21
 
    * - leg
      - bits
+     - sinks
      - length (um)
      - span (um)
      - repeaters
      - delay cells
+     - slack (ns)
+     - slack at sinks (ns)
      - layers
    * - correlator to next correlator (11 links)
      - 836
-     - 366
-     - 366
+     - 836
+     - 378
+     - 361
      - 0
      - 0
-     - M1 3%, M2 44%, M3 39%, M4 13%, M5 1%
+     - 6.929
+     - 4.502
+     - M2 12%, M3 77%, M4 2%, M5 9%
    * - chain end to peak detector
      - 76
-     - 626
-     - 555
-     - 1
+     - 80
+     - 1,313
+     - 857
      - 0
-     - M1 2%, M2 47%, M3 47%, M4 4%
+     - 0
+     - 1.613
+     - 1.613
+     - M2 8%, M3 13%, M4 60%, M5 20%
 
-The chain end leg includes the carry path of the adders, which is why its length exceeds its span.
+The station count finds 12 cycles from correlator 11 at all 80 inputs of the first peak detector stage (four 20-bit sums).
+The longest link runs from correlator 6 to correlator 5, across the column at the middle of the row, and needs no repeater.
+The peak detector is not placed next to correlator 0, so the chain end leg spans 857 um.
+Its longest path passes 20 logic cells of the adders without a repeater, runs 1.5 times its span and keeps 1.61 ns, the least slack in the bus plan outside the NCO phase adders.
 
 Results path
 ============
@@ -266,35 +343,45 @@ The decoder drives the macro from its own registers ``sram_addr`` (8 bits), ``sr
 Read data returns from the macro outputs into ``read_data`` in the decoder, which the host window then answers from.
 Each direction is one cycle, and there is no station in between.
 
-.. list-table:: Results path, experimental layout
+.. list-table:: Results path, run r14
    :header-rows: 1
-   :widths: 28 7 9 9 10 8 29
+   :widths: 22 5 6 8 7 9 7 7 8 21
 
    * - leg
      - bits
+     - sinks
      - length (um)
      - span (um)
      - repeaters
      - delay cells
+     - slack (ns)
+     - slack at sinks (ns)
      - layers
    * - decoder to results macro
      - 42
-     - 1,445
-     - 830
-     - 6
-     - 2
-     - M1 2%, M2 19%, M3 29%, M4 24%, M5 26%
+     - 43
+     - 230
+     - 193
+     - 4
+     - 1
+     - 6.470
+     - 6.470
+     - M2 30%, M3 48%, M4 6%, M5 16%
    * - results macro to decoder
      - 32
-     - 1,306
-     - 477
-     - 1
+     - 32
+     - 99
+     - 98
      - 0
-     - M1 11%, M2 20%, M3 26%, M4 34%, M5 10%
+     - 0
+     - 3.321
+     - 3.321
+     - M2 55%, M3 34%, M4 11%
 
-In this layout ``read_data`` is not placed at the macro pins.
-Its flops lie between y 1,070 and 1,490 below pins at y 1,512, so the read leg carries a macro access and up to 1.3 mm of wire in one cycle.
-Its slack must be read from the sign-off timing of the final layout.
+The station count finds 2 cycles through the macro at all 32 bits of ``read_data``.
+The decoder registers that drive the macro and ``read_data`` are placed in a strip below the macro's pin edge (y 1,472 to 1,502, under pins at y 1,512).
+The read leg therefore carries the macro access and at most 99 um of wire, with no repeater, and keeps 3.32 ns.
+The write leg runs at most 230 um through up to four repeaters and one hold delay cell.
 
 NCO words
 =========
@@ -304,62 +391,87 @@ The 32-bit ``tone_word_a`` and ``tone_word_b`` come from ``u_register_file``, an
 Each front end samples them into ``tone_word_sampled`` and ``tone_offset_sampled`` at its sample strobe, and the phase adder of ``u_tone_nco`` reads the sampled words into ``phase``.
 The sampling register is the only station, and both legs are one cycle.
 
-.. list-table:: NCO words, experimental layout
+.. list-table:: NCO words, run r14
    :header-rows: 1
-   :widths: 28 7 9 9 10 8 29
+   :widths: 22 5 6 8 7 9 7 7 8 21
 
    * - leg
      - bits
+     - sinks
      - length (um)
      - span (um)
      - repeaters
      - delay cells
+     - slack (ns)
+     - slack at sinks (ns)
      - layers
    * - tone word A to front end
      - 32
-     - 166
-     - 165
+     - 32
+     - 786
+     - 777
      - 0
      - 0
-     - M1 1%, M2 24%, M3 42%, M4 33%
+     - 6.515
+     - 3.632
+     - M2 11%, M3 20%, M4 32%, M5 36%
    * - tone offset A to front end
      - 16
-     - 195
-     - 184
+     - 16
+     - 850
+     - 817
      - 0
      - 0
-     - M1 2%, M2 29%, M3 32%, M4 35%, M5 2%
+     - 6.440
+     - 3.880
+     - M2 11%, M3 18%, M4 32%, M5 39%
    * - sampled words A to phase register
      - 48
-     - 404
-     - 399
+     - 32
+     - 320
+     - 318
      - 0
      - 0
-     - M1 5%, M2 50%, M3 35%, M4 10%
+     - 1.052
+     - 1.052
+     - M2 36%, M3 47%, M4 17%
    * - tone word B to front end
      - 32
-     - 412
-     - 259
-     - 0
-     - 0
-     - M1 2%, M2 21%, M3 56%, M4 16%, M5 5%
-   * - tone offset B to front end
-     - 16
-     - 609
-     - 587
-     - 0
-     - 0
-     - M1 1%, M2 18%, M3 28%, M4 36%, M5 17%
-   * - sampled words B to phase register
-     - 48
-     - 312
-     - 304
+     - 32
+     - 2,688
+     - 1,642
      - 1
      - 0
-     - M1 3%, M2 39%, M3 44%, M4 13%
+     - 5.438
+     - 5.216
+     - M2 10%, M3 18%, M4 32%, M5 40%
+   * - tone offset B to front end
+     - 16
+     - 16
+     - 2,543
+     - 1,511
+     - 1
+     - 0
+     - 5.743
+     - 5.213
+     - M2 15%, M3 24%, M4 35%, M5 26%
+   * - sampled words B to phase register
+     - 48
+     - 32
+     - 323
+     - 272
+     - 1
+     - 0
+     - 1.001
+     - 1.001
+     - M2 37%, M3 52%, M4 7%, M5 4%
 
-The sampled words and the NCO of port A were placed near the loop unit, around (790, 550), rather than beside the rest of the front end.
-The leg into the phase register is longer than the others because it includes the carry path of the 32-bit phase adder.
+The station count finds 2 cycles at all 32 bits of ``phase`` from each word of each port.
+The register file and the loop unit are placed about 0.8 mm from the sampling registers of front end A and not near front end B, which stands at the east edge below the row.
+Both words of port B therefore cross the die, with spans of 1.5 and 1.6 mm and 2.5 to 2.7 mm of wire on one repeater each.
+These legs still keep more than 5.2 ns at their sinks.
+The leg into the phase register stays within the front end, but it includes the carry path of the 32-bit phase adder (up to 43 logic cells).
+It has the least slack in the bus plan, 1.05 ns on port A and 1.00 ns on port B.
 
 Front end A
 ===========
@@ -369,55 +481,76 @@ During a capture ``sample_value`` is packed into the 64-bit ``write_data`` regis
 ``write_data`` serves both snapshots, so its leg to snapshot B is listed as well.
 Every leg is one cycle.
 
-.. list-table:: Front end A, experimental layout
+.. list-table:: Front end A, run r14
    :header-rows: 1
-   :widths: 28 7 9 9 10 8 29
+   :widths: 22 5 6 8 7 9 7 7 8 21
 
    * - leg
      - bits
+     - sinks
      - length (um)
      - span (um)
      - repeaters
      - delay cells
+     - slack (ns)
+     - slack at sinks (ns)
      - layers
    * - baseband to lane A
      - 16
-     - 180
-     - 182
+     - 16
+     - 365
+     - 367
      - 0
      - 0
-     - M1 1%, M2 19%, M3 49%, M4 29%, M5 2%
+     - 6.927
+     - 6.026
+     - M2 18%, M3 29%, M4 21%, M5 33%
    * - baseband to snapshot capture
      - 16
-     - 361
-     - 361
+     - 16
+     - 469
+     - 454
      - 0
      - 0
-     - M1 1%, M2 19%, M3 49%, M4 29%, M5 2%
+     - 6.762
+     - 4.520
+     - M2 18%, M3 29%, M4 21%, M5 33%
    * - capture to write data
      - 16
-     - 174
-     - 176
+     - 64
+     - 319
+     - 289
      - 0
      - 0
-     - M1 1%, M2 41%, M3 37%, M4 21%
+     - 6.850
+     - 3.814
+     - M2 25%, M3 50%, M4 14%, M5 11%
    * - write data to snapshot A
      - 64
-     - 1,472
-     - 1,162
-     - 6
-     - 3
-     - M1 1%, M2 11%, M3 38%, M4 24%, M5 25%
+     - 64
+     - 1,398
+     - 1,121
+     - 4
+     - 0
+     - 5.787
+     - 5.787
+     - M2 11%, M3 31%, M4 28%, M5 30%
    * - write data to snapshot B
      - 64
-     - 1,067
-     - 1,036
+     - 64
+     - 2,181
+     - 1,064
      - 5
-     - 2
-     - M1 1%, M2 11%, M3 38%, M4 24%, M5 25%
+     - 0
+     - 5.018
+     - 5.018
+     - M2 11%, M3 31%, M4 28%, M5 30%
 
-The front end A registers were placed near (590, 820), next to lane A and the acquisition engine, so the baseband legs are short.
-``write_data`` sits between the two snapshots near (730, 975), which makes the leg to the far pins of snapshot A the longest of this crossing.
+The station count finds 1 cycle from the baseband registers to lane A and 3 cycles to the data pins of each snapshot.
+Front end A is placed at the west edge above the correlator row (x 0 to 326, y 1,112 to 1,303), and its baseband legs stay below 470 um.
+The two legs from ``write_data`` are the longest of this crossing, with up to four and five repeaters.
+The wire to snapshot B runs twice its span.
+Both legs keep more than 5.0 ns and need no hold delay cell.
 
 Checks
 ======

@@ -95,4 +95,4 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - Scan capture between clock domains was untimed in both modes.
      - moderate
      - Mode shift holds ``test_mode`` = 1, leaves ``scan_en`` free and has no asynchronous clock exceptions, so shift and capture paths, crossings included, are timed for setup and hold.
-     - sign-off timing in mode shift at every corner (setup +1.722 ns, hold +0.067 ns, run r07)
+     - sign-off timing in mode shift at every corner (setup +1.539 ns, hold +0.097 ns, run r14)

@@ -73,7 +73,7 @@ The ranges are those of the kit's corners that sign-off reads.
      - ``sg13g2_io_fast_1p32V_3p6V_m40C``
 
 Sign-off times both modes at the three corners and reads power and IR drop at the typical corner.
-At the workload the chip takes 48.3 mW, and the static drop of the core grid is 0.42% (5.0 mV), both from run r07.
+At the workload the chip takes 51.9 mW, and the static drop of the core grid, fed at the 12 core supply pads, is 0.28% on VDD and 0.34% on VSS (4.0 mV), both from run r14.
 The west and east edges carry no I/O supply pad, so their 16 signal pads each take IOVDD and IOVSS through the ring rails from the north and south edges.
 
 Clocks
@@ -194,7 +194,7 @@ Port timing and board loads
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
 The constraints take each input as driven by an ``sg13g2_buf_4`` and load each output with 10 pF.
 Budgets count from the clock edge at its pin, so the clock tree inside the chip is part of each path.
-The budgets below are those of ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the board model and margins of ``constraints/environment.sdc``, and sign-off run r07 meets them in both modes at the three corners.
+The budgets below are those of ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the board model and margins of ``constraints/environment.sdc``, and sign-off run r14 meets them in both modes at the three corners.
 
 .. list-table:: Mode func (``test_mode`` = 0, ``scan_en`` = 0)
    :header-rows: 1
@@ -287,7 +287,7 @@ With ``test_mode`` = 1 every register runs from ``clk``, the reset synchronizers
 ``scan_en`` (pad 30) selects shift when high and capture when low.
 Each chain end reaches its ``scan_out`` pad through an AND gate with ``test_mode``, so the scan outputs stay at 0 in operation.
 
-Every flip-flop is a scan flip-flop on one of four chains, 8,156 in all.
+Every flip-flop is a scan flip-flop on one of four chains, 8,144 in all.
 The chains shift at 25 MHz with the tester budgets of mode shift.
 
 .. list-table:: Scan chains
@@ -302,26 +302,26 @@ The chains shift at 25 MHz with the tester budgets of mode shift.
    * - 0
      - ``scan_in[0]`` (34)
      - ``scan_out[0]`` (63)
-     - 2,039
-     - 2,039
+     - 2,036
+     - 2,036
    * - 1
      - ``scan_in[1]`` (33)
      - ``scan_out[1]`` (64)
-     - 2,039
-     - 2,038
+     - 2,036
+     - 2,036
    * - 2
      - ``scan_in[2]`` (32)
      - ``scan_out[2]`` (65)
-     - 2,039
-     - 2,039
+     - 2,036
+     - 2,036
    * - 3
      - ``scan_in[3]`` (31)
      - ``scan_out[3]`` (66)
-     - 2,039
-     - 2,039
+     - 2,036
+     - 2,035
 
-Chain 1 ends on the SPI start flag (``u_core.u_host_interface.u_spi_slave.start_done``), which is clocked on the falling edge.
-It passes its bit on within the cycle it takes it, so chain 1 shifts one cycle fewer than it holds flip-flops.
+Chain 3 ends on the SPI start flag (``u_core.u_host_interface.u_spi_slave.start_done``), which is clocked on the falling edge.
+It passes its bit on within the cycle it takes it, so chain 3 shifts one cycle fewer than it holds flip-flops.
 The chain record, written when the chains are stitched (``6_scan_chains.tsv`` in the layout build folder), lists each chain from its input to its output with the clock edge of each flip-flop.
 No chain ends on the first stage of a synchronizer.
 

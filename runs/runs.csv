@@ -7,3 +7,9 @@ r05,637047f,routed and filled GDS,12,44139,855225,59.6,0.057,0.0,-0.450,0,25179,
 r06,637047f+,routed (timing only),12,,,,1.130,,-1.521,0,,r05_first_full_signoff.rst
 r07,dc0e8fd,routed and filled GDS,12,45092,864741,60.0,1.081,0.0,0.067,0,2,r07_second_full_signoff.rst
 r08,6ee7e60,filled GDS (drc and lvs only),12,45097,864778,60.0,,,,0,0,r07_second_full_signoff.rst
+r09,30e3136,global route (trials),12,,,,,,,1,,r09_dataflow_floorplan.rst
+r10,597846c,routed (layout checks only),12,44721,862571,59.9,-0.216,,0.092,5,,r09_dataflow_floorplan.rst
+r11,4211138,routed after one ECO round (slack and electrical),12,,,,passed,,,5,,r09_dataflow_floorplan.rst
+r12,4211138,routed after two ECO rounds (stopped),12,,,,passed,,,5,,r09_dataflow_floorplan.rst
+r13,c1c4c78,routed and filled GDS,12,45102,866006,60.0,0.035,0.0,0.116,5,0,r13_signoff_pass.rst
+r14,466f80f,routed and filled GDS,12,45367,869090,60.1,0.140,0.0,0.097,9,0,r13_signoff_pass.rst
