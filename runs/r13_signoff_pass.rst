@@ -60,6 +60,10 @@ r13's setup slack of +0.035 ns led the ECO to aim at 0.1 ns, and r14 read +0.140
      - 0.42% (fed at six pad-ring feeds)
      - 0.27% (worst rail)
      - 0.28% / 0.34% (fed at the 12 pads)
+   * - worst current density of the grid, on sign-off's currents
+     - 57% of the limit (a via)
+     - not read
+     - 56% of the limit (Via4 of VSS)
    * - power at the workload (mW)
      - 48.3
      - 51.6
