@@ -49,9 +49,11 @@ def pattern(name, tiles, footprint):
 
 
 # Front-end tiles come in a 5.8 x 4.4 um unit: two GatPoly bars across an Activ square, each bar 0.8 um
-# beyond the square at both ends. GatPoly bars alone then fill what the units leave, such as long runs of
-# filler cells, where no Activ square fits between the wells.
-front_end = pattern("fill_front_end", [(1, box_of(0.8, 0.1, 4.2, 3.5)),
+# beyond the square at both ends. The square's upper and lower edges lie 0.2 um inside the outer bars,
+# since a GatPoly fill bar must pass an Activ fill edge that it covers by 0.18 um (GFil.j of the kit's
+# extra rules). GatPoly bars alone then fill what the units leave, such as long runs of filler cells, where
+# no Activ square fits between the wells.
+front_end = pattern("fill_front_end", [(1, box_of(0.8, 0.2, 4.2, 3.4)),
                                        (5, box_of(0, 0, 5.0, 1.4)), (5, box_of(0, 2.2, 5.0, 3.6))],
                     box_of(0, 0, 5.8, 4.4))
 gate_bars = pattern("fill_gatpoly", [(5, box_of(0, 0, 5.0, 1.4))], box_of(0, 0, 5.8, 2.2))
