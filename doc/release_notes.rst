@@ -5,14 +5,13 @@ Release notes
 Release 1.0
 ===========
 
-Release 1.0 of Taranto-OCM is the flat IHP SG13G2 chip of the commit that carries these notes, whose
-layout is that of commit ``466f80f`` (the later commits change documents only).
-One whole sign-off run of that layout, r14, ended with SIGNOFF PASS, with 29 checks passed, nothing
-pending, and the record written to ``runs/signoff.csv``.
-The verdict of ``make signoff`` from a clean checkout of the release commit is given below under Release
-run.
+Release 1.0 of Taranto-OCM is the flat IHP SG13G2 chip of commit ``b52b11c``.
+``make signoff`` from a clean checkout of that commit (run r15) ended with SIGNOFF PASS: 30 checks passed,
+the record among them, frozen, rebuilt, levels and faults not applicable, and nothing pending.
+Its figures equal those of run r14 (commit ``466f80f``), which wrote the record, since the commits between
+change the generate rule of the pad straps' vias, the front-end fill, the input of a check and documents.
 
-.. list-table:: Figures of run r14
+.. list-table:: Figures of runs r14 and r15
    :header-rows: 1
    :widths: 40 60
 
@@ -65,9 +64,23 @@ The items below are not signed off and are listed in ``doc/integration.rst``.
    * - I/O supply of the west and east edges
      - Reached through the pad ring's rails alone; simultaneous switching and ESD are not analysed.
    * - the kit's extra DRC rules
-     - Not part of the sign-off run; the separate run on the release GDS is given below.
+     - Not part of the sign-off run, which leaves them out at this size. A separate run with them on the release GDS is clean (below).
 
 Release run
 ===========
 
-The release run builds every stage from a clean checkout of the release commit with ``make signoff``.
+The release run built every stage from a clean checkout of ``b52b11c`` with ``make signoff`` in 37
+minutes on 8 threads.
+The sign-off run ended with SIGNOFF PASS, and the project's own checks that ``make signoff`` runs after it
+all passed, each bad case failing as required: four-state, TopMetal2 spacing, size, drop and current
+density, scan shift and capture, replay latency on the RTL and the routed netlist (4 and 4 cycles), the bus
+plan, the chain record and the pad table; ``make views`` wrote all 12 views.
+The verdicts are in ``runs/excerpts/r15_release_verdicts.txt`` and the own checks' lines in
+``runs/excerpts/r15_release_own_checks.txt``.
+CI (``make ci``) passed in a clean clone with an empty home folder.
+
+The kit's extra rules ran on the release GDS (the same layout, filled by ``b52b11c``) with ``[decks]
+extra_rules`` set in a copy of the configuration and ``--only drc``: the drc check passed in 41 minutes, with
+every rule of the deck and its extra rules clean (``runs/excerpts/r15_drc_extra_rules.txt``).
+The run before it, on the GDS of r14, had found 27,314 markers of GFil.j, which the change of the
+front-end fill in ``b52b11c`` removed.

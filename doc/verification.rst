@@ -249,6 +249,24 @@ Coverage was already 99.5 % of lines and 99.2 % of branches before the exclusion
 Four coverage exclusions in the sign-off configuration leave out code that no input reaches: the upper clamp of the code loop, the default state of the search sequencer, the odd-half-chip window expansion, which needs an odd ``NUM_CORRELATORS``, and a host results request while the decoder initializes, which the register file never sends.
 The one branch left is the scan-mode side of ``reset_sync``.
 
+Layout rules beyond sign-off
+============================
+
+Sign-off's DRC runs the kit's deck with density and without the kit's extra rules, which it leaves out for a
+design of this size.
+The extra rules are run on the release GDS by the same command with ``[decks] extra_rules`` set in a copy of
+the configuration, ``--only drc``.
+The first such run, on the GDS of run r14, took 39 minutes and found one rule broken, with every other extra
+rule clean:
+
+::
+
+   fail rule/GFil.j: 27314 of 'Min. GatPoly:filler extension over Activ:filler (end cap) = 0.18'
+
+The front-end fill tile had its Activ square's upper and lower edges 0.1 um inside its outer GatPoly bars.
+They now stand 0.2 um inside, and the run on the release GDS with that fill passed with every extra rule
+clean, in 41 minutes (``runs/excerpts/r15_drc_extra_rules.txt``).
+
 Limits
 ======
 

@@ -13,3 +13,4 @@ r11,4211138,routed after one ECO round (slack and electrical),12,,,,passed,,,5,,
 r12,4211138,routed after two ECO rounds (stopped),12,,,,passed,,,5,,r09_dataflow_floorplan.rst
 r13,c1c4c78,routed and filled GDS,12,45102,866006,60.0,0.035,0.0,0.116,5,0,r13_signoff_pass.rst
 r14,466f80f,routed and filled GDS,12,45367,869090,60.1,0.140,0.0,0.097,9,0,r13_signoff_pass.rst
+r15,b52b11c,release run from a clean checkout (make signoff),12,45367,869090,60.1,0.140,0.0,0.097,9,0,r13_signoff_pass.rst
