@@ -87,7 +87,8 @@ output_ns = [0.0, 20.0]
 figure = "bench_search_cycles"
 max = 87552
 
-# outline fixed at RTL freeze: die 2,117 um square
+# outline: the core fixed at RTL freeze (1,632.96 um square) with its ring and pad cells (242 um a side),
+# a bond pad in front of every pad cell (70 um) and the seal ring inside the die edge (70 um): 2,397 um square
 [[goal]]
 figure = "die_area_um2"
-max = 4481689
+max = 5745609
