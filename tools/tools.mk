@@ -9,8 +9,11 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 
 # The strict form stops on an SDC name that matches nothing and on anything else that is dropped or guessed.
-# The kit's pad LEF ends without END LIBRARY (ODB-9700), which is harmless.
-LAYOUT_STRICT = laypnr -no_splash --no-guess --allow ODB-9700 -threads $(THREADS) -exit
+# The kit's pad and bond pad LEFs end without END LIBRARY (ODB-9700), and the bond pad's one pin has no
+# direction (ODB-9709, taken for an input, which a pad that only carries the pad cell's net may be); both
+# are harmless. Placing the bond pads makes terminals for the supply nets (PAD-0033), which the floorplan
+# removes again.
+LAYOUT_STRICT = laypnr -no_splash --no-guess --allow ODB-9700,ODB-9709,PAD-0033 -threads $(THREADS) -exit
 
 # The global router's last full route must end with no overflow in its congestion table, and no later
 # incremental route may report any (GRT-9010). A few gcell edges over the layers' adjusted capacity pass
