@@ -14,7 +14,7 @@ export FLOW_BUILD = $(FLOW_DIR)
 
 .PHONY: replay-latency bench signoff all synth outline floorplan scan pdn global-place place timing picture check-constraints \
 	check-floorplan check-tests ci-flow equiv signoff-early ci clean scan-chains clock-tree repair-timing global-route \
-	detail-route eco final gds check-chains routed-picture
+	detail-route eco final gds check-chains
 
 all: place picture
 
@@ -46,7 +46,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) $(LIBRARIES) $(CONSTRAINTS) flow/floorpl
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl $(LIBRARIES)
 	$(LAYOUT) flow/scan.tcl > $(FLOW_DIR)/2_scan.log 2>&1 || (tail -20 $(FLOW_DIR)/2_scan.log; false)
 
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl flow/pad_straps.tcl $(LIBRARIES)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl flow/pad_straps.tcl flow/settings.tcl $(LIBRARIES)
 	$(LAYOUT) flow/pdn.tcl > $(FLOW_DIR)/3_pdn.log 2>&1 || (tail -20 $(FLOW_DIR)/3_pdn.log; false)
 
 $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl flow/settings.tcl $(LIBRARIES) $(CONSTRAINTS)
@@ -112,19 +112,22 @@ $(FINAL_DIR)/taranto_ocm.def: $(FLOW_DIR)/11_eco_3.odb flow/final.tcl $(BACK_END
 	$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/11_final.log 2>&1 || (tail -20 $(FLOW_DIR)/11_final.log; false)
 	head -4 $(FLOW_DIR)/11_final_timing.txt
 
-# The GDS takes the cells' own layouts, then fill and the kit's seal ring, whose metal lies within 37 um of
-# its outer edge. The ring therefore starts 47 um outside the die, 10 um clear of the pads.
-SEAL_MARGIN = 47
+# The GDS takes the cells' own layouts, then fill and the kit's seal ring. The kit's script draws the ring's
+# boundary on the die edge, and its metal 25 to 37 um inside, clear of the bond pads 70 um in. Fill keeps out
+# of the seal ring's band.
+SEAL_RING_BAND = $(shell awk '/^set seal_ring_width/ { print $$3 }' flow/settings.tcl)
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-$(FINAL_DIR)/taranto_ocm.gds: $(FINAL_DIR)/taranto_ocm.def flow/stream_gds.py flow/fill_gds.py
+$(FINAL_DIR)/taranto_ocm.gds: $(FINAL_DIR)/taranto_ocm.def flow/stream_gds.py flow/fill_gds.py flow/settings.tcl
+	test -n "$(SEAL_RING_BAND)"
 	STREAM_DEF=$< STREAM_GDS=$(FINAL_DIR)/taranto_ocm_cells.gds klayout -zz -r flow/stream_gds.py \
 		> $(FLOW_DIR)/12_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/12_gds.log; false)
 	FILL_INPUT=$(FINAL_DIR)/taranto_ocm_cells.gds FILL_DEF=$< FILL_OUTPUT=$(FINAL_DIR)/taranto_ocm_filled.gds \
-		klayout -zz -r flow/fill_gds.py >> $(FLOW_DIR)/12_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/12_gds.log; false)
-	side=$$(awk '/^DIEAREA/ { print $$7 / 1000 + 2 * $(SEAL_MARGIN) }' $<) && \
+		FILL_SEAL_RING_BAND=$(SEAL_RING_BAND) klayout -zz -r flow/fill_gds.py >> $(FLOW_DIR)/12_gds.log 2>&1 \
+		|| (tail -20 $(FLOW_DIR)/12_gds.log; false)
+	side=$$(awk '/^DIEAREA/ { print $$7 / 1000 }' $<) && \
 		PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-		-rd width=$$side -rd height=$$side -rd offset_x=-$(SEAL_MARGIN) -rd offset_y=-$(SEAL_MARGIN) \
+		-rd width=$$side -rd height=$$side \
 		-rd input=$(abspath $(FINAL_DIR))/taranto_ocm_filled.gds -rd output=$(abspath $@) >> $(FLOW_DIR)/12_gds.log 2>&1
 	grep "mm2 of fill" $(FLOW_DIR)/12_gds.log
 
@@ -134,15 +137,6 @@ check-chains: $(FINAL_DIR)/taranto_ocm.def flow/check_chains.tcl
 		|| (tail -20 $(FLOW_DIR)/check_chains.log; false)
 	tail -2 $(FLOW_DIR)/check_chains.log
 
-routed-picture: doc/images/routed.png
-
-doc/images/routed.png: $(FINAL_DIR)/taranto_ocm.def flow/picture.tcl flow/shrink_picture.py
-	mkdir -p doc/images
-	PICTURE_DEF=$< PICTURE_PNG=$(FLOW_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen \
-		openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/routed_picture.log; false)
-	PICTURE_FULL=$(FLOW_DIR)/routed_full.png PICTURE_PNG=$@ klayout -zz -r flow/shrink_picture.py
-	test $$(stat -c %s $@) -lt 300000
-
 timing: $(FLOW_DIR)/5_timing_func.txt $(FLOW_DIR)/5_timing_shift.txt
 	head -3 $^
 
@@ -150,14 +144,12 @@ $(FLOW_DIR)/5_timing_%.txt: $(FLOW_DIR)/5_detail_place.odb flow/report_timing.tc
 	TIMING_SDC=constraints/$*.sdc $(LAYOUT) flow/report_timing.tcl > $(FLOW_DIR)/5_timing_$*.log 2>&1 || (tail -20 $(FLOW_DIR)/5_timing_$*.log; false)
 
 # Pictures come from OpenROAD, which reads the layout as DEF.
-picture: doc/images/placed.png
+picture: $(FLOW_DIR)/placed.png
 
-doc/images/placed.png: $(FLOW_DIR)/5_detail_place.odb flow/picture.tcl flow/shrink_picture.py
-	mkdir -p doc/images
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/5_detail_place.odb flow/picture.tcl flow/shrink_picture.py
 	PICTURE_DEF=$(FLOW_DIR)/5_detail_place.def PICTURE_PNG=$(FLOW_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; false)
 	PICTURE_FULL=$(FLOW_DIR)/placed_full.png PICTURE_PNG=$@ klayout -zz -r flow/shrink_picture.py
-	test $$(stat -c %s $@) -lt 300000
 
 # checks of the placed design against its constraints and floorplan
 check-constraints: $(FLOW_DIR)/4_global_place.odb flow/check_constraints.tcl
@@ -175,7 +167,7 @@ BAD_CASES = tests/cases/floorplan_bad.def tests/cases/floorplan_small_core.def t
 
 check-tests: flow/check_floorplan.tcl flow/check_constraints.tcl $(BAD_CASES) $(FLOW_DIR)/4_global_place.odb
 	! CHECK_DEF=tests/cases/floorplan_bad.def $(LAYOUT) flow/check_floorplan.tcl > $(FLOW_DIR)/bad_floorplan.log 2>&1
-	for group in keepout pads pins macros routing_layers scan topmetal2_spacing supply_pins; do \
+	for group in die keepout pads pins bond_pads seal_ring macros routing_layers scan topmetal2_spacing supply_pins; do \
 		grep -q "^FAIL $$group:" $(FLOW_DIR)/bad_floorplan.log || { echo "bad floorplan passed $$group"; exit 1; }; done
 	! CHECK_DEF=tests/cases/floorplan_small_core.def $(LAYOUT) flow/check_floorplan.tcl > $(FLOW_DIR)/bad_outline.log 2>&1
 	grep -q "^FAIL outline:" $(FLOW_DIR)/bad_outline.log
@@ -233,7 +225,8 @@ bench:
 signoff: gds
 	signoff run signoff/taranto_ocm.toml
 	$(MAKE) checks replay-latency replay-latency-netlist replay-latency-netlist-bad bus-plan bus-plan-bad check-chains \
-		pads pads-bad views
+		pads pads-bad
+	$(MAKE) views views-bad unit-picture
 
 ci:
 	bash scripts/run_ci.sh bench replay-latency ci-flow equiv signoff-early
@@ -502,13 +495,13 @@ PADS_DEF ?= $(FINAL_DIR)/taranto_ocm.def
 pads: scripts/pad_table.py doc/interface.rst
 	mkdir -p $(PADS_DIR) doc/images
 	test -f $(PADS_DEF) || { echo "FAIL pads: no layout $(PADS_DEF)"; exit 1; }
-	$(PYTHON_KLAYOUT) scripts/pad_table.py --def $(PADS_DEF) --seal-margin $(SEAL_MARGIN) --rst doc/pads.rst \
+	$(PYTHON_KLAYOUT) scripts/pad_table.py --def $(PADS_DEF) --rst doc/pads.rst \
 		--picture doc/images/bonding.png > $(PADS_DIR)/pads.log 2>&1 || (cat $(PADS_DIR)/pads.log; false)
 	cat $(PADS_DIR)/pads.log
 	test $$(stat -c %s doc/images/bonding.png) -lt 300000
 
-# A ring with scan_in[2] left out, spi_miso turned into an input, two east pads swapped and a VDD pad on a
-# ground cell must fail on each.
+# A ring with scan_in[2] left out, spi_miso turned into an input, two east pads swapped, a VDD pad on a
+# ground cell, no bond pad in front of irq and the bond pad of test_mode on scan_en must fail on each.
 pads-bad: scripts/pad_table.py tests/cases/pads_bad.def doc/interface.rst
 	mkdir -p $(PADS_DIR)
 	! $(PYTHON_KLAYOUT) scripts/pad_table.py --def tests/cases/pads_bad.def > $(PADS_DIR)/pads_bad.log 2>&1
@@ -517,7 +510,10 @@ pads-bad: scripts/pad_table.py tests/cases/pads_bad.def doc/interface.rst
 	grep -q "spi_miso: direction INPUT in the layout, out in the pin table" $(PADS_DIR)/pads_bad.log
 	grep -q "east edge: signal pad 9 along the edge is u_pad_adc_b_data_4" $(PADS_DIR)/pads_bad.log
 	grep -q "u_pad_vdd_e0: cell sg13g2_IOPadVss on a VDD pad" $(PADS_DIR)/pads_bad.log
-	grep -q "^FAIL pads: 4 found" $(PADS_DIR)/pads_bad.log
+	grep -q "^FAIL pads: u_pad_irq: no bond pad IO_BOND_u_pad_irq" $(PADS_DIR)/pads_bad.log
+	grep -q "^FAIL pads: IO_BOND_u_pad_test_mode: pin pad on net scan_en, the pad pin u_pad_test_mode/pad on test_mode" \
+		$(PADS_DIR)/pads_bad.log
+	grep -q "^FAIL pads: 8 found" $(PADS_DIR)/pads_bad.log
 
 # hand-off views of the final layout
 VIEWS_DATABASE ?= $(FINAL_DIR)/taranto_ocm.odb
@@ -554,7 +550,32 @@ views: $(VIEWS_DATABASE) $(VIEWS_GDS) flow/handoff_views.tcl flow/handoff_lists.
 			|| { tail -20 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
 		grep "^views:" $(VIEWS_DIR)/logs/$$corner.log; \
 	done
-	$(PYTHON_KLAYOUT) flow/check_views.py $(VIEWS_DIR) $(VIEWS_FILES)
+	$(PYTHON_KLAYOUT) flow/check_views.py $(VIEWS_OUTLINE) $(VIEWS_DIR) $(VIEWS_FILES)
+
+# The die outline must agree in the layout, the abstract, the GDS, sign-off's report and the pad table. A copy
+# of the views whose abstract is 2117 um square must fail on the abstract, and a missing report must fail.
+VIEWS_DEF ?= $(VIEWS_DATABASE:.odb=.def)
+VIEWS_REPORT ?= build/signoff/taranto_ocm/report.json
+VIEWS_PADS ?= doc/pads.rst
+VIEWS_OUTLINE = --def $(VIEWS_DEF) --report $(VIEWS_REPORT) --pads $(VIEWS_PADS)
+VIEWS_BAD_DIR ?= build/views_bad
+
+.PHONY: views-bad
+views-bad: flow/check_views.py
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)
+	ln -s $(abspath $(VIEWS_DIR)/taranto_ocm.gds) $(VIEWS_BAD_DIR)/taranto_ocm.gds
+	sed 's/^\( *SIZE \).*;/\12117 BY 2117 ;/' $(VIEWS_DIR)/taranto_ocm.lef > $(VIEWS_BAD_DIR)/taranto_ocm.lef
+	grep -q "^ *SIZE 2117 BY 2117 ;" $(VIEWS_BAD_DIR)/taranto_ocm.lef
+	! $(PYTHON_KLAYOUT) flow/check_views.py $(VIEWS_OUTLINE) $(VIEWS_BAD_DIR) taranto_ocm.gds taranto_ocm.lef \
+		> $(VIEWS_BAD_DIR)/size.log 2>&1
+	cat $(VIEWS_BAD_DIR)/size.log
+	grep -q "^FAIL views: die outline: SIZE of the abstract (taranto_ocm.lef) is 2,117.000 by 2,117.000 um" \
+		$(VIEWS_BAD_DIR)/size.log
+	! $(PYTHON_KLAYOUT) flow/check_views.py --def $(VIEWS_DEF) --report $(VIEWS_BAD_DIR)/report.json --pads $(VIEWS_PADS) \
+		$(VIEWS_DIR) taranto_ocm.gds taranto_ocm.lef > $(VIEWS_BAD_DIR)/report.log 2>&1
+	grep "^FAIL views:" $(VIEWS_BAD_DIR)/report.log
+	grep -q "^FAIL views: die outline: no file $(VIEWS_BAD_DIR)/report.json" $(VIEWS_BAD_DIR)/report.log
 
 # long run of the chip testbench with one core clock period of jitter on both data clocks; it takes minutes,
 # so it stays out of the sign-off bench
@@ -616,3 +637,19 @@ bench-random-start: $(RTL_FILES) $(BENCH_FILES)
 		echo "seed $$seed: $$(tail -1 $(RANDOM_START_DIR)/capture.seed$$seed.log)"; \
 	done
 	! grep -L "^BENCH PASS" $(RANDOM_START_DIR)/capture.seed*.log | grep .
+
+# The layout picture of the README: standard cells coloured by unit, the SRAMs, the kept-out corner and the
+# pad ring, without wiring.
+UNIT_PICTURE ?= doc/images/layout.png
+UNIT_PICTURE_DEF ?= $(FINAL_DIR)/taranto_ocm.def
+UNIT_PICTURE_LEFS = $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
+	$(foreach sram,$(SRAMS),$(call sram_lef,$(sram)))
+
+.PHONY: unit-picture
+
+unit-picture: $(UNIT_PICTURE)
+
+$(UNIT_PICTURE): $(UNIT_PICTURE_DEF) flow/unit_picture.py flow/settings.tcl
+	mkdir -p $(dir $@)
+	$(PYTHON_KLAYOUT) flow/unit_picture.py --def $< --lef $(UNIT_PICTURE_LEFS) --settings flow/settings.tcl --output $@
+	test $$(stat -c %s $@) -lt 300000

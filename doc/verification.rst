@@ -245,6 +245,16 @@ Coverage was already 99.5 % of lines and 99.2 % of branches before the exclusion
      - None. The address is used only in the execute and wait states, and it is loaded from the same command register when the request is taken.
    * - mixer accumulation enabled in steps 0 to 2
      - None. The multiplier register has shifted out all 12 bits by then, so bit 0 is 0 in those steps.
+   * - ``code_window`` mutant 110, ``start`` held at 1 as the condition of the ``fill_epochs`` branch
+       (``rtl/code_window.sv`` line 80)
+     - None found. Run r14 proved it equivalent to the RTL, one of the three control mutants that it set
+       aside that way. The sign-off command holds each equivalence proof to a CPU-time limit, and a
+       clean-checkout run of ``b52b11c`` on another machine ran out of that time with the proof undecided,
+       so the mutant counted as a survivor there: 17 of 20 control mutants caught (85 %, bar 70 %) where r14
+       had 18. No bench catches it, since the proof says no input can.
+
+The control-mutant figure can therefore move by one between machines: a mutant that is equivalent counts
+as set aside where its proof ends in time, and as a survivor where it does not.
 
 Four coverage exclusions in the sign-off configuration leave out code that no input reaches: the upper clamp of the code loop, the default state of the search sequencer, the odd-half-chip window expansion, which needs an odd ``NUM_CORRELATORS``, and a host results request while the decoder initializes, which the register file never sends.
 The one branch left is the scan-mode side of ``reset_sync``.

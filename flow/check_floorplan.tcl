@@ -33,6 +33,19 @@ proc corners {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+proc within {x0 y0 x1 y1 bounds} {
+  lassign $bounds left bottom right top
+  expr {$x0 >= $left && $y0 >= $bottom && $x1 <= $right && $y1 <= $top}
+}
+
+# die edge closest to a box
+proc nearest_edge {box} {
+  set die [$::block getDieArea]
+  set distances [list west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+  lindex [lsort -integer -stride 2 -index 1 $distances] 0
+}
+
 # layer and corners of each routed shape of a net
 proc wire_shapes {net} {
   set wire [$net getWire]
@@ -80,6 +93,71 @@ if {$placed_utilization > $target_utilization + 0.10} {
 puts [format "core %.2f um, die %s um, utilization %.1f%% synthesized, %.1f%% placed" \
   $core_side [microns [$die dx]] [expr {100 * $synthesis_utilization}] [expr {100 * $placed_utilization}]]
 verdict outline $problems
+
+# die
+set problems {}
+set die_x0 [$die xMin]
+set die_y0 [$die yMin]
+set die_x1 [$die xMax]
+set die_y1 [$die yMax]
+if {[$die dx] != [$die dy]} {
+  lappend problems "die is [microns [$die dx]] x [microns [$die dy]] um, not square"
+}
+if {$die_x0 != 0 || $die_y0 != 0} {
+  lappend problems "die starts at [microns $die_x0] [microns $die_y0], not at the origin"
+}
+set core_low [expr {30.24 * ceil(($pad_offset + $pad_depth + $ring_gap) / 30.24)}]
+set die_side [expr {ceil(($core_low + $core_side) + $core_low)}]
+if {[$die dx] != round($die_side * $dbu) || [$die dy] != round($die_side * $dbu)} {
+  lappend problems "die is [microns [$die dx]] um wide, the floorplan gives [format %.2f $die_side]"
+}
+set x_offset [expr {($core_x0 + $core_x1 - $die_x0 - $die_x1) / 2.0}]
+set y_offset [expr {($core_y0 + $core_y1 - $die_y0 - $die_y1) / 2.0}]
+if {abs($x_offset) > 0.5 * $dbu || abs($y_offset) > 0.5 * $dbu} {
+  lappend problems "core stands [microns $x_offset] [microns $y_offset] um off the die centre"
+}
+
+# area goal from the limits file
+set limits_file signoff/taranto_ocm.limits.toml
+set area_limit ""
+if {[catch {open $limits_file} handle]} {
+  lappend problems "cannot read $limits_file"
+} else {
+  set tables {}
+  set header ""
+  set body {}
+  foreach line [split [read $handle] \n] {
+    set line [string trim [regsub {#.*$} $line {}]]
+    if {[string index $line 0] eq "\["} {
+      lappend tables $header $body
+      set header $line
+      set body {}
+    } elseif {$line ne ""} {
+      lappend body $line
+    }
+  }
+  lappend tables $header $body
+  close $handle
+  foreach {header body} $tables {
+    if {$header eq {[[goal]]} && [lsearch -regexp $body {^figure\s*=\s*"die_area_um2"$}] >= 0} {
+      foreach line $body {
+        if {[regexp {^max\s*=\s*([0-9][0-9_]*(?:\.[0-9]+)?)$} $line -> value]} {
+          set area_limit [string map {_ {}} $value]
+        }
+      }
+    }
+  }
+  if {$area_limit eq ""} {
+    lappend problems "no die_area_um2 max in $limits_file"
+  }
+}
+set die_area [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]
+if {$area_limit ne "" && $die_area > $area_limit} {
+  lappend problems "die area [format %.0f $die_area] um2 exceeds the goal of $area_limit um2"
+}
+puts [format "die %.2f um from the floorplan, core %.2f %.2f um off centre, area %.0f um2 of %s" \
+  $die_side [expr {$x_offset / $dbu}] [expr {$y_offset / $dbu}] $die_area [expr {$area_limit eq "" ? "no goal" : $area_limit}]]
+verdict die $problems
 
 # kept-out corner
 set corner_x0 [expr {$core_x1 - round($keepout_side * $dbu)}]
@@ -139,7 +217,7 @@ if {!$blocked} {
 }
 verdict keepout $problems
 
-# pads: side, order along the side, even pitch and supply count
+# pads: offset from the die edge, order along the side, even pitch and supply count
 set pad_sides {
   west  {adc_a_data_13 adc_a_data_12 adc_a_data_11 adc_a_data_10 adc_a_data_9 adc_a_data_8 adc_a_data_7 adc_a_data_6
          adc_a_data_5 adc_a_data_4 adc_a_data_3 adc_a_data_2 adc_a_data_1 adc_a_data_0 adc_a_dclk adc_a_cnv}
@@ -150,8 +228,7 @@ set pad_sides {
 }
 set supply_counts {west {vdd 1 vss 1} east {vdd 1 vss 1} north {vdd 2 vss 2 iovdd 2 iovss 2} south {vdd 2 vss 2 iovdd 3 iovss 3}}
 set problems {}
-set die_x1 [$die xMax]
-set die_y1 [$die yMax]
+set offset [expr {round($pad_offset * $dbu)}]
 foreach {side names} $pad_sides {
   set found {}
   foreach inst [$block getInsts] {
@@ -159,10 +236,10 @@ foreach {side names} $pad_sides {
     if {![string match u_pad_* $name]} continue
     set box [$inst getBBox]
     set at [switch $side {
-      west  { expr {[$box xMin] == 0 ? [$box yMin] : ""} }
-      east  { expr {[$box xMax] == $die_x1 ? [$box yMin] : ""} }
-      south { expr {[$box yMin] == 0 ? [$box xMin] : ""} }
-      north { expr {[$box yMax] == $die_y1 ? [$box xMin] : ""} }
+      west  { expr {[$box xMin] == $die_x0 + $offset ? [$box yMin] : ""} }
+      east  { expr {[$box xMax] == $die_x1 - $offset ? [$box yMin] : ""} }
+      south { expr {[$box yMin] == $die_y0 + $offset ? [$box xMin] : ""} }
+      north { expr {[$box yMax] == $die_y1 - $offset ? [$box xMin] : ""} }
     }]
     if {$at ne ""} {
       lappend found [list $at [string range $name 6 end]]
@@ -182,7 +259,8 @@ foreach {side names} $pad_sides {
       lappend problems "$side side holds $have $kind pads, not $count"
     }
   }
-  set pitch [expr {($die_x1 - 2 * round($pad_depth * $dbu)) / 18.0}]
+  set length [expr {$side in {west east} ? [$die dy] : [$die dx]}]
+  set pitch [expr {($length - 2 * round(($pad_offset + $pad_depth) * $dbu)) / 18.0}]
   for {set index 1} {$index < [llength $found]} {incr index} {
     set step [expr {[lindex $found $index 0] - [lindex $found $index-1 0]}]
     if {abs($step - $pitch) > $dbu} {
@@ -192,7 +270,7 @@ foreach {side names} $pad_sides {
 }
 verdict pads $problems
 
-# pins: one per port, at most on Metal5, on its pad's side of the die
+# pins: one per port, at most on Metal5, covering its pad's bond pad
 set problems {}
 set top_level [[$tech findLayer Metal5] getRoutingLevel]
 foreach bterm [$block getBTerms] {
@@ -201,23 +279,169 @@ foreach bterm [$block getBTerms] {
     lappend problems "[$bterm getName] has [llength $pins] pins"
     continue
   }
-  set box [lindex [[lindex $pins 0] getBoxes] 0]
-  if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
-    lappend problems "[$bterm getName] lies on [[$box getTechLayer] getName]"
+  set boxes [[lindex $pins 0] getBoxes]
+  if {[llength $boxes] == 0} {
+    lappend problems "[$bterm getName] has no shape"
+    continue
+  }
+  foreach box $boxes {
+    if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+      lappend problems "[$bterm getName] lies on [[$box getTechLayer] getName]"
+    }
   }
   set pad [lindex [lmap iterm [[$bterm getNet] getITerms] { expr {[string match u_pad_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]} }] 0]
   if {$pad eq ""} {
     lappend problems "[$bterm getName] reaches no pad"
     continue
   }
-  if {![overlaps $box {*}[corners [$pad getBBox]]]} {
-    lappend problems "[$bterm getName] is not on its pad [$pad getName]"
+  set bond [$block findInst IO_BOND_[$pad getName]]
+  if {$bond eq "NULL"} {
+    lappend problems "[$bterm getName] has no bond pad in front of [$pad getName]"
+    continue
   }
-  if {!([$box xMin] == 0 || [$box yMin] == 0 || [$box xMax] == $die_x1 || [$box yMax] == $die_y1)} {
-    lappend problems "[$bterm getName] is not on the die edge"
+  set covering [lmap box $boxes { expr {[within {*}[corners [$bond getBBox]] [corners $box]] ? $box : [continue]} }]
+  if {[llength $covering] == 0} {
+    lappend problems "[$bterm getName] does not cover [$bond getName]"
+    continue
+  }
+  set pin_edge [nearest_edge [lindex $covering 0]]
+  set pad_edge [nearest_edge [$pad getBBox]]
+  if {$pin_edge ne $pad_edge} {
+    lappend problems "[$bterm getName] lies on the $pin_edge side, [$pad getName] on the $pad_edge side"
   }
 }
 verdict pins $problems
+
+# bond pads: one in front of each pad cell, on the net of the pad pin it abuts
+set problems {}
+set bond_pads {}
+set pad_edges {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $bond_pad_master} {
+    lappend bond_pads $inst
+  } elseif {[string match sg13g2_IOPad* $master]} {
+    dict set pad_edges $inst [nearest_edge [$inst getBBox]]
+  }
+}
+if {[llength $bond_pads] != 72} {
+  lappend problems "[llength $bond_pads] instances of $bond_pad_master, not 72"
+}
+set seal [expr {round($seal_ring_width * $dbu)}]
+set bonded {}
+set joined 0
+foreach bond $bond_pads {
+  lassign [corners [$bond getBBox]] x0 y0 x1 y1
+  set abutting {}
+  dict for {pad edge} $pad_edges {
+    lassign [corners [$pad getBBox]] pad_x0 pad_y0 pad_x1 pad_y1
+    set across [expr {$y0 < $pad_y1 && $y1 > $pad_y0}]
+    set along [expr {$x0 < $pad_x1 && $x1 > $pad_x0}]
+    if {[switch $edge {
+      west  { expr {$x1 == $pad_x0 && $across} }
+      east  { expr {$x0 == $pad_x1 && $across} }
+      south { expr {$y1 == $pad_y0 && $along} }
+      north { expr {$y0 == $pad_y1 && $along} }
+    }]} {
+      lappend abutting $pad
+    }
+  }
+  if {[llength $abutting] != 1} {
+    lappend problems "[$bond getName] abuts [llength $abutting] pad cells on their outer edge"
+    continue
+  }
+  set pad [lindex $abutting 0]
+  set edge [dict get $pad_edges $pad]
+  dict lappend bonded $pad $bond
+  lassign [corners [$pad getBBox]] pad_x0 pad_y0 pad_x1 pad_y1
+  set reported [llength $problems]
+
+  set shift [expr {$edge in {west east} ? ($y0 + $y1 - $pad_y0 - $pad_y1) / 2.0 : ($x0 + $x1 - $pad_x0 - $pad_x1) / 2.0}]
+  if {abs($shift) > 1} {
+    lappend problems "[$bond getName] stands [format %.3f [expr {$shift / $dbu}]] um off the centre of [$pad getName]"
+  }
+  lassign [switch $edge {
+    west  { list [expr {$x0 - $die_x0}] [expr {$x1 - $die_x0}] }
+    east  { list [expr {$die_x1 - $x1}] [expr {$die_x1 - $x0}] }
+    south { list [expr {$y0 - $die_y0}] [expr {$y1 - $die_y0}] }
+    north { list [expr {$die_y1 - $y1}] [expr {$die_y1 - $y0}] }
+  }] near far
+  if {$near < $seal || $far > $offset} {
+    lappend problems "[$bond getName] stands [microns $near] to [microns $far] um from the die edge"
+  }
+
+  # a supply pad's bond pad takes the supply pin of its own kind, a signal pad's the pad pin
+  set pin pad
+  if {[regexp {^sg13g2_IOPad(IOVdd|IOVss|Vdd|Vss)$} [[$pad getMaster] getName] -> kind]} {
+    set pin [string tolower $kind]
+  }
+  set pad_term [$pad findITerm $pin]
+  set bond_term [$bond findITerm pad]
+  set pad_net [expr {$pad_term eq "NULL" ? "NULL" : [$pad_term getNet]}]
+  set bond_net [expr {$bond_term eq "NULL" ? "NULL" : [$bond_term getNet]}]
+  if {$bond_net eq "NULL"} {
+    lappend problems "[$bond getName] is on no net"
+  } elseif {$pad_net eq "NULL"} {
+    lappend problems "[$pad getName]/$pin is on no net"
+  } elseif {$pad_net ne $bond_net} {
+    lappend problems "[$bond getName] is on [$bond_net getName], [$pad getName]/$pin on [$pad_net getName]"
+  }
+  if {[llength $problems] == $reported} {
+    incr joined
+  }
+}
+dict for {pad edge} $pad_edges {
+  set count [expr {[dict exists $bonded $pad] ? [llength [dict get $bonded $pad]] : 0}]
+  if {$count != 1} {
+    lappend problems "[$pad getName] has $count bond pads"
+  }
+}
+puts "bond pads: $joined joined to their pad cells"
+verdict bond_pads $problems
+
+# seal ring band
+set problems {}
+if {$seal_ring_width <= 0 || 2 * $seal >= min([$die dx], [$die dy])} {
+  lappend problems "a seal ring band of $seal_ring_width um does not fit the die"
+}
+set inner [list [expr {$die_x0 + $seal}] [expr {$die_y0 + $seal}] [expr {$die_x1 - $seal}] [expr {$die_y1 - $seal}]]
+foreach inst [$block getInsts] {
+  if {![within {*}[corners [$inst getBBox]] $inner]} {
+    lappend problems "instance [$inst getName] ([[$inst getMaster] getName])"
+  }
+}
+foreach row [$block getRows] {
+  if {![within {*}[corners [$row getBBox]] $inner]} {
+    lappend problems "row [$row getName]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {![within {*}[corners $box] $inner]} {
+        lappend problems "pin of [$bterm getName] at [microns [$box xMin]] [microns [$box yMin]]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![within {*}[corners $box] $inner]} {
+        set layer [$box getTechLayer]
+        set name [expr {$layer eq "NULL" ? "via" : [$layer getName]}]
+        lappend problems "$name shape of [$net getName] at [microns [$box xMin]] [microns [$box yMin]]"
+      }
+    }
+  }
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x0 y0 x1 y1
+    if {![within $x0 $y0 $x1 $y1 $inner]} {
+      lappend problems "$layer wire of [$net getName] at [microns $x0] [microns $y0]"
+    }
+  }
+}
+verdict seal_ring $problems
 
 # macros: orientation, edge, grid and overlap
 set expected {

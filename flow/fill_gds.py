@@ -81,6 +81,7 @@ for name, number in (("TopMetal1", 126), ("TopMetal2", 134)):
 
 # outlines by kind of instance
 pads = pya.Region()
+bond_pads = pya.Region()
 macros = pya.Region()
 cells = pya.Region()
 for instance in top.each_inst():
@@ -88,6 +89,8 @@ for instance in top.each_inst():
     box = pya.Region(instance.bbox())
     if re.match(r"sg13g2_(IOPad|Corner|Filler\d)", name):
         pads += box
+    elif name.startswith("bondpad_"):
+        bond_pads += box
     elif name.startswith("RM_IHPSG13_"):
         macros += box
     elif not name.startswith("sg13g2_fill_"):
@@ -95,6 +98,9 @@ for instance in top.each_inst():
 pads.merge()
 macros.merge()
 outlines = (cells + macros + pads).merged().sized(microns(1.1))
+
+# Front-end fill keeps 11.2 um from a bond pad's opening, which lies 2.1 um inside the bond pad (Pad.d1R).
+outlines += bond_pads.merged().sized(microns(9.2))
 
 # The DEF's routing obstructions stay free of fill on their own layer, and its placement blockages free of
 # front-end fill as well. The kept-out corner is both.
@@ -114,8 +120,9 @@ def keep(name):
     return blocked.get(name, pya.Region())
 
 
-# Tiles keep inside the die, clear of the seal ring that goes round it.
-die = top.bbox().enlarged(-microns(2.0), -microns(2.0))
+# Tiles keep out of the seal ring's band along the die edge.
+seal_ring_band = float(os.environ["FILL_SEAL_RING_BAND"])
+die = top.bbox().enlarged(-microns(seal_ring_band), -microns(seal_ring_band))
 holders = {}
 
 

@@ -8,8 +8,9 @@ source flow/outline.tcl
 
 # outline
 # The core corner lies on the row and site grid from the die origin (30.24 um steps), and the die side is a
-# whole micron, which the 1 um pad fillers need. The gap to the pads therefore grows by up to two microns.
-set core_low [expr {30.24 * ceil(($pad_depth + $ring_gap) / 30.24)}]
+# whole micron, which the 1 um pad fillers need. The core therefore stands up to half a micron off the
+# die's centre, and the gap to the pads grows by up to 30 um.
+set core_low [expr {30.24 * ceil(($pad_offset + $pad_depth + $ring_gap) / 30.24)}]
 set core_high [expr {$core_low + $core_side}]
 set die_side [expr {ceil($core_high + $core_low)}]
 initialize_floorplan -site CoreSite -die_area "0 0 $die_side $die_side" -core_area "$core_low $core_low $core_high $core_high"

@@ -4,6 +4,7 @@
 # pad's TopMetal2 pin. VSS straps cross the VDD ring on the layer that the VDD ring does not use on that
 # edge. Straps keep 5 um from every other shape of their layer (TM2.bR, and the same rule on TopMetal1),
 # so a grid stripe that ends on the ring inside a pad's width splits its straps.
+source flow/settings.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -50,7 +51,7 @@ proc pad_rail {inst pin_name layer_name edge} {
       set rect [$shape getBox]
       $transform apply $rect
       set box [box_of $rect]
-      if {[lindex [edge_span $edge $box] 0] > round(135.0 * $::dbu)} {
+      if {[lindex [edge_span $edge $box] 0] > round(($::pad_offset + 135.0) * $::dbu)} {
         return $box
       }
     }

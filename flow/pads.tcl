@@ -27,15 +27,16 @@ add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 
 make_fake_io_site -name pad_corner_site -width $pad_depth -height $pad_depth
-make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site pad_corner_site -offset 0
+make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite -corner_site pad_corner_site \
+  -offset $pad_offset
 
 # Pads sit at an even pitch along each edge, rounded to the 1 um pad site.
 set pad_width 80.0
-set pad_pitch [expr {($die_side - 2 * $pad_depth) / 18.0}]
+set pad_pitch [expr {($die_side - 2 * ($pad_offset + $pad_depth)) / 18.0}]
 foreach {row names} $pad_rows {
   set index 0
   foreach name $names {
-    set start [expr {$pad_depth + round($index * $pad_pitch + ($pad_pitch - $pad_width) / 2)}]
+    set start [expr {$pad_offset + $pad_depth + round($index * $pad_pitch + ($pad_pitch - $pad_width) / 2)}]
     place_pad -row $row -location $start u_pad_$name
     incr index
   }
@@ -47,10 +48,29 @@ foreach row {IO_WEST IO_EAST IO_NORTH IO_SOUTH} {
 }
 global_connect
 connect_by_abutment
-place_io_terminals u_pad_*/pad
 
-# The terminals move from TopMetal2 down to Metal5 over the same pad opening, since no signal may use the
-# top metals.
+# A bond pad stands in front of each pad cell, supply pads too, centred on the pad cell's 70 um pad pin and
+# abutting it on the die edge side. The pad cells are found by their masters.
+set pad_cells [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match sg13g2_IOPad* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]
+if {[llength $pad_cells] != 72} {
+  error "pads: expected 72 pad cells, found [llength $pad_cells]"
+}
+place_bondpad -bond $bond_pad_master -offset [list [expr {($pad_width - $bond_pad_size) / 2}] [expr {-$bond_pad_size}]] $pad_cells
+
+# The bond pads take the net of the pad cell's pin that they abut, and each gets a terminal. The supply
+# nets are no ports of the netlist, so the terminals that the command made for them go again; their bond
+# pads stay on their nets.
+foreach name {VDD VSS IOVDD IOVSS} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm ne "NULL"} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+
+# The terminals move from TopMetal2 down to Metal5 over the same bond pad, since no signal may use the top
+# metals.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [[ord::get_db_block] getBTerms] {
   foreach pin [$bterm getBPins] {

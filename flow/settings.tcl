@@ -1,7 +1,15 @@
 # floorplan
 set target_utilization 0.52
 set pad_depth 180.0
-set ring_gap 60.0
+# The kit's seal ring takes the outer 70 um of the die and each pad cell has a 70 um bond pad in front of
+# it, so the pad ring stands 140 um inside the die edge.
+set seal_ring_width 70.0
+set bond_pad_master bondpad_70x70
+set bond_pad_size 70.0
+set pad_offset [expr {$seal_ring_width + $bond_pad_size}]
+# The core ring takes 33 um outside the core (8 um offset, two 10 um rings 5 um apart); the gap leaves 10 um
+# between it and the pad cells for the pad straps' vias.
+set ring_gap 42.0
 set keepout_side 300.0
 set macro_halo 10.0
 

@@ -18,9 +18,10 @@ def view(folder, name):
     return os.path.join(kit, "libs.ref", "sg13g2_sram", folder, name)
 
 
-lefs = [os.path.join(platform, "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef")]
+lefs = [os.path.join(platform, "lef", name) for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef",
+                                                          "bondpad_70x70.lef")]
 lefs += [view("lef", sram + ".lef") for sram in srams]
-layouts = [os.path.join(platform, "gds", name) for name in ("sg13g2_stdcell.gds", "sg13g2_io.gds")]
+layouts = [os.path.join(platform, "gds", name) for name in ("sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds")]
 layouts += [view("gds", sram + ".gds") for sram in srams]
 
 options = pya.LoadLayoutOptions()

@@ -9,6 +9,10 @@ EDGES = ("west", "south", "east", "north")
 EDGE_LETTERS = {"w": "west", "s": "south", "e": "east", "n": "north"}
 PACKAGE_PINS_PER_SIDE = 18
 
+# The kit's seal ring is drawn to the die size, so its boundary is the die edge. Its passivation and metal
+# rings lie within this band inside the edge.
+SEAL_RING_METAL = (25.0, 37.0)
+
 SUPPLY_CELLS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss", "IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
 SUPPLY_FUNCTIONS = {"VDD": "core supply", "VSS": "core ground", "IOVDD": "I/O supply", "IOVSS": "I/O ground"}
 
@@ -141,27 +145,60 @@ def read_interface(path):
 
 # pad cell abstracts
 
-def read_lef(path):
+def read_lef(paths):
     macros = {}
-    name = None
-    with open(path) as stream:
-        for line in stream:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                macros[name] = {"class": "", "size": None}
-            elif name and words[0] == "CLASS" and not macros[name]["class"]:
-                macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif name and words[0] == "SIZE":
-                macros[name]["size"] = (float(words[1]), float(words[3]))
-            elif name and words[:2] == ["END", name]:
-                name = None
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    pin = None
+                    macros[name] = {"class": "", "size": None, "pins": [], "bond_side": {}}
+                elif name is None:
+                    continue
+                elif words[0] == "CLASS" and not macros[name]["class"]:
+                    macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "SIZE":
+                    macros[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    macros[name]["pins"].append(pin)
+                elif words[0] == "OBS":
+                    pin = None
+                elif words[0] == "RECT" and pin:
+                    # pin shapes on the cell's bottom edge, which faces the die edge
+                    x0, y0, x1, y1 = (float(value) for value in words[1:5])
+                    if min(y0, y1) == 0:
+                        low, high = macros[name]["bond_side"].get(pin, (min(x0, x1), max(x0, x1)))
+                        macros[name]["bond_side"][pin] = (min(low, x0, x1), max(high, x0, x1))
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[:2] == ["END", name]:
+                    name = None
     for name, macro in macros.items():
         if macro["size"] is None:
-            raise Failure(f"{path}: macro {name} has no size")
+            raise Failure(f"{', '.join(paths)}: macro {name} has no size")
     return macros
+
+
+def passivation_opening(path, master):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(path)
+    cell = layout.cell(master)
+    if cell is None:
+        raise Failure(f"{path}: no cell {master}")
+    opening = db.Region(cell.begin_shapes_rec(layout.layer(9, 0)))
+    if opening.count() != 1 or not opening.is_box():
+        raise Failure(f"{path}: {master} has no single passivation box on layer 9/0")
+    box = opening.bbox().to_dtype(layout.dbu)
+    return (box.left, box.bottom, box.right, box.top)
 
 
 # the layout
@@ -188,7 +225,7 @@ def placed_box(x, y, orientation, width, height, where):
 
 
 def read_def(path, macros):
-    layout = {"die": None, "pads": {}, "pins": {}, "joins": {}, "wildcards": {}, "bond_pads": 0}
+    layout = {"die": None, "pads": {}, "bonds": {}, "pins": {}, "joins": {}, "nets": {}, "wildcards": {}}
     section = None
     entry = None
     collecting = False
@@ -216,17 +253,22 @@ def read_def(path, macros):
                 if not text.startswith("- "):
                     continue
                 words = text.split()
-                if "bondpad" in words[2]:
-                    layout["bond_pads"] += 1
-                if words[2] not in pad_masters:
+                if words[2] in pad_masters:
+                    group = "pads"
+                elif words[1].startswith("IO_BOND_") or macros.get(words[2], {}).get("class") == "COVER":
+                    group = "bonds"
+                else:
                     continue
+                if words[2] not in macros:
+                    raise Failure(f"{path}:{number}: {words[1]} is a {words[2]}, which no LEF gives")
                 place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", text)
                 if not place:
-                    raise Failure(f"{path}:{number}: pad {words[1]} is not placed")
+                    raise Failure(f"{path}:{number}: {words[1]} is not placed")
                 width, height = macros[words[2]]["size"]
                 x, y = float(place.group(1)) / scale, float(place.group(2)) / scale
                 box, to_die = placed_box(x, y, place.group(3), width, height, f"{path}:{number}")
-                layout["pads"][words[1]] = {"master": words[2], "box": box, "to_die": to_die, "size": (width, height)}
+                layout[group][words[1]] = {"instance": words[1], "master": words[2], "box": box, "to_die": to_die,
+                                           "size": (width, height)}
 
             elif section == "PINS":
                 if text.startswith("- "):
@@ -273,8 +315,9 @@ def read_def(path, macros):
                     for owner, pin in entry["joins"]:
                         if owner == "*":
                             layout["wildcards"][pin] = entry["name"]
-                        elif owner == "PIN" or owner.startswith("u_pad_"):
+                        elif owner == "PIN" or owner in layout["pads"] or owner in layout["bonds"]:
                             layout["joins"].setdefault(entry["name"], set()).add((owner, pin))
+                            layout["nets"][(owner, pin)] = entry["name"]
                     entry = None
 
     if layout["die"] is None or scale is None:
@@ -286,10 +329,30 @@ def read_def(path, macros):
 
 # checks
 
+def same(a, b):
+    return abs(a - b) < 1e-6
+
+
+def gaps_to_die(box, die):
+    x0, y0, x1, y1 = box
+    return {"west": x0 - die[0], "south": y0 - die[1], "east": die[2] - x1, "north": die[3] - y1}
+
+
 def edge_of(pad, die):
-    x0, y0, x1, y1 = pad["box"]
-    touching = [edge for edge, hit in zip(EDGES, (x0 == die[0], y0 == die[1], x1 == die[2], y1 == die[3])) if hit]
-    return touching[0] if len(touching) == 1 else None
+    gaps = gaps_to_die(pad["box"], die)
+    nearest = min(gaps.values())
+    edges = [edge for edge in EDGES if same(gaps[edge], nearest)]
+    return edges[0] if len(edges) == 1 else None
+
+
+def across_and_along(point, edge):
+    # the coordinate across the edge, then the one along it
+    x, y = point
+    return (x, y) if edge in ("west", "east") else (y, x)
+
+
+def distances(values):
+    return " and ".join(f"{value:g}" for value in sorted({round(value, 3) for value in values}))
 
 
 def ring_order(pad):
@@ -304,21 +367,77 @@ def along_edge(pad):
     return (y0 + y1) / 2 if pad["edge"] in ("west", "east") else (x0 + x1) / 2
 
 
-def check(layout, ports, pad_cells, supplies):
+def check(layout, macros, ports, pad_cells, supplies):
     problems = []
     die = layout["die"]
     pads = layout["pads"]
+    bonds = layout["bonds"]
 
+    # pad cells, each with its bond side towards the nearest die edge
     for name, pad in pads.items():
         pad["edge"] = edge_of(pad, die)
         width = pad["size"][0]
-        pad["bond"] = pad["to_die"](width / 2, 0)
-        bx, by = pad["bond"]
-        on_edge = {"west": bx == die[0], "south": by == die[1], "east": bx == die[2], "north": by == die[3]}
+        bx, by = pad["to_die"](width / 2, 0)
+        x0, y0, x1, y1 = pad["box"]
+        facing = {"west": same(bx, x0), "south": same(by, y0), "east": same(bx, x1), "north": same(by, y1)}
         if pad["edge"] is None:
-            problems.append(f"{name}: not against exactly one die edge")
-        elif not on_edge[pad["edge"]]:
+            problems.append(f"{name}: not nearer one die edge than the others")
+        elif not facing[pad["edge"]]:
             problems.append(f"{name}: its bond side faces the core")
+            pad["edge"] = None
+        else:
+            pad["inset"] = gaps_to_die(pad["box"], die)[pad["edge"]]
+            if pad["inset"] < SEAL_RING_METAL[1]:
+                problems.append(f"{name}: {pad['inset']:g} um from the die edge, within the seal ring")
+
+    # a bond pad in front of every pad cell, on the net of the pad pin it abuts
+    for name, pad in sorted(pads.items()):
+        bond_name = "IO_BOND_" + name
+        bond = bonds.get(bond_name)
+        if bond is None:
+            problems.append(f"{name}: no bond pad {bond_name}")
+            continue
+        pad["bond"] = bond
+        bond["pad"] = pad
+        sides = macros[pad["master"]]["bond_side"]
+        if len(sides) != 1:
+            problems.append(f"{name}: cell {pad['master']} has {len(sides)} pins on its bond side, not one")
+            continue
+        (pad_pin, (low, high)), = sides.items()
+        bond_pins = macros[bond["master"]]["pins"]
+        if len(bond_pins) != 1:
+            problems.append(f"{bond_name}: cell {bond['master']} has {len(bond_pins)} pins, not one")
+            continue
+        pad_net = layout["nets"].get((name, pad_pin), layout["wildcards"].get(pad_pin))
+        bond_net = layout["nets"].get((bond_name, bond_pins[0]), layout["wildcards"].get(bond_pins[0]))
+        if pad_net is None or bond_net != pad_net:
+            problems.append(f"{bond_name}: pin {bond_pins[0]} on net {bond_net or 'none'}, "
+                            f"the pad pin {name}/{pad_pin} on {pad_net or 'none'}")
+        if pad["edge"] is None:
+            continue
+        edge = pad["edge"]
+        pin_across, pin_along = across_and_along(pad["to_die"]((low + high) / 2, 0), edge)
+        bx0, by0, bx1, by1 = bond["box"]
+        centre_across, centre_along = across_and_along(((bx0 + bx1) / 2, (by0 + by1) / 2), edge)
+        inner = {"west": bx1, "south": by1, "east": bx0, "north": by0}[edge]
+        if not (same(inner, pin_across) and same(centre_along, pin_along)):
+            problems.append(f"{bond_name}: not in front of the pad pin of {name}")
+        bond["edge"] = edge
+        bond["inset"] = gaps_to_die(bond["box"], die)[edge]
+        bond["depth"] = (bx1 - bx0) if edge in ("west", "east") else (by1 - by0)
+        if bond["inset"] < SEAL_RING_METAL[1]:
+            problems.append(f"{bond_name}: {bond['inset']:g} um from the die edge, within the seal ring")
+    for bond_name in sorted(set(bonds) - {"IO_BOND_" + name for name in pads}):
+        problems.append(f"{bond_name}: a bond pad in front of no pad cell")
+    if len(bonds) != 4 * PACKAGE_PINS_PER_SIDE:
+        problems.append(f"{len(bonds)} bond pads, the package bonds {4 * PACKAGE_PINS_PER_SIDE}")
+    for group, items in (("pad cells", pads), ("bond pads", bonds)):
+        insets = [item["inset"] for item in items.values() if "inset" in item]
+        if len({round(inset, 3) for inset in insets}) > 1:
+            problems.append(f"{group} stand {distances(insets)} um from the die edge, not all at one distance")
+    masters = {bond["master"] for bond in bonds.values()}
+    if len(masters) > 1:
+        problems.append(f"bond pads of the cells {', '.join(sorted(masters))}, not of one")
 
     # signal pads against the pin table
     known = set()
@@ -342,10 +461,11 @@ def check(layout, ports, pad_cells, supplies):
             problems.append(f"{instance}: cell {pad['master']}, the pin table gives {pad_cells[port['direction']]}")
         if (instance, "pad") not in layout["joins"].get(pin["net"], set()) or ("PIN", name) not in layout["joins"].get(pin["net"], set()):
             problems.append(f"{name}: net {pin['net']} does not join the pin to {instance}/pad")
-        x0, y0, x1, y1 = pad["box"]
         px, py = pin["centre"]
-        if not (x0 <= px <= x1 and y0 <= py <= y1):
-            problems.append(f"{name}: pin at ({px:.1f}, {py:.1f}) lies outside its pad")
+        if "bond" in pad:
+            x0, y0, x1, y1 = pad["bond"]["box"]
+            if not (x0 <= px <= x1 and y0 <= py <= y1):
+                problems.append(f"{name}: pin at ({px:.1f}, {py:.1f}) lies outside its bond pad")
         if pad["edge"] and pad["edge"] != port["edge"]:
             problems.append(f"{name}: pad on the {pad['edge']} edge, the pin table gives {port['edge']}")
 
@@ -417,22 +537,36 @@ def list_table(title, widths, header, rows):
     return lines + [""]
 
 
-def write_rst(path, command, numbered, layout, seal_margin, picture):
+def length(value):
+    return f"{value:,.3f}".rstrip("0").rstrip(".")
+
+
+def outline_text(die):
+    width, height = die[2] - die[0], die[3] - die[1]
+    shape = f"{length(width)} um square" if same(width, height) else f"{length(width)} by {length(height)} um"
+    return f"The sawn die is {shape}, an area of {width * height:,.0f} um2."
+
+
+def write_rst(path, command, numbered, layout, opening, picture):
     die = layout["die"]
-    side = die[2] - die[0]
     pitches = sorted({abs(round(along_edge(b) - along_edge(a), 3)) for a, b in zip(numbered, numbered[1:]) if a["edge"] == b["edge"]})
     width, depth = numbered[0]["size"]
+    pad_inset = numbered[0]["inset"]
+    bond = numbered[0]["bond"]
     signals = sum(1 for pad in numbered if "port" in pad)
 
     rows = []
     for index, pad in enumerate(numbered, 1):
         x0, y0, x1, y1 = pad["box"]
+        bx0, by0, bx1, by1 = pad["bond"]["box"]
         if "port" in pad:
             name, direction, supply = f"``{pad['port']['name']}``", pad["port"]["direction"], "IOVDD"
         else:
             name, direction, supply = pad["supply"], "supply", pad["supply"]
         rows.append([str(index), name, f"``{pad['instance']}``", f"``{pad['master']}``", pad["edge"],
-                     number((x0 + x1) / 2), number((y0 + y1) / 2), direction, function_of(pad), supply])
+                     number((x0 + x1) / 2 - die[0]), number((y0 + y1) / 2 - die[1]),
+                     number((bx0 + bx1) / 2 - die[0]), number((by0 + by1) / 2 - die[1]),
+                     direction, function_of(pad), supply])
 
     pins = []
     for index, pad in enumerate(numbered, 1):
@@ -447,25 +581,35 @@ def write_rst(path, command, numbered, layout, seal_margin, picture):
         "Pads",
         "====",
         "",
-        f"Taranto-OCM has {len(numbered)} pads, {len(numbered) // 4} on each edge of the {side:,.0f} um square die: "
+        f"Taranto-OCM has {len(numbered)} pads, {len(numbered) // 4} on each edge of the die: "
         f"{signals} signal pads and {len(numbered) - signals} supply pads.",
-        f"Every pad cell is {width:.0f} um wide and {depth:.0f} um deep and stands with its bond side on the die edge.",
+        outline_text(die),
+        f"The kit's seal ring lies inside the die, with its boundary on the die edge and its passivation and metal "
+        f"rings from {SEAL_RING_METAL[0]:g} to {SEAL_RING_METAL[1]:g} um inside the edge.",
+        f"The bond pads stand from {length(bond['inset'])} to {length(bond['inset'] + bond['depth'])} um inside the die "
+        f"edge, and every pad cell, {width:g} um wide and {depth:g} um deep, stands from {length(pad_inset)} to "
+        f"{length(pad_inset + depth)} um inside it, behind its bond pad.",
+        "Each bond pad is centred on the pad pin that it abuts and is on that pin's net, which is the port's net for "
+        "a signal pad and the supply for a supply pad.",
+        f"The passivation opening of a bond pad is {length(opening[2] - opening[0])} um square and centred on it.",
         f"The pads of an edge lie at a pitch of {' or '.join(f'{pitch:g}' for pitch in pitches)} um, "
         "because each position is rounded to the 1 um pad site.",
-        f"The seal ring lies outside the die, with its outer edge {seal_margin:g} um beyond each die edge.",
         "",
         "The pads are numbered counter-clockwise in the top view, as the package pins are.",
         f"Pad 1 is the northmost pad of the west edge, pads 1 to {PACKAGE_PINS_PER_SIDE} run north to south "
         f"on the west edge, {PACKAGE_PINS_PER_SIDE + 1} to {2 * PACKAGE_PINS_PER_SIDE} west to east on the south edge, "
         f"{2 * PACKAGE_PINS_PER_SIDE + 1} to {3 * PACKAGE_PINS_PER_SIDE} south to north on the east edge and "
         f"{3 * PACKAGE_PINS_PER_SIDE + 1} to {4 * PACKAGE_PINS_PER_SIDE} east to west on the north edge.",
-        "Coordinates are the centres of the pad cells in um, from the southwest corner of the die.",
+        "Coordinates are in um from the southwest corner of the sawn die.",
+        "The x and y columns give the centre of the pad cell, and bond x and bond y the centre of its bond pad and "
+        "passivation opening.",
         "Signal pads switch at the I/O supply and meet the core at VDD, and every pad cell joins the four rails of the "
         "pad ring by abutment.",
         "",
     ]
-    lines += list_table("Pads", [5, 15, 18, 17, 7, 8, 8, 6, 20, 7],
-                        ["pad", "name", "instance", "cell", "edge", "x", "y", "dir", "function", "supply"], rows)
+    lines += list_table("Pads", [5, 15, 18, 17, 7, 8, 8, 8, 8, 6, 20, 7],
+                        ["pad", "name", "instance", "cell", "edge", "x", "y", "bond x", "bond y", "dir", "function",
+                         "supply"], rows)
     lines += [
         "Bonding",
         "=======",
@@ -480,18 +624,11 @@ def write_rst(path, command, numbered, layout, seal_margin, picture):
         "",
         "The diagram is generated with the table by ``scripts/pad_table.py``, which draws it with KLayout's layout and "
         "view modules.",
-        "The die, its pads and the seal ring are to scale, and the package outline is schematic.",
+        "The die, the seal ring, the pad cells and the bond pads are to scale, and the package outline is schematic.",
         "The drawing's font has capitals only, so the names appear in upper case.",
-        "Each wire ends at the middle of the bond side of its pad cell.",
+        "Each wire runs from the centre of its bond pad to its lead.",
+        "",
     ]
-    if layout["bond_pads"]:
-        lines += [f"The layout holds {layout['bond_pads']} bond pads.", ""]
-    else:
-        lines += [
-            "The layout holds no bond pads, and the kit's pad cells carry no passivation opening of their own.",
-            "A bond pad must be added at the bond side of every pad cell before the chip can be bonded.",
-            "",
-        ]
     lines += list_table("Package pins", [20, 20, 60], ["package pin", "pad", "name"], pins)
     with open(path, "w") as stream:
         stream.write("\n".join(lines).rstrip("\n") + "\n")
@@ -502,7 +639,8 @@ def write_rst(path, command, numbered, layout, seal_margin, picture):
 # the view paints the last layer on top
 COLOURS = {
     "die": 0xf2f2f2,
-    "seal": 0xb8b8b8,
+    "seal": 0x9e9e9e,
+    "bond": 0xd4af37,
     "lead": 0xd5dde1,
     "wire": 0x455a64,
     "in": 0x66bb6a,
@@ -514,13 +652,10 @@ COLOURS = {
     "body": 0x37474f,
     "text": 0x000000,
 }
-KINDS = ("in", "out", "VDD", "VSS", "IOVDD", "IOVSS")
-
-# the kit's seal ring holds its metal within 37 um of its outer edge
-SEAL_RING_WIDTH = 37.0
+KINDS = ("in", "out", "VDD", "VSS", "IOVDD", "IOVSS", "bond", "seal")
 
 
-def draw(path, numbered, layout, seal_margin):
+def draw(path, numbered, layout):
     import klayout.db as db
     import klayout.lay as lay
 
@@ -556,11 +691,11 @@ def draw(path, numbered, layout, seal_margin):
         top.shapes(layers["text"]).insert(region)
 
     # die, seal ring and package body
-    ring = db.DPolygon(box(die[0] - seal_margin, die[1] - seal_margin, die[2] + seal_margin, die[3] + seal_margin))
-    inside = seal_margin - SEAL_RING_WIDTH
-    ring.insert_hole(box(die[0] - inside, die[1] - inside, die[2] + inside, die[3] + inside))
-    shape("seal", ring)
     shape("die", box(*die))
+    low, high = SEAL_RING_METAL
+    ring = db.DPolygon(box(die[0] + low, die[1] + low, die[2] - low, die[3] - low))
+    ring.insert_hole(box(die[0] + high, die[1] + high, die[2] - high, die[3] - high))
+    shape("seal", ring)
     outline = db.DPolygon(box(die[0] - body, die[1] - body, die[2] + body, die[3] + body))
     outline.insert_hole(box(die[0] - body + 8, die[1] - body + 8, die[2] + body - 8, die[3] + body - 8))
     shape("body", outline)
@@ -595,7 +730,10 @@ def draw(path, numbered, layout, seal_margin):
             inner, outer = (along, die[3] + body - lead_in), (along, die[3] + body + lead_out)
             lead = box(along - lead_width / 2, inner[1], along + lead_width / 2, outer[1])
         shape("lead", lead)
-        shape("wire", db.DPath([db.DPoint(*pad["bond"]), db.DPoint(*inner)], 7.0).polygon())
+        bond = box(*pad["bond"]["box"])
+        shape("bond", bond)
+        shape("wire", db.DPath([bond.center(), db.DPoint(*inner)], 7.0).polygon())
+        shape("wire", db.DPolygon.ellipse(bond.enlarged(-20, -20), 24))
 
         # name along the lead, pin number beyond its outer end
         middle = ((inner[0] + outer[0]) / 2, (inner[1] + outer[1]) / 2)
@@ -608,7 +746,7 @@ def draw(path, numbered, layout, seal_margin):
     x = die[0] - body
     for kind in KINDS:
         shape(kind, box(x, legend_y - 40, x + 80, legend_y + 40))
-        text = {"in": "input", "out": "output"}.get(kind, kind)
+        text = {"in": "input", "out": "output", "bond": "bond pad", "seal": "seal ring"}.get(kind, kind)
         label(text, 55, x + 120, legend_y, align="left")
         x += 200 + 45 * len(text)
     label("top view", 55, die[2] + body, legend_y, align="right")
@@ -639,41 +777,54 @@ def draw(path, numbered, layout, seal_margin):
 def main():
     parser = argparse.ArgumentParser(description="pad table and bonding diagram from the final layout")
     parser.add_argument("--def", dest="layout", default="build/flow/final/taranto_ocm.def")
-    parser.add_argument("--lef")
+    parser.add_argument("--lef", action="append")
+    parser.add_argument("--gds-dir")
     parser.add_argument("--interface", default="doc/interface.rst")
-    parser.add_argument("--seal-margin", type=float)
     parser.add_argument("--rst")
     parser.add_argument("--picture")
     options = parser.parse_args()
-    if (options.rst or options.picture) and (options.seal_margin is None or not options.rst or not options.picture):
-        parser.error("--rst and --picture go together, with --seal-margin")
-    lef = options.lef
-    if lef is None:
-        if "FLOW_HOME" not in os.environ:
-            parser.error("no --lef given and FLOW_HOME is not set")
-        lef = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef", "sg13g2_io.lef")
+    if bool(options.rst) != bool(options.picture):
+        parser.error("--rst and --picture go together")
+    if (options.lef is None or options.gds_dir is None) and "FLOW_HOME" not in os.environ:
+        parser.error("no --lef or --gds-dir given and FLOW_HOME is not set")
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2")
+    lefs = options.lef or [os.path.join(platform, "lef", name) for name in ("sg13g2_io.lef", "bondpad_70x70.lef")]
+    gds_dir = options.gds_dir or os.path.join(platform, "gds")
 
     try:
-        for path in (options.layout, lef, options.interface):
+        for path in [options.layout, options.interface] + lefs:
             if not os.path.isfile(path):
                 raise Failure(f"no file {path}")
         ports, pad_cells, supplies = read_interface(options.interface)
-        macros = read_lef(lef)
+        macros = read_lef(lefs)
         layout = read_def(options.layout, macros)
-        for name, pad in layout["pads"].items():
-            pad["instance"] = name
-        problems = check(layout, ports, pad_cells, supplies)
+        problems = check(layout, macros, ports, pad_cells, supplies)
+
+        # passivation opening of the kit's bond pad
+        opening = None
+        masters = sorted({bond["master"] for bond in layout["bonds"].values()})
+        if len(masters) == 1:
+            gds = os.path.join(gds_dir, masters[0] + ".gds")
+            if not os.path.isfile(gds):
+                raise Failure(f"no file {gds}")
+            opening = passivation_opening(gds, masters[0])
+            width, height = macros[masters[0]]["size"]
+            offset = max(abs((opening[0] + opening[2]) / 2 - width / 2), abs((opening[1] + opening[3]) / 2 - height / 2))
+            if offset > 0.01 or not same(opening[2] - opening[0], opening[3] - opening[1]):
+                problems.append(f"{masters[0]}: passivation opening {opening} is not a square centred on the cell")
+
         if problems:
             for problem in problems:
-                print(f"  {problem}")
+                print(f"FAIL pads: {problem}")
             raise Failure(f"{len(problems)} found in {options.layout}")
         numbered = sorted(layout["pads"].values(), key=ring_order)
         print(f"{len(numbered)} pads in {options.layout}: {len(ports)} signal pads agree with the pin table of "
-              f"{options.interface}, {len(numbered) - len(ports)} supply pads with its supply table")
+              f"{options.interface}, {len(numbered) - len(ports)} supply pads with its supply table, "
+              f"{len(layout['bonds'])} bond pads in front of their pads and on their nets")
         if options.rst:
             command = "``" + shlex.join(["python3", "scripts/pad_table.py"] + sys.argv[1:]) + "``"
-            write_rst(options.rst, command, numbered, layout, options.seal_margin, options.picture)
-            draw(options.picture, numbered, layout, options.seal_margin)
+            write_rst(options.rst, command, numbered, layout, opening, options.picture)
+            draw(options.picture, numbered, layout)
             print(f"wrote {options.rst} and {options.picture} ({os.path.getsize(options.picture):,} bytes)")
     except Failure as failure:
         sys.exit(f"FAIL pads: {failure}")

@@ -10,10 +10,10 @@ synth = "build/synth/taranto_ocm.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# the kit's views with the pad cells added, as the flow reads them
+# the kit's views with the pad cells and bond pads added, as the flow reads them
 [platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
-gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
 
 [[mode]]
@@ -154,9 +154,9 @@ extra_rules = false
 
 [power]
 # each core supply pad feeds the grid at its own strap, over the pad's supply rail
-sources.VDD = [["TopMetal2", 1972.5, 1680.3], ["TopMetal2", 1188.5, 1972.5], ["TopMetal2", 1578.5, 1972.5], ["TopMetal2", 407.5, 144.5], ["TopMetal2", 797.5, 144.5], ["TopMetal2", 144.5, 317.9]]
-sources.VSS = [["TopMetal2", 1954.0, 1760.0], ["TopMetal1", 1301.4, 1954.0], ["TopMetal1", 1679.4, 1954.0], ["TopMetal1", 507.6, 163.0], ["TopMetal1", 885.6, 163.0], ["TopMetal2", 163.0, 396.1]]
-# the pad ring supply is fed at the bond pad side of one south IOVDD and one south IOVSS pad
-sources.IOVDD = [["TopMetal2", 229.0, 1.5]]
-sources.IOVSS = [["TopMetal2", 326.0, 1.5]]
+sources.VDD = [["TopMetal2", 2074.5, 1797.7], ["TopMetal2", 1306.5, 2074.5], ["TopMetal2", 1688.5, 2074.5], ["TopMetal2", 542.5, 284.5], ["TopMetal2", 924.5, 284.5], ["TopMetal2", 284.5, 445.4]]
+sources.VSS = [["TopMetal2", 2056.0, 1876.0], ["TopMetal1", 1387.7, 2056.0], ["TopMetal1", 1767.7, 2056.0], ["TopMetal1", 628.6, 303.0], ["TopMetal1", 1007.7, 303.0], ["TopMetal2", 303.0, 553.0]]
+# the pad ring supply is fed where the bond pad abuts one south IOVDD and one south IOVSS pad
+sources.IOVDD = [["TopMetal2", 368.0, 141.5]]
+sources.IOVSS = [["TopMetal2", 463.0, 141.5]]
 
