@@ -76,6 +76,9 @@ proc input_drivers {inst} {
 }
 
 set cone_depth 4
+# A correlator's adders are some twenty levels deep. With only the first levels in its group, the rest
+# followed the replay words to the row's far edge, 300 um from the sums' registers.
+set correlator_cone_depth 32
 set group_patterns {}
 set owner [dict create]
 proc claim {group inst} {
@@ -87,11 +90,10 @@ proc claim {group inst} {
   }
 }
 
-proc cone {group registers} {
-  global cone_depth
+proc cone {group registers depth} {
   set seen [dict create]
   set front $registers
-  for {set level 0} {$level < $cone_depth && [llength $front] > 0} {incr level} {
+  for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
     set next {}
     foreach inst $front {
       foreach driver [input_drivers $inst] {
@@ -189,7 +191,7 @@ dict for {group members} $registers {
   }
 }
 dict for {group members} $registers {
-  cone $group $members
+  cone $group $members [expr {[string match correlator_* $group] ? $correlator_cone_depth : $cone_depth}]
 }
 
 set area [dict create]

@@ -17,7 +17,9 @@ set macro_halo 10.0
 # Metal1 keeps the cells' rails and pins, so signal routes start on Metal2; the router still reaches the
 # Metal1 pins from there.
 set signal_layers Metal2-Metal5
-set placement_density 0.6
+# The correlator regions hold each correlator's adders and are 66% full, so the target density must lie
+# above that.
+set placement_density 0.68
 set layout_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # clock tree
