@@ -57,7 +57,7 @@ $(FLOW_DIR)/5_detail_place.odb: $(FLOW_DIR)/4_global_place.odb flow/detail_place
 
 # stages after detailed placement; each restarts from the database of the stage before
 FINAL_DIR = $(FLOW_DIR)/final
-BACK_END = flow/corners.tcl flow/settings.tcl $(CONSTRAINTS)
+BACK_END = flow/corners.tcl flow/settings.tcl flow/repair_limits.tcl $(CONSTRAINTS)
 
 scan-chains: $(FLOW_DIR)/6_scan_stitch.odb
 clock-tree: $(FLOW_DIR)/7_clock_tree.odb
@@ -96,15 +96,15 @@ $(FLOW_DIR)/%_parasitics/parasitics/slow_1p08V_125C.spef: $(FLOW_DIR)/%.odb
 eco_round = ECO_INPUT=$(FLOW_DIR)/$(1) ECO_OUTPUT=$(FLOW_DIR)/$(2) ECO_PARASITICS=$(FLOW_DIR)/$(1)_parasitics/parasitics \
 	$(LAYOUT) flow/eco.tcl > $(FLOW_DIR)/$(2).log 2>&1 || (tail -20 $(FLOW_DIR)/$(2).log; false)
 
-$(FLOW_DIR)/11_eco_1.odb: $(call eco_parasitics,10_detail_route) flow/eco.tcl flow/hold_margins.tcl $(BACK_END)
+$(FLOW_DIR)/11_eco_1.odb: $(call eco_parasitics,10_detail_route) flow/eco.tcl flow/repair_limits.tcl $(BACK_END)
 	$(call eco_round,10_detail_route,11_eco_1)
 	grep "^routed func_slow\|^eco:\|violations = " $(FLOW_DIR)/11_eco_1.log | tail -3
 
-$(FLOW_DIR)/11_eco_2.odb: $(call eco_parasitics,11_eco_1) flow/eco.tcl flow/hold_margins.tcl $(BACK_END)
+$(FLOW_DIR)/11_eco_2.odb: $(call eco_parasitics,11_eco_1) flow/eco.tcl flow/repair_limits.tcl $(BACK_END)
 	$(call eco_round,11_eco_1,11_eco_2)
 	grep "^routed func_slow\|^eco:\|violations = " $(FLOW_DIR)/11_eco_2.log | tail -3
 
-$(FLOW_DIR)/11_eco_3.odb: $(call eco_parasitics,11_eco_2) flow/eco.tcl flow/hold_margins.tcl $(BACK_END)
+$(FLOW_DIR)/11_eco_3.odb: $(call eco_parasitics,11_eco_2) flow/eco.tcl flow/repair_limits.tcl $(BACK_END)
 	$(call eco_round,11_eco_2,11_eco_3)
 	grep "^routed func_slow\|^eco:\|violations = " $(FLOW_DIR)/11_eco_3.log | tail -3
 

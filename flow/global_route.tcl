@@ -3,7 +3,7 @@ read_db $::env(FLOW_BUILD)/8_repair_timing.odb
 read_modes 1
 source $platform/setRC.tcl
 source flow/settings.tcl
-source flow/hold_margins.tcl
+source flow/repair_limits.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use $layout_dont_use
 

@@ -35,6 +35,7 @@ set sram_clock_balance 0.3
 
 # repair after the tree
 set setup_margin 0.1
+set repair_max_transition 1.0
 set hold_margin 0.15
 set register_hold_margin 0.05
 

@@ -16,3 +16,12 @@ foreach mode {func shift} {
   set_clock_uncertainty -hold [expr {0.05 + $hold_margin - $register_hold_margin}] $sram_clock_pins
 }
 set_mode func
+
+# transition limit
+# Repair keeps every net within this transition, well under the library's 2.5 ns, so that no weak driver is
+# left on a long net where it costs a path a nanosecond once the wires are extracted.
+foreach mode {func shift} {
+  set_mode $mode
+  set_max_transition $repair_max_transition [current_design]
+}
+set_mode func
