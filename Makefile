@@ -112,23 +112,24 @@ $(FINAL_DIR)/taranto_ocm.def: $(FLOW_DIR)/11_eco_3.odb flow/final.tcl $(BACK_END
 	$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/11_final.log 2>&1 || (tail -20 $(FLOW_DIR)/11_final.log; false)
 	head -4 $(FLOW_DIR)/11_final_timing.txt
 
-# The GDS takes the cells' own layouts, then fill and the kit's seal ring. The kit's script draws the ring's
-# boundary on the die edge, and its metal 25 to 37 um inside, clear of the bond pads 70 um in. Fill keeps out
-# of the seal ring's band.
-SEAL_RING_BAND = $(shell awk '/^set seal_ring_width/ { print $$3 }' flow/settings.tcl)
+# The GDS takes the cells' own layouts, then the kit's seal ring and fill. The kit's script draws the ring's
+# boundary on the die edge, and its metal 25 to 37 um inside, clear of the bond pads 70 um in. Fill comes
+# last, so that it keeps its spacing to the ring's shapes, whose corners reach further in than its sides.
+SEAL_RING_FILL_MARGIN = $(shell awk '/^set seal_ring_fill_margin/ { print $$3 }' flow/settings.tcl)
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 $(FINAL_DIR)/taranto_ocm.gds: $(FINAL_DIR)/taranto_ocm.def flow/stream_gds.py flow/fill_gds.py flow/settings.tcl
-	test -n "$(SEAL_RING_BAND)"
+	test -n "$(SEAL_RING_FILL_MARGIN)"
 	STREAM_DEF=$< STREAM_GDS=$(FINAL_DIR)/taranto_ocm_cells.gds klayout -zz -r flow/stream_gds.py \
 		> $(FLOW_DIR)/12_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/12_gds.log; false)
-	FILL_INPUT=$(FINAL_DIR)/taranto_ocm_cells.gds FILL_DEF=$< FILL_OUTPUT=$(FINAL_DIR)/taranto_ocm_filled.gds \
-		FILL_SEAL_RING_BAND=$(SEAL_RING_BAND) klayout -zz -r flow/fill_gds.py >> $(FLOW_DIR)/12_gds.log 2>&1 \
-		|| (tail -20 $(FLOW_DIR)/12_gds.log; false)
 	side=$$(awk '/^DIEAREA/ { print $$7 / 1000 }' $<) && \
 		PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$$side -rd height=$$side \
-		-rd input=$(abspath $(FINAL_DIR))/taranto_ocm_filled.gds -rd output=$(abspath $@) >> $(FLOW_DIR)/12_gds.log 2>&1
+		-rd input=$(abspath $(FINAL_DIR))/taranto_ocm_cells.gds -rd output=$(abspath $(FINAL_DIR))/taranto_ocm_sealed.gds \
+		>> $(FLOW_DIR)/12_gds.log 2>&1
+	FILL_INPUT=$(FINAL_DIR)/taranto_ocm_sealed.gds FILL_DEF=$< FILL_OUTPUT=$@ \
+		FILL_SEAL_RING_MARGIN=$(SEAL_RING_FILL_MARGIN) klayout -zz -r flow/fill_gds.py >> $(FLOW_DIR)/12_gds.log 2>&1 \
+		|| (rm -f $@; tail -20 $(FLOW_DIR)/12_gds.log; false)
 	grep "mm2 of fill" $(FLOW_DIR)/12_gds.log
 
 # the chains as routed against their record, which the scan shift simulation reads
@@ -653,3 +654,40 @@ $(UNIT_PICTURE): $(UNIT_PICTURE_DEF) flow/unit_picture.py flow/settings.tcl
 	mkdir -p $(dir $@)
 	$(PYTHON_KLAYOUT) flow/unit_picture.py --def $< --lef $(UNIT_PICTURE_LEFS) --settings flow/settings.tcl --output $@
 	test $$(stat -c %s $@) -lt 300000
+
+# Checks of the release GDS that the sign-off run leaves out: the kit's extra DRC rules, which it skips at
+# this size, and the kit's antenna deck, beside the stricter copy of it that counts a diode only where one
+# joins the net (the kit's deck also counts a driver that only a higher metal reaches).
+RELEASE_GDS ?= $(FINAL_DIR)/taranto_ocm.gds
+EXTRA_RULES_DIR = build/signoff_extra_rules
+ANTENNA_DIR = build/checks/antenna
+KIT_DECKS = $(KIT_KLAYOUT)/tech/drc/rule_decks
+
+.PHONY: drc-extra-rules antenna-deck
+
+drc-extra-rules:
+	test -f $(RELEASE_GDS)
+	mkdir -p $(EXTRA_RULES_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/taranto_ocm.toml > $(EXTRA_RULES_DIR)/taranto_ocm.toml
+	grep -q "^extra_rules = true$$" $(EXTRA_RULES_DIR)/taranto_ocm.toml
+	signoff run $(EXTRA_RULES_DIR)/taranto_ocm.toml --only drc -D layout=$(basename $(RELEASE_GDS)) \
+		--out $(EXTRA_RULES_DIR)/run -j $(THREADS) \
+		> $(EXTRA_RULES_DIR)/run.log 2>&1 || true
+	cat $(EXTRA_RULES_DIR)/run.log
+	grep -q "^PASS  drc" $(EXTRA_RULES_DIR)/run.log
+
+antenna-deck: scripts/deck_markers.py tests/cases/deck_no_rules.lyrdb
+	test -f $(RELEASE_GDS)
+	mkdir -p $(ANTENNA_DIR)
+	klayout -b -r $(KIT_DECKS)/antenna.drc -rd input=$(abspath $(RELEASE_GDS)) -rd topcell=taranto_ocm \
+		-rd report=$(abspath $(ANTENNA_DIR))/kit.lyrdb -rd threads=$(THREADS) > $(ANTENNA_DIR)/kit.log 2>&1
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/strict.drc
+	grep -q '"d" => diode, var =>' $(ANTENNA_DIR)/strict.drc
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(RELEASE_GDS)) -rd topcell=taranto_ocm \
+		-rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb -rd threads=$(THREADS) > $(ANTENNA_DIR)/strict.log 2>&1
+	! $(PYTHON_KLAYOUT) scripts/deck_markers.py tests/cases/deck_no_rules.lyrdb > $(ANTENNA_DIR)/bad.txt
+	$(PYTHON_KLAYOUT) scripts/deck_markers.py $(ANTENNA_DIR)/kit.lyrdb $(ANTENNA_DIR)/strict.lyrdb \
+		> $(ANTENNA_DIR)/markers.txt || (cat $(ANTENNA_DIR)/markers.txt; false)
+	cat $(ANTENNA_DIR)/markers.txt

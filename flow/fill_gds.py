@@ -91,6 +91,8 @@ for instance in top.each_inst():
         pads += box
     elif name.startswith("bondpad_"):
         bond_pads += box
+    elif name.startswith("sealring"):
+        continue
     elif name.startswith("RM_IHPSG13_"):
         macros += box
     elif not name.startswith("sg13g2_fill_"):
@@ -120,9 +122,9 @@ def keep(name):
     return blocked.get(name, pya.Region())
 
 
-# Tiles keep out of the seal ring's band along the die edge.
-seal_ring_band = float(os.environ["FILL_SEAL_RING_BAND"])
-die = top.bbox().enlarged(-microns(seal_ring_band), -microns(seal_ring_band))
+# Tiles keep clear of the seal ring along the die edge.
+seal_ring_margin = float(os.environ["FILL_SEAL_RING_MARGIN"])
+die = top.bbox().enlarged(-microns(seal_ring_margin), -microns(seal_ring_margin))
 holders = {}
 
 

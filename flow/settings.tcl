@@ -4,6 +4,9 @@ set pad_depth 180.0
 # The kit's seal ring takes the outer 70 um of the die and each pad cell has a 70 um bond pad in front of
 # it, so the pad ring stands 140 um inside the die edge.
 set seal_ring_width 70.0
+# Fill stays this far inside the die edge, 5.6 um clear of the seal ring's inner metal (36.4 um in). The die's
+# global Activ and GatPoly densities fall short of 35% and 15% without the fill between ring and bond pads.
+set seal_ring_fill_margin 42.0
 set bond_pad_master bondpad_70x70
 set bond_pad_size 70.0
 set pad_offset [expr {$seal_ring_width + $bond_pad_size}]

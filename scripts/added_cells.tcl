@@ -115,7 +115,7 @@ set kind_titles {
   fill       "fill cells"
   decap      "decap cells"
   antenna    "antenna diodes"
-  pad_fill   "pad ring fill and corners"
+  pad_fill   "pad ring fill, corners and bond pads"
 }
 set physical {fill decap antenna pad_fill}
 
@@ -123,7 +123,7 @@ proc kind_of {name master} {
   if {[string match sg13g2_fill_* $master]} { return fill }
   if {[string match sg13g2_decap_* $master]} { return decap }
   if {[string match sg13g2_antenna* $master]} { return antenna }
-  if {[regexp {^sg13g2_(Filler|Corner)} $master]} { return pad_fill }
+  if {[regexp {^(sg13g2_(Filler|Corner)|bondpad_)} $master]} { return pad_fill }
   if {[string match hold* $name]} { return hold }
   if {[string match sg13g2_dlygate* $master]} { return hold_sized }
   if {[regexp {^(clkbuf|clkinv|cts)|_clock_buffer\d*$} $name]} {
