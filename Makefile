@@ -181,7 +181,7 @@ check-tests: flow/check_floorplan.tcl flow/check_constraints.tcl $(BAD_CASES) $(
 ci-flow: check-constraints check-floorplan check-tests
 
 # equivalence of the last netlist of ci-flow with the RTL; the checker runs in the real folder with its
-# inputs one folder below
+# inputs one folder below. The bond pads are metal alone and have no logic view, so they are taken out.
 EQUIV_DIR = $(FLOW_DIR)/equiv
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -193,7 +193,8 @@ EQUIV_LIBS = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(abspath $(EQUI
 equiv: $(FLOW_DIR)/4_global_place.odb
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	cp $(FLOW_DIR)/4_global_place.v $(EQUIV_DIR)/in/net.v
+	grep -v '^ *bondpad_70x70 IO_BOND_[A-Za-z0-9_]* (\.pad([^()]*));$$' $(FLOW_DIR)/4_global_place.v > $(EQUIV_DIR)/in/net.v
+	! grep -q bondpad_70x70 $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(REFERENCE) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	sed 's|@LIBERTY@|[$(foreach lib,$(EQUIV_LIBS),"$(lib)",)]|; s|,\]|]|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml

@@ -1,4 +1,7 @@
 source flow/libraries.tcl
+# The kit's bond pad has no Liberty view; this one gives it its one pin and no timing, so that the
+# check finds every cell in a library.
+read_liberty flow/bond_pad.lib
 read_db $::env(FLOW_BUILD)/4_global_place.odb
 read_sdc $::env(CHECK_SDC)
 

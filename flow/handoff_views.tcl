@@ -69,7 +69,7 @@ if {[info exists ::env(VIEWS_CORNER)]} {
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
       set type [$master getType]
-      if {$type in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP PAD_SPACER} || [string match ENDCAP* $type]} {
+      if {$type in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP PAD_SPACER COVER} || [string match ENDCAP* $type]} {
         lappend physical [$master getName]
       }
     }

@@ -51,3 +51,8 @@ endmodule
 module sg13g2_IOPadIOVss (iovdd, iovss, vdd, vss);
   inout iovdd, iovss, vdd, vss;
 endmodule
+
+// the kit's bond pad: metal only, joined to its pad cell's pin
+module bondpad_70x70 (pad);
+  inout pad;
+endmodule
