@@ -237,7 +237,7 @@ ci:
 CHECK_DIR = build/checks
 TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
 sram_lef = $(firstword $(wildcard $(PLATFORM)/lef/$(1).lef) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(1).lef)
-CHECK_LEFS = $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef \
+CHECK_LEFS = $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
 	$(foreach sram,$(SRAMS),$(call sram_lef,$(sram)))
 CELL_LIBERTY = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
