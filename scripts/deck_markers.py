@@ -2,6 +2,8 @@ import argparse
 import os
 import sys
 
+# The shapes of a report come as layout objects, which need the layout module loaded.
+import klayout.db  # noqa: F401
 import klayout.rdb as rdb
 
 parser = argparse.ArgumentParser(description="markers of KLayout report databases, by rule and place")
