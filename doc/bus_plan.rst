@@ -42,8 +42,9 @@ Each leg is found by the instance names of its source and sink registers, and th
 
 The checks that make ``make bus-plan`` fail follow under Checks.
 
-The figures below were measured on the final routed layout of run r14 (commit aa25f99), timed on the SPEF written with it.
-Positions are in um from the core origin, which lies at (241.92, 241.92) um in the die.
+The figures below were measured on the final routed layout of run r22 (commit d09621d), timed on the SPEF written with it.
+The core runs from (362.88, 362.88) to (1,995.84, 1,995.84) um in the die.
+Places named below are the placement regions of the specification (Floorplan, Placement regions), since the measurement gives no cell positions.
 In this layout every crossing has its planned number of cycles at every sink, and no leg has negative slack.
 Inside the SRAM outlines 7,230 shapes are pin access, and no other wire or via lies below Metal5.
 No cell or shape enters the kept-out corner.
@@ -59,7 +60,7 @@ The first cycle carries the address from its register at the snapshot pins into 
 The second is the macro access, whose derated clock-to-output delay of up to 7.04 ns leaves 1.38 ns, so the capture flops sit at the data pins with no logic in front of them.
 The third carries the word from the capture flops to the station in the middle of the correlator row.
 The fourth carries it through the port multiplexer and a repeater tree into the input registers of all 12 correlators.
-The station splits the way from the capture flops to the far correlator into two legs, measured below at about 1.0 mm and 1.4 to 1.6 mm of routed wire.
+The station splits the way from the capture flops to the far correlator into two legs, measured below at about 1.0 mm and 1.2 to 1.3 mm of routed wire.
 The code window, its flags and its tag travel through the same number of registers, so no correlator needs a window delayed against its word.
 The other crossings have no latency target, and each of their legs is one cycle between registers that the function needs anyway.
 
@@ -97,7 +98,7 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - correlation
      -
 
-.. list-table:: Replay bus A, run r14
+.. list-table:: Replay bus A, run r22
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -114,111 +115,111 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
    * - address register to macro
      - 9
      - 9
-     - 119
-     - 86
-     - 3
-     - 1
-     - 7.284
-     - 7.284
-     - M2 38%, M3 54%, M4 8%
+     - 171
+     - 141
+     - 4
+     - 0
+     - 7.294
+     - 7.294
+     - M2 24%, M3 68%, M4 2%, M5 7%
    * - macro to capture flops
      - 64
      - 64
-     - 80
-     - 77
+     - 144
+     - 146
      - 1
      - 0
-     - 1.936
-     - 1.936
-     - M2 38%, M3 19%, M4 20%, M5 23%
+     - 1.828
+     - 1.828
+     - M2 16%, M3 9%, M4 19%, M5 55%
    * - capture flops to station
      - 64
      - 64
-     - 968
+     - 971
+     - 967
+     - 2
+     - 0
+     - 6.528
+     - 6.528
+     - M2 12%, M3 18%, M4 34%, M5 35%
+   * - station to correlator inputs
+     - 64
+     - 768
+     - 1,298
+     - 930
+     - 3
+     - 0
+     - 5.921
+     - 3.710
+     - M2 4%, M3 33%, M4 7%, M5 56%
+
+.. list-table:: Replay bus B, run r22
+   :header-rows: 1
+   :widths: 22 5 6 8 7 9 7 7 8 21
+
+   * - leg
+     - bits
+     - sinks
+     - length (um)
+     - span (um)
+     - repeaters
+     - delay cells
+     - slack (ns)
+     - slack at sinks (ns)
+     - layers
+   * - address register to macro
+     - 9
+     - 9
+     - 235
+     - 198
+     - 5
+     - 1
+     - 7.215
+     - 7.215
+     - M2 25%, M3 73%, M4 2%
+   * - macro to capture flops
+     - 64
+     - 64
+     - 213
+     - 212
+     - 1
+     - 0
+     - 1.644
+     - 1.644
+     - M2 6%, M3 7%, M4 15%, M5 72%
+   * - capture flops to station
+     - 64
+     - 64
+     - 1,033
      - 965
      - 1
      - 0
-     - 5.941
-     - 5.941
-     - M2 18%, M3 26%, M4 31%, M5 26%
+     - 6.509
+     - 6.509
+     - M2 13%, M3 34%, M4 19%, M5 33%
    * - station to correlator inputs
      - 64
      - 768
-     - 1,403
-     - 1,005
-     - 1
+     - 1,206
+     - 981
+     - 3
      - 0
-     - 4.717
-     - 2.947
-     - M2 7%, M3 36%, M4 12%, M5 44%
-
-.. list-table:: Replay bus B, run r14
-   :header-rows: 1
-   :widths: 22 5 6 8 7 9 7 7 8 21
-
-   * - leg
-     - bits
-     - sinks
-     - length (um)
-     - span (um)
-     - repeaters
-     - delay cells
-     - slack (ns)
-     - slack at sinks (ns)
-     - layers
-   * - address register to macro
-     - 9
-     - 9
-     - 65
-     - 60
-     - 0
-     - 0
-     - 7.289
-     - 7.289
-     - M2 41%, M3 53%, M4 5%
-   * - macro to capture flops
-     - 64
-     - 64
-     - 67
-     - 67
-     - 1
-     - 0
-     - 2.154
-     - 2.154
-     - M2 43%, M3 30%, M4 15%, M5 12%
-   * - capture flops to station
-     - 64
-     - 64
-     - 955
-     - 940
-     - 0
-     - 0
-     - 6.278
-     - 6.278
-     - M2 15%, M3 38%, M4 23%, M5 24%
-   * - station to correlator inputs
-     - 64
-     - 768
-     - 1,561
-     - 971
-     - 1
-     - 0
-     - 4.686
-     - 2.947
-     - M2 7%, M3 38%, M4 11%, M5 45%
+     - 5.955
+     - 3.710
+     - M2 4%, M3 33%, M4 7%, M5 56%
 
 On both ports the station count finds 4 cycles from the address at all 768 correlator inputs.
-The address and capture registers of each port are placed in a strip along its macro's pin edge, at y 678 to 693 above snapshot A and at y 1,075 to 1,090 below snapshot B.
-The address leg is at most 119 um long, and only port A has a hold delay cell on it.
-The capture flops lie within 77 um of the data pins, and the repair put one buffer in front of them on some bits of each port.
-This leg keeps 1.94 ns on port A and 2.15 ns on port B, more than the 1.38 ns of the budget, because the flow clocks each SRAM about 0.8 ns ahead of its registers.
+The address and capture registers of each port are placed in a strip along its macro's pin edge, above snapshot A and below snapshot B.
+The address leg is at most 235 um long with up to five repeaters, and only port B has a hold delay cell on it.
+The capture flops lie within 212 um of the data pins, and the repair puts at most one buffer in front of them.
+This leg keeps 1.83 ns on port A and 1.64 ns on port B, more than the 1.38 ns of the budget, because the flow clocks each SRAM about 0.8 ns ahead of its registers.
+On port B it has the least slack in the bus plan outside the NCO phase adders.
 
-Both stations are placed in the column at the middle of the row (x 737 to 896), port A at y 833 to 884 and port B at y 884 to 935.
-The leg from the capture flops to the station is about 0.96 mm on both ports, close to its span, and needs at most one repeater.
-The correlators stand in one row between the two pin strips (y 717 to 1,051), six on each side of the column, so the last leg fans out to both ends of the row.
-On port A its longest path ends at correlator 11, at the east end.
-On port B the longest path, 1,561 um through two logic cells and no buffer, ends at correlator 5, which stands beside the column less than 500 um from the station, so this path runs far off the direct way.
-Both ports keep 2.95 ns at the correlator inputs, where the mask of samples 2,046 and 2,047 also feeds the sinks.
+Both stations are placed in the column at the middle of the row, port A below port B.
+The leg from the capture flops to the station is about 1.0 mm on both ports, close to its span, and needs at most two repeaters.
+The correlators stand in one row between the two pin strips, six on each side of the column, so the last leg fans out to both ends of the row.
+On both ports its longest path ends at correlator 11, at the east end, through two repeaters and two logic cells.
+Both ports keep 3.71 ns at the correlator inputs, where the mask of samples 2,046 and 2,047 also feeds the sinks.
 
 Code window
 ===========
@@ -229,7 +230,7 @@ It leaves ``u_code_window`` in the cycle of the replay address and passes ``chip
 From stage 3 it is expanded to half-chip positions and reaches ``input_code`` and ``input_epoch`` of every correlator at edge 4, together with the word.
 The tags that the correlator assertion compares feed nothing else, so synthesis removes them and they are not in the layout.
 
-.. list-table:: Code window, run r14
+.. list-table:: Code window, run r22
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -246,46 +247,46 @@ The tags that the correlator assertion compares feed nothing else, so synthesis 
    * - generator to stage 1
      - 17
      - 17
-     - 69
-     - 70
+     - 148
+     - 147
      - 0
      - 0
-     - 7.525
-     - 7.525
-     - M2 41%, M3 56%, M4 3%
+     - 7.442
+     - 7.442
+     - M2 32%, M3 56%, M4 12%
    * - stage 1 to stage 2
      - 17
      - 17
-     - 43
-     - 38
+     - 34
+     - 33
      - 0
      - 0
-     - 7.635
-     - 7.635
-     - M2 41%, M3 45%, M4 14%
+     - 7.647
+     - 7.647
+     - M2 51%, M3 48%, M4 2%
    * - stage 2 to stage 3
      - 17
      - 17
-     - 113
-     - 111
+     - 23
+     - 22
      - 0
      - 0
-     - 7.339
-     - 7.339
-     - M2 58%, M3 39%, M4 3%
+     - 7.689
+     - 7.689
+     - M2 58%, M3 42%
    * - stage 3 to correlator inputs
      - 20
      - 132
-     - 1,430
-     - 1,090
-     - 3
+     - 1,092
+     - 965
+     - 4
      - 0
-     - 4.066
-     - 4.066
-     - M2 7%, M3 35%, M4 11%, M5 46%
+     - 4.552
+     - 4.552
+     - M2 4%, M3 34%, M4 6%, M5 55%
 
 The station count finds 4 cycles at all 96 code and epoch inputs and at all 36 flag inputs of the correlators.
-The generator and stages 1 to 3 are placed in the column at the middle of the row, at most 113 um apart, so nearly all of the length falls on the row leg.
+The generator and stages 1 to 3 are placed in the column at the middle of the row, at most 148 um apart, so nearly all of the length falls on the row leg.
 Like the last replay leg, the row leg fans out to both ends of the row, and its longest path ends at correlator 0, at the west end.
 
 Dump chain
@@ -295,7 +296,7 @@ The dump chain moves the four 19-bit sums of every correlator (76 bits) to the p
 Each correlator's ``dump_out`` register is one station, so a link from correlator c + 1 to correlator c is one cycle, and the chain drains in 12 of the 512 cycles of a pass.
 From correlator 0 the sums pass the S1 + S2 and S1 - S2 adders into the first stage of ``u_peak_detector`` (``plus_i1``, ``plus_q1``, ``minus_i1``, ``minus_q1``).
 
-.. list-table:: Dump chain, run r14
+.. list-table:: Dump chain, run r22
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -312,28 +313,28 @@ From correlator 0 the sums pass the S1 + S2 and S1 - S2 adders into the first st
    * - correlator to next correlator (11 links)
      - 836
      - 836
-     - 378
-     - 361
+     - 352
+     - 327
      - 0
      - 0
-     - 6.929
-     - 4.502
-     - M2 12%, M3 77%, M4 2%, M5 9%
+     - 6.932
+     - 4.949
+     - M2 11%, M3 80%, M4 2%, M5 8%
    * - chain end to peak detector
      - 76
      - 80
-     - 1,313
-     - 857
+     - 1,488
+     - 816
+     - 2
      - 0
-     - 0
-     - 1.613
-     - 1.613
-     - M2 8%, M3 13%, M4 60%, M5 20%
+     - 1.961
+     - 1.961
+     - M2 8%, M3 17%, M4 39%, M5 36%
 
 The station count finds 12 cycles from correlator 11 at all 80 inputs of the first peak detector stage (four 20-bit sums).
 The longest link runs from correlator 6 to correlator 5, across the column at the middle of the row, and needs no repeater.
-The peak detector is not placed next to correlator 0, so the chain end leg spans 857 um.
-Its longest path passes 20 logic cells of the adders without a repeater, runs 1.5 times its span and keeps 1.61 ns, the least slack in the bus plan outside the NCO phase adders.
+The peak detector is not placed next to correlator 0, so the chain end leg spans 816 um.
+Its longest path passes 23 logic cells of the adders and one repeater, runs 1.8 times its span and keeps 1.96 ns.
 
 Results path
 ============
@@ -343,7 +344,7 @@ The decoder drives the macro from its own registers ``sram_addr`` (8 bits), ``sr
 Read data returns from the macro outputs into ``read_data`` in the decoder, which the host window then answers from.
 Each direction is one cycle, and there is no station in between.
 
-.. list-table:: Results path, run r14
+.. list-table:: Results path, run r22
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -360,28 +361,28 @@ Each direction is one cycle, and there is no station in between.
    * - decoder to results macro
      - 42
      - 43
-     - 230
-     - 193
-     - 4
+     - 233
+     - 198
+     - 5
      - 1
-     - 6.470
-     - 6.470
-     - M2 30%, M3 48%, M4 6%, M5 16%
+     - 6.588
+     - 6.588
+     - M2 30%, M3 52%, M4 4%, M5 14%
    * - results macro to decoder
      - 32
      - 32
-     - 99
-     - 98
+     - 212
+     - 213
+     - 1
      - 0
-     - 0
-     - 3.321
-     - 3.321
-     - M2 55%, M3 34%, M4 11%
+     - 3.040
+     - 3.040
+     - M2 31%, M3 52%, M4 9%, M5 9%
 
 The station count finds 2 cycles through the macro at all 32 bits of ``read_data``.
-The decoder registers that drive the macro and ``read_data`` are placed in a strip below the macro's pin edge (y 1,472 to 1,502, under pins at y 1,512).
-The read leg therefore carries the macro access and at most 99 um of wire, with no repeater, and keeps 3.32 ns.
-The write leg runs at most 230 um through up to four repeaters and one hold delay cell.
+The decoder registers that drive the macro and ``read_data`` are placed in a strip below the macro's pin edge.
+The read leg carries the macro access and at most 212 um of wire through one repeater, and keeps 3.04 ns.
+The write leg runs at most 233 um through up to five repeaters and one hold delay cell.
 
 NCO words
 =========
@@ -391,7 +392,7 @@ The 32-bit ``tone_word_a`` and ``tone_word_b`` come from ``u_register_file``, an
 Each front end samples them into ``tone_word_sampled`` and ``tone_offset_sampled`` at its sample strobe, and the phase adder of ``u_tone_nco`` reads the sampled words into ``phase``.
 The sampling register is the only station, and both legs are one cycle.
 
-.. list-table:: NCO words, run r14
+.. list-table:: NCO words, run r22
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -408,70 +409,70 @@ The sampling register is the only station, and both legs are one cycle.
    * - tone word A to front end
      - 32
      - 32
-     - 786
-     - 777
+     - 652
+     - 653
+     - 1
      - 0
-     - 0
-     - 6.515
-     - 3.632
-     - M2 11%, M3 20%, M4 32%, M5 36%
+     - 6.531
+     - 4.632
+     - M2 8%, M3 18%, M4 32%, M5 43%
    * - tone offset A to front end
      - 16
      - 16
-     - 850
-     - 817
+     - 971
+     - 952
+     - 1
      - 0
-     - 0
-     - 6.440
-     - 3.880
-     - M2 11%, M3 18%, M4 32%, M5 39%
+     - 6.260
+     - 4.861
+     - M2 10%, M3 20%, M4 21%, M5 49%
    * - sampled words A to phase register
      - 48
      - 32
-     - 320
-     - 318
+     - 384
+     - 218
+     - 1
      - 0
-     - 0
-     - 1.052
-     - 1.052
-     - M2 36%, M3 47%, M4 17%
+     - 1.149
+     - 1.149
+     - M2 24%, M3 68%, M4 2%, M5 5%
    * - tone word B to front end
      - 32
      - 32
-     - 2,688
-     - 1,642
-     - 1
+     - 1,970
+     - 1,586
+     - 2
      - 0
-     - 5.438
-     - 5.216
-     - M2 10%, M3 18%, M4 32%, M5 40%
+     - 5.765
+     - 5.599
+     - M2 8%, M3 15%, M4 41%, M5 35%
    * - tone offset B to front end
      - 16
      - 16
-     - 2,543
-     - 1,511
-     - 1
+     - 2,010
+     - 1,363
+     - 3
      - 0
-     - 5.743
-     - 5.213
-     - M2 15%, M3 24%, M4 35%, M5 26%
+     - 5.682
+     - 5.569
+     - M2 13%, M3 21%, M4 34%, M5 31%
    * - sampled words B to phase register
      - 48
      - 32
-     - 323
-     - 272
+     - 345
+     - 267
      - 1
      - 0
-     - 1.001
-     - 1.001
-     - M2 37%, M3 52%, M4 7%, M5 4%
+     - 1.141
+     - 1.113
+     - M2 28%, M3 61%, M4 7%, M5 4%
 
 The station count finds 2 cycles at all 32 bits of ``phase`` from each word of each port.
-The register file and the loop unit are placed about 0.8 mm from the sampling registers of front end A and not near front end B, which stands at the east edge below the row.
-Both words of port B therefore cross the die, with spans of 1.5 and 1.6 mm and 2.5 to 2.7 mm of wire on one repeater each.
-These legs still keep more than 5.2 ns at their sinks.
-The leg into the phase register stays within the front end, but it includes the carry path of the 32-bit phase adder (up to 43 logic cells).
-It has the least slack in the bus plan, 1.05 ns on port A and 1.00 ns on port B.
+The register file is placed about 0.65 mm and the loop unit about 0.95 mm from the sampling registers of front end A, and neither is near front end B, which stands at the east edge below the row.
+Both words of port B therefore cross the die, with spans of 1.6 mm for the tone word and 1.4 mm for the tone offset, and about 2.0 mm of wire on two and three repeaters.
+These legs still keep more than 5.5 ns at their sinks.
+The leg into the phase register stays within the front end, but it includes the carry path of the 32-bit phase adder (25 logic cells on the longest path of port A and 29 on port B).
+It has the least slack in the bus plan, 1.15 ns on port A and 1.14 ns on port B, and 1.11 ns at the sinks of port B.
 
 Front end A
 ===========
@@ -481,7 +482,7 @@ During a capture ``sample_value`` is packed into the 64-bit ``write_data`` regis
 ``write_data`` serves both snapshots, so its leg to snapshot B is listed as well.
 Every leg is one cycle.
 
-.. list-table:: Front end A, run r14
+.. list-table:: Front end A, run r22
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -498,59 +499,59 @@ Every leg is one cycle.
    * - baseband to lane A
      - 16
      - 16
-     - 365
-     - 367
+     - 307
+     - 310
      - 0
      - 0
-     - 6.927
-     - 6.026
-     - M2 18%, M3 29%, M4 21%, M5 33%
+     - 7.069
+     - 6.379
+     - M2 10%, M3 40%, M4 4%, M5 46%
    * - baseband to snapshot capture
      - 16
      - 16
-     - 469
-     - 454
+     - 458
+     - 453
      - 0
      - 0
-     - 6.762
-     - 4.520
-     - M2 18%, M3 29%, M4 21%, M5 33%
+     - 7.040
+     - 5.070
+     - M2 10%, M3 40%, M4 4%, M5 46%
    * - capture to write data
      - 16
      - 64
-     - 319
-     - 289
+     - 219
+     - 212
      - 0
      - 0
-     - 6.850
-     - 3.814
-     - M2 25%, M3 50%, M4 14%, M5 11%
+     - 6.953
+     - 2.914
+     - M2 24%, M3 39%, M4 36%, M5 2%
    * - write data to snapshot A
      - 64
      - 64
-     - 1,398
-     - 1,121
+     - 1,176
+     - 1,175
      - 4
      - 0
-     - 5.787
-     - 5.787
-     - M2 11%, M3 31%, M4 28%, M5 30%
+     - 6.391
+     - 6.391
+     - M2 8%, M3 24%, M4 33%, M5 34%
    * - write data to snapshot B
      - 64
      - 64
-     - 2,181
-     - 1,064
-     - 5
-     - 0
-     - 5.018
-     - 5.018
-     - M2 11%, M3 31%, M4 28%, M5 30%
+     - 2,336
+     - 1,036
+     - 6
+     - 1
+     - 6.216
+     - 6.216
+     - M2 8%, M3 24%, M4 33%, M5 34%
 
 The station count finds 1 cycle from the baseband registers to lane A and 3 cycles to the data pins of each snapshot.
-Front end A is placed at the west edge above the correlator row (x 0 to 326, y 1,112 to 1,303), and its baseband legs stay below 470 um.
-The two legs from ``write_data`` are the longest of this crossing, with up to four and five repeaters.
-The wire to snapshot B runs twice its span.
-Both legs keep more than 5.0 ns and need no hold delay cell.
+Front end A is placed at the west edge above the correlator row, and its baseband legs stay below 460 um.
+The two legs from ``write_data`` are the longest of this crossing, with up to four and six repeaters.
+The wire to snapshot B runs more than twice its span, and at 2,336 um it is the longest leg in the bus plan.
+Both legs keep more than 6.2 ns, and only the leg to snapshot B has a hold delay cell.
 
 Checks
 ======

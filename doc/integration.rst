@@ -2,11 +2,44 @@
 Taranto-OCM integration
 =======================
 
-Taranto-OCM is a flat IHP SG13G2 die, 2,117 um square, with 72 pads in one ring, 18 on each edge.
-The kit's seal ring lies outside the die and takes the drawn outline to 2,211 um square.
-The core is 1,632.96 um square and runs from (241.92, 241.92) to (1,874.88, 1,874.88) um, with the origin at the southwest corner of the die.
+Taranto-OCM is a flat IHP SG13G2 die, 2,359 um square as sawn (5,564,881 um2), with 72 pads in one ring, 18 on each edge, and a bond pad in front of every pad.
+The core is 1,632.96 um square and runs from (362.88, 362.88) to (1,995.84, 1,995.84) um, with the origin at the southwest corner of the die.
 Coordinates below are in um from that origin.
 The pad numbers, cells and positions are listed in ``doc/pads.rst``, and the pins, SPI protocol and registers are specified in ``doc/interface.rst``.
+
+Outline
+=======
+
+The outline is the sawn die, and the layout database, the LEF abstract, the GDS and the pad table all give it as (0, 0) to (2,359, 2,359).
+From the die edge inwards it holds the seal ring's band, the bond pads, the pad cells, the core ring and the core.
+
+.. list-table:: Bands from the die edge
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - band
+     - depth (um)
+     - contents
+   * - seal ring
+     - 0 to 70
+     - the kit's seal ring, drawn over the whole die with its boundary on the die edge: passivation ring 25 to 29.2 um in, metal and contact rings 32.2 to 36.4 um in; no other shape
+   * - bond pads
+     - 70 to 140
+     - 72 bond pads of the kit, 70 x 70 um, each abutting its pad cell's pad pin and centred on the cell, with a passivation opening of 65.7 um square
+   * - pad cells
+     - 140 to 320
+     - pad cells, corner cells and pad fillers, joined by abutment
+   * - core ring
+     - 320 to 362.88
+     - the TopMetal1 and TopMetal2 supply ring, 8 to 33 um outside the core
+   * - core
+     - from 362.88
+     - standard cells and SRAMs
+
+The core's corner lies on the 30.24 um row and site grid from the die origin and the die side is a whole micron, so the core stands 0.14 um south-west of the die's centre.
+Neighbouring bond pads stand 25 or 26 um apart, and each stands 33.6 um from the seal ring's metal, above the 25 um that the kit recommends between pad and seal ring for wire bonding.
+Each bond pad's centre is listed in ``doc/pads.rst``.
+The kit's bond pad abutting its pad cell breaks the recommended rule Pad.fR of the kit's deck; sign-off reports those markers and does not count them.
 
 Supplies
 ========
@@ -328,7 +361,7 @@ No chain ends on the first stage of a synchronizer.
 Kept-out corner
 ===============
 
-The northeast 300 x 300 um of the core, from (1,574.88, 1,574.88) to (1,874.88, 1,874.88), is kept clear for the process and temperature monitor of the next revision.
+The northeast 300 x 300 um of the core, from (1,695.84, 1,695.84) to (1,995.84, 1,995.84), is kept clear for the process and temperature monitor of the next revision.
 A placement blockage keeps the cells and the front-end fill out, routing obstructions keep Metal1 to Metal5 and their fill out, and the rows stop at its west side, so that no rail enters it.
 Only the TopMetal1 and TopMetal2 supply straps, their vias and the top-metal fill cross it.
 The wells and implants of the cells along its west side reach up to 0.24 um into it.
@@ -358,7 +391,7 @@ Hand-off views
    * - SDC
      - constraints of mode func and mode shift
 
-``make views`` writes them into ``build/views`` (``VIEWS_DIR``), from the final database (``VIEWS_DATABASE``, by default ``build/flow/final/taranto_ocm.odb``) and the GDS beside it, and fails if any view is missing or empty or the GDS has no seal ring.
+``make views`` writes them into ``build/views`` (``VIEWS_DIR``), from the final database (``VIEWS_DATABASE``, by default ``build/flow/final/taranto_ocm.odb``) and the GDS beside it, and fails if any view is missing or empty, if the GDS has no seal ring, or if the die outline differs between the layout's DEF, the abstract, the GDS, sign-off's report and the pad table.
 Each corner's Liberty model is written in a session that loads only that corner's libraries and extraction, and covers mode func.
 The platform's extraction rules hold one nominal model, so the three SPEF files are the same extraction, and sign-off's own parasitics, nominal capacitance times 1.12 at the slow corner and 0.88 at the fast one, stay in its run folder.
 
@@ -371,13 +404,13 @@ The platform's extraction rules hold one nominal model, so the three SPEF files 
    * - ``taranto_ocm.gds``
      - the filled GDS with the seal ring
    * - ``taranto_ocm.lef``
-     - abstract of the die, from (0, 0), with the seal ring outside it
+     - abstract of the die, from (0, 0) to (2,359, 2,359), the seal ring inside it
    * - ``taranto_ocm_slow_1p08V_125C.lib``, ``taranto_ocm_typ_1p20V_25C.lib``, ``taranto_ocm_fast_1p32V_m40C.lib``
      - timing models of mode func
    * - ``taranto_ocm.v``
      - the routed netlist with every cell
    * - ``taranto_ocm_logic.v``
-     - the same without fill, decap, antenna diodes, pad fillers and corners
+     - the same without fill, decap, antenna diodes, pad fillers, corners and bond pads
    * - ``taranto_ocm_slow_1p08V_125C.spef`` and the typical and fast files
      - extracted parasitics
    * - ``taranto_ocm_func.sdc``, ``taranto_ocm_shift.sdc``
@@ -390,6 +423,6 @@ Not signed off
 
 The items below are known to be open at hand-off.
 
-* Bond pads. The layout holds none, and the kit's pad cells carry no passivation opening. The kit's 70 um bond pad stands outside a pad cell, because the cell's lower metals fill its whole outline, and the die outline fixed at RTL freeze puts the pads at the die edge with the seal ring 10 um beyond them, so there is no room for it. A die 70 um larger on each side, or pads set 70 um in from its edge with a smaller core, would hold them.
 * Scan test patterns. No ATPG patterns exist. Shift through each chain and one capture cycle of four pseudo-random patterns are simulated on the routed netlist (``make check-scan-shift``, ``make check-scan-capture``), with the 288 flops fed by the SRAMs left unknown.
 * The I/O supply of the west and east edges, which reaches them through the ring rails alone, is not analysed for simultaneous switching or ESD.
+* The SPEF views come from the platform's extraction, which counts the pin shapes of each port's pad cell and bond pad as wire: about 1.6 pF on each of the 50 port nets, where sign-off's extraction gives 0.24 pF on ``rst_n``. Timing on them reads misses on the paths from and to the ports that sign-off does not see (``runs/r16_bond_pads.rst``).

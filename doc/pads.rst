@@ -1,22 +1,26 @@
-.. Generated from the layout by ``python3 scripts/pad_table.py --def build/flow/final/taranto_ocm.def --seal-margin 47 --rst doc/pads.rst --picture doc/images/bonding.png``
+.. Generated from the layout by ``python3 scripts/pad_table.py --def build/flow/final/taranto_ocm.def --rst doc/pads.rst --picture doc/images/bonding.png``
 
 ====
 Pads
 ====
 
-Taranto-OCM has 72 pads, 18 on each edge of the 2,117 um square die: 50 signal pads and 22 supply pads.
-Every pad cell is 80 um wide and 180 um deep and stands with its bond side on the die edge.
-The pads of an edge lie at a pitch of 97 or 98 um, because each position is rounded to the 1 um pad site.
-The seal ring lies outside the die, with its outer edge 47 um beyond each die edge.
+Taranto-OCM has 72 pads, 18 on each edge of the die: 50 signal pads and 22 supply pads.
+The sawn die is 2,359 um square, an area of 5,564,881 um2.
+The kit's seal ring lies inside the die, with its boundary on the die edge and its passivation and metal rings from 25 to 37 um inside the edge.
+The bond pads stand from 70 to 140 um inside the die edge, and every pad cell, 80 um wide and 180 um deep, stands from 140 to 320 um inside it, behind its bond pad.
+Each bond pad is centred on the pad pin that it abuts and is on that pin's net, which is the port's net for a signal pad and the supply for a supply pad.
+The passivation opening of a bond pad is 65.725 um square and centred on it.
+The pads of an edge lie at a pitch of 95 or 96 um, because each position is rounded to the 1 um pad site.
 
 The pads are numbered counter-clockwise in the top view, as the package pins are.
 Pad 1 is the northmost pad of the west edge, pads 1 to 18 run north to south on the west edge, 19 to 36 west to east on the south edge, 37 to 54 south to north on the east edge and 55 to 72 east to west on the north edge.
-Coordinates are the centres of the pad cells in um, from the southwest corner of the die.
+Coordinates are in um from the southwest corner of the sawn die.
+The x and y columns give the centre of the pad cell, and bond x and bond y the centre of its bond pad and passivation opening.
 Signal pads switch at the I/O supply and meet the core at VDD, and every pad cell joins the four rails of the pad ring by abutment.
 
 .. list-table:: Pads
    :header-rows: 1
-   :widths: 5 15 18 17 7 8 8 6 20 7
+   :widths: 5 15 18 17 7 8 8 8 8 6 20 7
 
    * - pad
      - name
@@ -25,6 +29,8 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - edge
      - x
      - y
+     - bond x
+     - bond y
      - dir
      - function
      - supply
@@ -33,8 +39,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_cnv``
      - ``sg13g2_IOPadOut16mA``
      - west
-     - 90.0
-     - 1,888.0
+     - 230.0
+     - 1,991.0
+     - 105.0
+     - 1,991.0
      - out
      - ADC A convert clock
      - IOVDD
@@ -43,8 +51,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_dclk``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 1,791.0
+     - 230.0
+     - 1,896.0
+     - 105.0
+     - 1,896.0
      - in
      - ADC A data clock
      - IOVDD
@@ -53,8 +63,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_0``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 1,693.0
+     - 230.0
+     - 1,800.0
+     - 105.0
+     - 1,800.0
      - in
      - ADC A data bit 0
      - IOVDD
@@ -63,8 +75,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_1``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 1,595.0
+     - 230.0
+     - 1,705.0
+     - 105.0
+     - 1,705.0
      - in
      - ADC A data bit 1
      - IOVDD
@@ -73,8 +87,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_2``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 1,498.0
+     - 230.0
+     - 1,609.0
+     - 105.0
+     - 1,609.0
      - in
      - ADC A data bit 2
      - IOVDD
@@ -83,8 +99,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_3``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 1,400.0
+     - 230.0
+     - 1,514.0
+     - 105.0
+     - 1,514.0
      - in
      - ADC A data bit 3
      - IOVDD
@@ -93,8 +111,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_4``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 1,303.0
+     - 230.0
+     - 1,418.0
+     - 105.0
+     - 1,418.0
      - in
      - ADC A data bit 4
      - IOVDD
@@ -103,8 +123,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_5``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 1,205.0
+     - 230.0
+     - 1,323.0
+     - 105.0
+     - 1,323.0
      - in
      - ADC A data bit 5
      - IOVDD
@@ -113,8 +135,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_6``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 1,107.0
+     - 230.0
+     - 1,227.0
+     - 105.0
+     - 1,227.0
      - in
      - ADC A data bit 6
      - IOVDD
@@ -123,8 +147,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_7``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 1,010.0
+     - 230.0
+     - 1,132.0
+     - 105.0
+     - 1,132.0
      - in
      - ADC A data bit 7
      - IOVDD
@@ -133,8 +159,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_8``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 912.0
+     - 230.0
+     - 1,036.0
+     - 105.0
+     - 1,036.0
      - in
      - ADC A data bit 8
      - IOVDD
@@ -143,8 +171,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_9``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 814.0
+     - 230.0
+     - 941.0
+     - 105.0
+     - 941.0
      - in
      - ADC A data bit 9
      - IOVDD
@@ -153,8 +183,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_10``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 717.0
+     - 230.0
+     - 845.0
+     - 105.0
+     - 845.0
      - in
      - ADC A data bit 10
      - IOVDD
@@ -163,8 +195,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_11``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 619.0
+     - 230.0
+     - 750.0
+     - 105.0
+     - 750.0
      - in
      - ADC A data bit 11
      - IOVDD
@@ -173,8 +207,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_12``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 522.0
+     - 230.0
+     - 654.0
+     - 105.0
+     - 654.0
      - in
      - ADC A data bit 12
      - IOVDD
@@ -183,8 +219,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vss_w0``
      - ``sg13g2_IOPadVss``
      - west
-     - 90.0
-     - 424.0
+     - 230.0
+     - 559.0
+     - 105.0
+     - 559.0
      - supply
      - core ground
      - VSS
@@ -193,8 +231,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vdd_w0``
      - ``sg13g2_IOPadVdd``
      - west
-     - 90.0
-     - 326.0
+     - 230.0
+     - 463.0
+     - 105.0
+     - 463.0
      - supply
      - core supply
      - VDD
@@ -203,8 +243,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_a_data_13``
      - ``sg13g2_IOPadIn``
      - west
-     - 90.0
-     - 229.0
+     - 230.0
+     - 368.0
+     - 105.0
+     - 368.0
      - in
      - ADC A data bit 13
      - IOVDD
@@ -213,8 +255,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_iovdd_s0``
      - ``sg13g2_IOPadIOVdd``
      - south
-     - 229.0
-     - 90.0
+     - 368.0
+     - 230.0
+     - 368.0
+     - 105.0
      - supply
      - I/O supply
      - IOVDD
@@ -223,8 +267,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_iovss_s0``
      - ``sg13g2_IOPadIOVss``
      - south
-     - 326.0
-     - 90.0
+     - 463.0
+     - 230.0
+     - 463.0
+     - 105.0
      - supply
      - I/O ground
      - IOVSS
@@ -233,8 +279,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vdd_s0``
      - ``sg13g2_IOPadVdd``
      - south
-     - 424.0
-     - 90.0
+     - 559.0
+     - 230.0
+     - 559.0
+     - 105.0
      - supply
      - core supply
      - VDD
@@ -243,8 +291,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vss_s0``
      - ``sg13g2_IOPadVss``
      - south
-     - 522.0
-     - 90.0
+     - 654.0
+     - 230.0
+     - 654.0
+     - 105.0
      - supply
      - core ground
      - VSS
@@ -253,8 +303,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_iovdd_s1``
      - ``sg13g2_IOPadIOVdd``
      - south
-     - 619.0
-     - 90.0
+     - 750.0
+     - 230.0
+     - 750.0
+     - 105.0
      - supply
      - I/O supply
      - IOVDD
@@ -263,8 +315,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_iovss_s1``
      - ``sg13g2_IOPadIOVss``
      - south
-     - 717.0
-     - 90.0
+     - 845.0
+     - 230.0
+     - 845.0
+     - 105.0
      - supply
      - I/O ground
      - IOVSS
@@ -273,8 +327,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vdd_s1``
      - ``sg13g2_IOPadVdd``
      - south
-     - 814.0
-     - 90.0
+     - 941.0
+     - 230.0
+     - 941.0
+     - 105.0
      - supply
      - core supply
      - VDD
@@ -283,8 +339,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vss_s1``
      - ``sg13g2_IOPadVss``
      - south
-     - 912.0
-     - 90.0
+     - 1,036.0
+     - 230.0
+     - 1,036.0
+     - 105.0
      - supply
      - core ground
      - VSS
@@ -293,8 +351,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_clk``
      - ``sg13g2_IOPadIn``
      - south
-     - 1,010.0
-     - 90.0
+     - 1,132.0
+     - 230.0
+     - 1,132.0
+     - 105.0
      - in
      - core clock
      - IOVDD
@@ -303,8 +363,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_rst_n``
      - ``sg13g2_IOPadIn``
      - south
-     - 1,107.0
-     - 90.0
+     - 1,227.0
+     - 230.0
+     - 1,227.0
+     - 105.0
      - in
      - reset, active low
      - IOVDD
@@ -313,8 +375,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_test_mode``
      - ``sg13g2_IOPadIn``
      - south
-     - 1,205.0
-     - 90.0
+     - 1,323.0
+     - 230.0
+     - 1,323.0
+     - 105.0
      - in
      - test mode select
      - IOVDD
@@ -323,8 +387,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_scan_en``
      - ``sg13g2_IOPadIn``
      - south
-     - 1,303.0
-     - 90.0
+     - 1,418.0
+     - 230.0
+     - 1,418.0
+     - 105.0
      - in
      - scan enable
      - IOVDD
@@ -333,8 +399,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_scan_in_3``
      - ``sg13g2_IOPadIn``
      - south
-     - 1,400.0
-     - 90.0
+     - 1,514.0
+     - 230.0
+     - 1,514.0
+     - 105.0
      - in
      - scan chain 3 input
      - IOVDD
@@ -343,8 +411,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_scan_in_2``
      - ``sg13g2_IOPadIn``
      - south
-     - 1,498.0
-     - 90.0
+     - 1,609.0
+     - 230.0
+     - 1,609.0
+     - 105.0
      - in
      - scan chain 2 input
      - IOVDD
@@ -353,8 +423,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_scan_in_1``
      - ``sg13g2_IOPadIn``
      - south
-     - 1,595.0
-     - 90.0
+     - 1,705.0
+     - 230.0
+     - 1,705.0
+     - 105.0
      - in
      - scan chain 1 input
      - IOVDD
@@ -363,8 +435,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_scan_in_0``
      - ``sg13g2_IOPadIn``
      - south
-     - 1,693.0
-     - 90.0
+     - 1,800.0
+     - 230.0
+     - 1,800.0
+     - 105.0
      - in
      - scan chain 0 input
      - IOVDD
@@ -373,8 +447,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_iovdd_s2``
      - ``sg13g2_IOPadIOVdd``
      - south
-     - 1,791.0
-     - 90.0
+     - 1,896.0
+     - 230.0
+     - 1,896.0
+     - 105.0
      - supply
      - I/O supply
      - IOVDD
@@ -383,8 +459,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_iovss_s2``
      - ``sg13g2_IOPadIOVss``
      - south
-     - 1,888.0
-     - 90.0
+     - 1,991.0
+     - 230.0
+     - 1,991.0
+     - 105.0
      - supply
      - I/O ground
      - IOVSS
@@ -393,8 +471,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_13``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 229.0
+     - 2,129.0
+     - 368.0
+     - 2,254.0
+     - 368.0
      - in
      - ADC B data bit 13
      - IOVDD
@@ -403,8 +483,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_12``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 326.0
+     - 2,129.0
+     - 463.0
+     - 2,254.0
+     - 463.0
      - in
      - ADC B data bit 12
      - IOVDD
@@ -413,8 +495,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_11``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 424.0
+     - 2,129.0
+     - 559.0
+     - 2,254.0
+     - 559.0
      - in
      - ADC B data bit 11
      - IOVDD
@@ -423,8 +507,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_10``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 522.0
+     - 2,129.0
+     - 654.0
+     - 2,254.0
+     - 654.0
      - in
      - ADC B data bit 10
      - IOVDD
@@ -433,8 +519,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_9``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 619.0
+     - 2,129.0
+     - 750.0
+     - 2,254.0
+     - 750.0
      - in
      - ADC B data bit 9
      - IOVDD
@@ -443,8 +531,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_8``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 717.0
+     - 2,129.0
+     - 845.0
+     - 2,254.0
+     - 845.0
      - in
      - ADC B data bit 8
      - IOVDD
@@ -453,8 +543,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_7``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 814.0
+     - 2,129.0
+     - 941.0
+     - 2,254.0
+     - 941.0
      - in
      - ADC B data bit 7
      - IOVDD
@@ -463,8 +555,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_6``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 912.0
+     - 2,129.0
+     - 1,036.0
+     - 2,254.0
+     - 1,036.0
      - in
      - ADC B data bit 6
      - IOVDD
@@ -473,8 +567,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_5``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 1,010.0
+     - 2,129.0
+     - 1,132.0
+     - 2,254.0
+     - 1,132.0
      - in
      - ADC B data bit 5
      - IOVDD
@@ -483,8 +579,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_4``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 1,107.0
+     - 2,129.0
+     - 1,227.0
+     - 2,254.0
+     - 1,227.0
      - in
      - ADC B data bit 4
      - IOVDD
@@ -493,8 +591,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_3``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 1,205.0
+     - 2,129.0
+     - 1,323.0
+     - 2,254.0
+     - 1,323.0
      - in
      - ADC B data bit 3
      - IOVDD
@@ -503,8 +603,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_2``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 1,303.0
+     - 2,129.0
+     - 1,418.0
+     - 2,254.0
+     - 1,418.0
      - in
      - ADC B data bit 2
      - IOVDD
@@ -513,8 +615,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_1``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 1,400.0
+     - 2,129.0
+     - 1,514.0
+     - 2,254.0
+     - 1,514.0
      - in
      - ADC B data bit 1
      - IOVDD
@@ -523,8 +627,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_data_0``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 1,498.0
+     - 2,129.0
+     - 1,609.0
+     - 2,254.0
+     - 1,609.0
      - in
      - ADC B data bit 0
      - IOVDD
@@ -533,8 +639,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_dclk``
      - ``sg13g2_IOPadIn``
      - east
-     - 2,027.0
-     - 1,595.0
+     - 2,129.0
+     - 1,705.0
+     - 2,254.0
+     - 1,705.0
      - in
      - ADC B data clock
      - IOVDD
@@ -543,8 +651,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vdd_e0``
      - ``sg13g2_IOPadVdd``
      - east
-     - 2,027.0
-     - 1,693.0
+     - 2,129.0
+     - 1,800.0
+     - 2,254.0
+     - 1,800.0
      - supply
      - core supply
      - VDD
@@ -553,8 +663,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vss_e0``
      - ``sg13g2_IOPadVss``
      - east
-     - 2,027.0
-     - 1,791.0
+     - 2,129.0
+     - 1,896.0
+     - 2,254.0
+     - 1,896.0
      - supply
      - core ground
      - VSS
@@ -563,8 +675,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_adc_b_cnv``
      - ``sg13g2_IOPadOut16mA``
      - east
-     - 2,027.0
-     - 1,888.0
+     - 2,129.0
+     - 1,991.0
+     - 2,254.0
+     - 1,991.0
      - out
      - ADC B convert clock
      - IOVDD
@@ -573,8 +687,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_iovss_n1``
      - ``sg13g2_IOPadIOVss``
      - north
-     - 1,888.0
-     - 2,027.0
+     - 1,991.0
+     - 2,129.0
+     - 1,991.0
+     - 2,254.0
      - supply
      - I/O ground
      - IOVSS
@@ -583,8 +699,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_iovdd_n1``
      - ``sg13g2_IOPadIOVdd``
      - north
-     - 1,791.0
-     - 2,027.0
+     - 1,896.0
+     - 2,129.0
+     - 1,896.0
+     - 2,254.0
      - supply
      - I/O supply
      - IOVDD
@@ -593,8 +711,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vss_n1``
      - ``sg13g2_IOPadVss``
      - north
-     - 1,693.0
-     - 2,027.0
+     - 1,800.0
+     - 2,129.0
+     - 1,800.0
+     - 2,254.0
      - supply
      - core ground
      - VSS
@@ -603,8 +723,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vdd_n1``
      - ``sg13g2_IOPadVdd``
      - north
-     - 1,595.0
-     - 2,027.0
+     - 1,705.0
+     - 2,129.0
+     - 1,705.0
+     - 2,254.0
      - supply
      - core supply
      - VDD
@@ -613,8 +735,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_iovss_n0``
      - ``sg13g2_IOPadIOVss``
      - north
-     - 1,498.0
-     - 2,027.0
+     - 1,609.0
+     - 2,129.0
+     - 1,609.0
+     - 2,254.0
      - supply
      - I/O ground
      - IOVSS
@@ -623,8 +747,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_iovdd_n0``
      - ``sg13g2_IOPadIOVdd``
      - north
-     - 1,400.0
-     - 2,027.0
+     - 1,514.0
+     - 2,129.0
+     - 1,514.0
+     - 2,254.0
      - supply
      - I/O supply
      - IOVDD
@@ -633,8 +759,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vss_n0``
      - ``sg13g2_IOPadVss``
      - north
-     - 1,303.0
-     - 2,027.0
+     - 1,418.0
+     - 2,129.0
+     - 1,418.0
+     - 2,254.0
      - supply
      - core ground
      - VSS
@@ -643,8 +771,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_vdd_n0``
      - ``sg13g2_IOPadVdd``
      - north
-     - 1,205.0
-     - 2,027.0
+     - 1,323.0
+     - 2,129.0
+     - 1,323.0
+     - 2,254.0
      - supply
      - core supply
      - VDD
@@ -653,8 +783,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_scan_out_0``
      - ``sg13g2_IOPadOut16mA``
      - north
-     - 1,107.0
-     - 2,027.0
+     - 1,227.0
+     - 2,129.0
+     - 1,227.0
+     - 2,254.0
      - out
      - scan chain 0 output
      - IOVDD
@@ -663,8 +795,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_scan_out_1``
      - ``sg13g2_IOPadOut16mA``
      - north
-     - 1,010.0
-     - 2,027.0
+     - 1,132.0
+     - 2,129.0
+     - 1,132.0
+     - 2,254.0
      - out
      - scan chain 1 output
      - IOVDD
@@ -673,8 +807,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_scan_out_2``
      - ``sg13g2_IOPadOut16mA``
      - north
-     - 912.0
-     - 2,027.0
+     - 1,036.0
+     - 2,129.0
+     - 1,036.0
+     - 2,254.0
      - out
      - scan chain 2 output
      - IOVDD
@@ -683,8 +819,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_scan_out_3``
      - ``sg13g2_IOPadOut16mA``
      - north
-     - 814.0
-     - 2,027.0
+     - 941.0
+     - 2,129.0
+     - 941.0
+     - 2,254.0
      - out
      - scan chain 3 output
      - IOVDD
@@ -693,8 +831,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_alarm``
      - ``sg13g2_IOPadOut16mA``
      - north
-     - 717.0
-     - 2,027.0
+     - 845.0
+     - 2,129.0
+     - 845.0
+     - 2,254.0
      - out
      - alarm, active high level
      - IOVDD
@@ -703,8 +843,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_irq``
      - ``sg13g2_IOPadOut16mA``
      - north
-     - 619.0
-     - 2,027.0
+     - 750.0
+     - 2,129.0
+     - 750.0
+     - 2,254.0
      - out
      - interrupt, active high level
      - IOVDD
@@ -713,8 +855,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_spi_miso``
      - ``sg13g2_IOPadOut16mA``
      - north
-     - 522.0
-     - 2,027.0
+     - 654.0
+     - 2,129.0
+     - 654.0
+     - 2,254.0
      - out
      - SPI data to the host
      - IOVDD
@@ -723,8 +867,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_spi_mosi``
      - ``sg13g2_IOPadIn``
      - north
-     - 424.0
-     - 2,027.0
+     - 559.0
+     - 2,129.0
+     - 559.0
+     - 2,254.0
      - in
      - SPI data from the host
      - IOVDD
@@ -733,8 +879,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_spi_cs_n``
      - ``sg13g2_IOPadIn``
      - north
-     - 326.0
-     - 2,027.0
+     - 463.0
+     - 2,129.0
+     - 463.0
+     - 2,254.0
      - in
      - SPI chip select, active low
      - IOVDD
@@ -743,8 +891,10 @@ Signal pads switch at the I/O supply and meet the core at VDD, and every pad cel
      - ``u_pad_spi_sclk``
      - ``sg13g2_IOPadIn``
      - north
-     - 229.0
-     - 2,027.0
+     - 368.0
+     - 2,129.0
+     - 368.0
+     - 2,254.0
      - in
      - SPI clock
      - IOVDD
@@ -759,11 +909,9 @@ The north edge of the die faces the side of the package that carries pins 55 to 
    :width: 640
 
 The diagram is generated with the table by ``scripts/pad_table.py``, which draws it with KLayout's layout and view modules.
-The die, its pads and the seal ring are to scale, and the package outline is schematic.
+The die, the seal ring, the pad cells and the bond pads are to scale, and the package outline is schematic.
 The drawing's font has capitals only, so the names appear in upper case.
-Each wire ends at the middle of the bond side of its pad cell.
-The layout holds no bond pads, and the kit's pad cells carry no passivation opening of their own.
-A bond pad must be added at the bond side of every pad cell before the chip can be bonded.
+Each wire runs from the centre of its bond pad to its lead.
 
 .. list-table:: Package pins
    :header-rows: 1

@@ -826,10 +826,11 @@ The snapshots are not cleared.
 Floorplan
 =========
 
-The core is 1,632.96 um square (2,666,558 um2) and the die 2,117 um square, both fixed at RTL freeze from the first synthesis of the full design at 52% utilization, counting standard cells and macros over the core area.
-The pad ring takes 180 um of pads and corners on each side and a gap of about 62 um to the core, which holds the core supply ring.
-The 18 pads of an edge stand at a pitch of 97.6 um, rounded to the 1 um pad site.
-The kit's seal ring lies outside the die, from 47 um to 10 um beyond its edge.
+The core is 1,632.96 um square (2,666,558 um2), fixed at RTL freeze from the first synthesis of the full design at 52% utilization, counting standard cells and macros over the core area.
+The die is 2,359 um square (5,564,881 um2) as sawn.
+From its edge inwards come the kit's seal ring in a band of 70 um, a 70 um bond pad in front of every pad cell, the pad ring of 180 um pads and corners, and a gap of about 43 um to the core, which holds the core supply ring.
+The 18 pads of an edge stand at a pitch of 95.5 um, rounded to the 1 um pad site.
+Release 1.0 had a die of 2,117 um square with the pads on its edge, no bond pads and the seal ring outside it.
 
 The northeast 300 x 300 um of the core is kept out.
 It holds no cells and no Metal1 to Metal5, and only the TopMetal1 and TopMetal2 supply straps cross it.
@@ -877,7 +878,8 @@ Placement regions
 
 Global placement is bound by regions that follow the data flow (``flow/regions.tcl``).
 Each region's members are found by name pattern or by walking from a macro's pins, together with the logic cells within four levels in front of its registers that drive no other region's registers.
-Every box is drawn from the placed macros and the core and sized from its members' area, at 55% for the row and the front ends and 50% for the column at the middle of the row.
+A correlator's region takes 32 levels, which holds the whole of its adders, some twenty levels deep, beside its sum registers.
+Every box is drawn from the placed macros and the core and sized from its members' area, at 55% for the row and the front ends and 50% for the column at the middle of the row; the correlator slots, fixed by the row, are 66% full, so global placement runs at a target density of 0.68.
 The regions shape global placement only, and are removed before legalization, so that the clock tree and the repair can place buffers inside them.
 
 .. list-table:: Regions (core coordinates, um, for the netlist at RTL freeze plus the changes listed below)
@@ -891,7 +893,7 @@ The regions shape global placement only, and are removed before legalization, so
    * - correlators 0 to 5, west to east
      - 0 to 725, slots of 111 um, 12 um apart
      - 717 to 1,051
-     - about 890 cells each
+     - about 1,250 cells each
    * - code window, its pipeline and the search control
      - 737 to 896
      - 717 to 833 and 935 to 1,051
@@ -903,7 +905,7 @@ The regions shape global placement only, and are removed before legalization, so
    * - correlators 6 to 11, west to east
      - 908 to 1,633
      - 717 to 1,051
-     - about 890 cells each
+     - about 1,250 cells each
    * - snapshot A address and capture registers
      - 0 to 784
      - 678 to 693
@@ -1086,8 +1088,9 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``c1d2dc1`` with ``NUM_CORRELATORS`` = 12.
-The outline derived from that netlist is fixed: a core of 1,632.96 um square (2,666,558 um2) and a die of
-2,117 um square (4,481,689 um2), with 18 pads on each edge.
+The outline derived from that netlist is fixed: a core of 1,632.96 um square (2,666,558 um2) with 18 pads on
+each edge. The die was 2,117 um square (4,481,689 um2) at the freeze and became 2,359 um square in release
+1.1, to hold the bond pads and the seal ring inside its edge.
 A later change of the RTL needs a reason from a report, a review or a failing test.
 
 .. list-table:: Changes after the freeze

@@ -253,8 +253,18 @@ Coverage was already 99.5 % of lines and 99.2 % of branches before the exclusion
        so the mutant counted as a survivor there: 17 of 20 control mutants caught (85 %, bar 70 %) where r14
        had 18. No bench catches it, since the proof says no input can.
 
-The control-mutant figure can therefore move by one between machines: a mutant that is equivalent counts
-as set aside where its proof ends in time, and as a survivor where it does not.
+   * - ``code_window`` mutant 103, ``pass_begins`` held at 0 as the condition of the ``fill_g2`` branch
+       (``rtl/code_window.sv`` line 89)
+     - None found. Run r14 proved it equivalent; in run r21, which ran beside two DRC jobs, its proof ran
+       out of time too and it counted as a survivor.
+
+The control-mutant figure can therefore move between machines, and with the load on one machine: a mutant
+that is equivalent counts as set aside where its proof ends in time, and as a survivor where it does not.
+r14 caught 18 of 20 and proved three others equivalent, mutant 110 among them; r17 caught 18 of 20 with
+mutants 101, 103 and 106 proved and 110 left; r21 caught 16 of 20 (80 %) with only 106 proved; the release
+run r22 set 103 aside by the check's own rule, redrew it, and caught 17 of 20 (85 %) with 96, 101 and 110
+left. Mutant 101, the mixer accumulation above, was proved equivalent in r17 and survived in r21 and r22.
+Every run stayed above the bar of 70 %.
 
 Four coverage exclusions in the sign-off configuration leave out code that no input reaches: the upper clamp of the code loop, the default state of the search sequencer, the odd-half-chip window expansion, which needs an odd ``NUM_CORRELATORS``, and a host results request while the decoder initializes, which the register file never sends.
 The one branch left is the scan-mode side of ``reset_sync``.

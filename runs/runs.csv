@@ -14,3 +14,10 @@ r12,4211138,routed after two ECO rounds (stopped),12,,,,passed,,,5,,r09_dataflow
 r13,c1c4c78,routed and filled GDS,12,45102,866006,60.0,0.035,0.0,0.116,5,0,r13_signoff_pass.rst
 r14,466f80f,routed and filled GDS,12,45367,869090,60.1,0.140,0.0,0.097,9,0,r13_signoff_pass.rst
 r15,b52b11c,release run from a clean checkout (make signoff),12,45367,869090,60.1,0.140,0.0,0.097,9,0,r13_signoff_pass.rst
+r16,cad9f9b,routed and filled GDS (drc and lvs only),12,45082,865140,60.0,0.097,0.0,0.104,5,2,r16_bond_pads.rst
+r17,8753ab8,routed and filled GDS (make signoff),12,45071,863720,59.9,1.250,0.0,0.106,1,2,r16_bond_pads.rst
+r18,ed29c61,r17 layout with the new fill (drc only),12,45071,863720,59.9,,,,1,0,r16_bond_pads.rst
+r19,ed29c61,routed (record run on the figure checks),12,47196,882535,60.7,0.748,0.0,0.112,1,,r16_bond_pads.rst
+r20,912bd2d,release run (stopped during sign-off; checks reading netlists lacked bond pad views),12,,,,,,,1,,r16_bond_pads.rst
+r21,117ed1a,release run from a clean checkout (sign-off PASS; stopped at the size check),12,47196,882535,60.7,0.748,0.0,0.112,1,0,r16_bond_pads.rst
+r22,d09621d,release run from a clean checkout (make signoff),12,47196,882535,60.7,0.748,0.0,0.112,1,0,r16_bond_pads.rst
