@@ -100,12 +100,12 @@ placement density rises from 0.6 to 0.68 above that, and the net is 18 fF with t
 register.
 At global route the worst clock path went from +1.13 to +1.17 ns, and after routing, on sign-off's
 extraction, the slow-corner setup slack went from +0.07 to +1.25 ns before the ECO rounds (r16 against
-r17), with 18% less wire (3.18 m against 3.89 m).
+r17), with 18% less wire than r14 (3.18 m against 3.89 m).
 
 r17 still had 1,174 pins above 1.0 ns of transition at the slow corner, up to 1.72 ns, all with slack,
 since repair held only the library's 2.5 ns.
 Repair after the tree and in the ECO rounds now holds 1.0 ns in both modes.
-On r19 the worst transition outside the pad pins is 0.85 ns, for 1% more cell area, and the slow-corner
+On r19's last ECO round the worst transition outside the pad pins is 0.85 ns, for 1% more cell area, and the slow-corner
 setup slack is +0.748 ns: the paths between +0.75 and +0.85 ns are the loop unit's power accumulator,
 front end B's sums and lane A's visit registers, lengthened by the limit's buffers::
 
@@ -124,7 +124,7 @@ The extra-rules run passed in 50 minutes with no marker counted.
 Its back-end report holds 878 markers of the recommended rule Pad.fR, "Min. recommended Metaln exit length
 is 7.00 um", all where a bond pad meets its pad cell: a 4 um strip 3 to 7 um inside the pad cell across the
 bond pad's width, once on each of Metal3, Metal4, Metal5 and TopMetal1 for all 72 pads (72 each), and in
-several pieces on Metal2 (485) and TopMetal2 (105) where the pad cell's own metal breaks the strip.
+485 pieces on Metal2 and 105 on TopMetal2.
 They lie in the pad cell's own metal next to the abutting bond pad, since the kit's bond pad against the
 kit's pad cell breaks this recommended rule; sign-off notes these markers inside its black boxes and does
 not count them::
