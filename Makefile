@@ -108,7 +108,7 @@ $(FLOW_DIR)/11_eco_3.odb: $(call eco_parasitics,11_eco_2) flow/eco.tcl flow/repa
 	$(call eco_round,11_eco_2,11_eco_3)
 	grep "^routed func_slow\|^eco:\|violations = " $(FLOW_DIR)/11_eco_3.log | tail -3
 
-$(FINAL_DIR)/taranto_ocm.def: $(FLOW_DIR)/11_eco_3.odb flow/final.tcl $(BACK_END)
+$(FINAL_DIR)/taranto_ocm.def: $(FLOW_DIR)/11_eco_3.odb flow/final.tcl flow/extraction.tcl $(BACK_END)
 	$(LAYOUT) flow/final.tcl > $(FLOW_DIR)/11_final.log 2>&1 || (tail -20 $(FLOW_DIR)/11_final.log; false)
 	head -4 $(FLOW_DIR)/11_final_timing.txt
 
@@ -524,6 +524,7 @@ VIEWS_DIR ?= build/views
 VIEWS_CONFIG ?= signoff/taranto_ocm.toml
 VIEWS_CORNERS = $(shell python3 flow/handoff_lists.py $(VIEWS_CONFIG) corners)
 VIEWS_MODES = $(shell python3 flow/handoff_lists.py $(VIEWS_CONFIG) modes)
+VIEWS_SLOW_CORNER = $(shell python3 flow/handoff_lists.py $(VIEWS_CONFIG) corners --rc max)
 VIEWS_FILES = taranto_ocm.gds taranto_ocm.lef taranto_ocm.v taranto_ocm_logic.v \
 	$(foreach corner,$(VIEWS_CORNERS),taranto_ocm_$(corner).lib taranto_ocm_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),taranto_ocm_$(mode).sdc)
@@ -536,11 +537,11 @@ $(FINAL_DIR)/taranto_ocm.odb: $(FINAL_DIR)/taranto_ocm.def ;
 
 # The views are written apart from the final layout, which they are taken from. The session of the
 # abstract, netlists and constraints runs under the strict rules, so that a constraint which matches
-# nothing stops it. The corner sessions are not strict, because extraction reports the port nets as open
-# where they join their pads by the overlap of pin shapes alone.
+# nothing stops it. The corner sessions are not strict, because the timer reports the port nets, which have
+# no routed wire and so no parasitics, as unannotated.
 views: private THREADS = 3
 views: $(VIEWS_DATABASE) $(VIEWS_GDS) flow/handoff_views.tcl flow/handoff_lists.py flow/check_views.py \
-		$(VIEWS_CONFIG) $(CONSTRAINTS)
+		flow/extraction.tcl flow/views_timing.tcl flow/check_views_timing.py $(VIEWS_CONFIG) $(CONSTRAINTS)
 	test -n "$(VIEWS_CORNERS)" -a -n "$(VIEWS_MODES)"
 	test $(abspath $(VIEWS_DIR)) != $(abspath $(dir $(VIEWS_DATABASE)))
 	mkdir -p $(VIEWS_DIR)/logs
@@ -550,9 +551,14 @@ views: $(VIEWS_DATABASE) $(VIEWS_GDS) flow/handoff_views.tcl flow/handoff_lists.
 	for corner in $(VIEWS_CORNERS); do \
 		VIEWS_CORNER=$$corner $(VIEWS_RUN) $(LAYOUT) flow/handoff_views.tcl > $(VIEWS_DIR)/logs/$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
-		grep "^views:" $(VIEWS_DIR)/logs/$$corner.log; \
+		grep "^views:\|^extraction:" $(VIEWS_DIR)/logs/$$corner.log; \
 	done
 	$(PYTHON_KLAYOUT) flow/check_views.py $(VIEWS_OUTLINE) $(VIEWS_DIR) $(VIEWS_FILES)
+	for corner in $(VIEWS_CORNERS); do \
+		VIEWS_CORNER=$$corner $(VIEWS_RUN) $(LAYOUT) flow/views_timing.tcl > $(VIEWS_DIR)/logs/timing_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_DIR)/logs/timing_$$corner.log; exit 1; }; \
+	done
+	python3 flow/check_views_timing.py $(VIEWS_TIMING_CHECK) $(VIEWS_DIR)/logs/timing_*.log
 
 # The die outline must agree in the layout, the abstract, the GDS, sign-off's report and the pad table. A copy
 # of the views whose abstract is 2117 um square must fail on the abstract, and a missing report must fail.
@@ -562,8 +568,12 @@ VIEWS_PADS ?= doc/pads.rst
 VIEWS_OUTLINE = --def $(VIEWS_DEF) --report $(VIEWS_REPORT) --pads $(VIEWS_PADS)
 VIEWS_BAD_DIR ?= build/views_bad
 
+# The views, each corner timed on its own SPEF and each mode's constraints, must give every worst setup and
+# hold slack within 2% of the mode's period of sign-off's figure for the same layout.
+VIEWS_TIMING_CHECK = --report $(VIEWS_REPORT) --def $(VIEWS_DEF) --corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)"
+
 .PHONY: views-bad
-views-bad: flow/check_views.py
+views-bad: flow/check_views.py flow/views_timing.tcl flow/check_views_timing.py tests/cases/views_pin_shape_spef.tcl
 	rm -rf $(VIEWS_BAD_DIR)
 	mkdir -p $(VIEWS_BAD_DIR)
 	ln -s $(abspath $(VIEWS_DIR)/taranto_ocm.gds) $(VIEWS_BAD_DIR)/taranto_ocm.gds
@@ -578,6 +588,21 @@ views-bad: flow/check_views.py
 		$(VIEWS_DIR) taranto_ocm.gds taranto_ocm.lef > $(VIEWS_BAD_DIR)/report.log 2>&1
 	grep "^FAIL views:" $(VIEWS_BAD_DIR)/report.log
 	grep -q "^FAIL views: die outline: no file $(VIEWS_BAD_DIR)/report.json" $(VIEWS_BAD_DIR)/report.log
+	VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_BAD_SPEF=$(VIEWS_BAD_DIR)/pin_shapes.spef \
+		$(LAYOUT) tests/cases/views_pin_shape_spef.tcl > $(VIEWS_BAD_DIR)/pin_shapes.log 2>&1 \
+		|| { tail -20 $(VIEWS_BAD_DIR)/pin_shapes.log; false; }
+	VIEWS_CORNER=$(VIEWS_SLOW_CORNER) VIEWS_TIMING_SPEF=$(VIEWS_BAD_DIR)/pin_shapes.spef $(VIEWS_RUN) $(LAYOUT) \
+		flow/views_timing.tcl > $(VIEWS_BAD_DIR)/timing_pin_shapes.log 2>&1 || { tail -20 $(VIEWS_BAD_DIR)/timing_pin_shapes.log; false; }
+	! python3 flow/check_views_timing.py --report $(VIEWS_REPORT) --def $(VIEWS_DEF) --corners $(VIEWS_SLOW_CORNER) \
+		--modes "$(VIEWS_MODES)" $(VIEWS_BAD_DIR)/timing_pin_shapes.log > $(VIEWS_BAD_DIR)/timing.log 2>&1
+	cat $(VIEWS_BAD_DIR)/timing.log
+	grep -q "^FAIL views timing: setup of mode func at $(VIEWS_SLOW_CORNER) on pin_shapes.spef" $(VIEWS_BAD_DIR)/timing.log
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["inputs"][sys.argv[2]] = "0" * 64; \
+		json.dump(report, open(sys.argv[3], "w"))' $(VIEWS_REPORT) $(VIEWS_DEF) $(VIEWS_BAD_DIR)/other_layout.json
+	! python3 flow/check_views_timing.py --report $(VIEWS_BAD_DIR)/other_layout.json --def $(VIEWS_DEF) \
+		--corners "$(VIEWS_CORNERS)" --modes "$(VIEWS_MODES)" $(VIEWS_DIR)/logs/timing_*.log > $(VIEWS_BAD_DIR)/other.log 2>&1
+	cat $(VIEWS_BAD_DIR)/other.log
+	grep -q "^FAIL views timing: $(VIEWS_BAD_DIR)/other_layout.json was not made on $(VIEWS_DEF)" $(VIEWS_BAD_DIR)/other.log
 
 # long run of the chip testbench with one core clock period of jitter on both data clocks; it takes minutes,
 # so it stays out of the sign-off bench

@@ -10,13 +10,17 @@ write_def $final/taranto_ocm.def
 write_verilog $final/taranto_ocm.v
 write_db $final/taranto_ocm.odb
 
-# timing on extracted wires
-# The rules give nominal wires. Sign-off widens them by about 11% towards each corner, so slow slacks read
-# a little better here than there. The port nets join their pads by the overlap of pin shapes alone, which
-# extraction counts as open.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $final/taranto_ocm.spef
-read_spef $final/taranto_ocm.spef
+# timing on extracted wires, each corner with its own capacitance
+source flow/extraction.tcl
+foreach {corner rc} {slow max fast min} {
+  extract_corner $platform/rcx_patterns.rules [dict get $rc_capacitance_scale $rc] $final/taranto_ocm_$corner.spef
+  read_spef -name ${corner}_wires $final/taranto_ocm_$corner.spef
+  foreach mode {func shift} {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner] -spef ${corner}_wires
+  }
+}
+# the bus plan times the slow corner
+file copy -force $final/taranto_ocm_slow.spef $final/taranto_ocm.spef
 
 set report [open $::env(FLOW_BUILD)/11_final_timing.txt w]
 foreach scene {func_slow func_fast shift_slow shift_fast} {

@@ -65,7 +65,11 @@ def corners(config, variables):
             if not os.path.isfile(file):
                 sys.exit(f"handoff_lists: {file} of corner {corner['name']} is missing")
         rules = expand(corner.get("rcx", PLATFORM + "/rcx_patterns.rules"), variables)
-        listed[corner["name"]] = {"liberty": files, "rules": rules}
+        role = corner.get("role", "typical")
+        rc = corner.get("rc", {"slow": "max", "typical": "nom", "fast": "min"}.get(role))
+        if rc is None:
+            sys.exit(f"handoff_lists: corner {corner['name']} has the role {role}, which takes no RC")
+        listed[corner["name"]] = {"liberty": files, "rules": rules, "rc": rc}
     if not listed:
         sys.exit("handoff_lists: the configuration lists no [[corner]]")
     return listed
@@ -115,12 +119,14 @@ def main():
     parser.add_argument("what", choices=["corners", "modes", "tcl", "sdc"])
     parser.add_argument("mode", nargs="?")
     parser.add_argument("--without", action="append", default=[])
+    parser.add_argument("--rc", help="only the corners that take this RC (max, nom, min)")
     arguments = parser.parse_args()
 
     config = load(arguments.config)
     variables = config.get("vars", {})
     if arguments.what == "corners":
-        print(" ".join(corners(config, variables)))
+        listed = corners(config, variables)
+        print(" ".join(name for name, corner in listed.items() if arguments.rc in (None, corner["rc"])))
     elif arguments.what == "modes":
         print(" ".join(modes(config)))
     elif arguments.what == "tcl":
@@ -131,6 +137,7 @@ def main():
         for name, corner in corners(config, variables).items():
             print(f"dict set view_corners {name} liberty {tcl_list(corner['liberty'])}")
             print(f"dict set view_corners {name} rules {{{corner['rules']}}}")
+            print(f"dict set view_corners {name} rc {corner['rc']}")
     else:
         listed = modes(config)
         if arguments.mode not in listed:

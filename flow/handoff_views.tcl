@@ -27,21 +27,21 @@ if {[info exists ::env(VIEWS_CORNER)]} {
   }
   read_db $database
 
-  # parasitics
-  # The platform's rules hold a single model of nominal wires, so every corner's SPEF is the same
-  # extraction to a few parts per million, and the fast corner's hold reads a little better than at sign-off, which takes minimum
-  # wires there. The port nets join their pads by the overlap of pin shapes alone, which extraction
-  # counts as open.
+  # parasitics at the corner's capacitance, as sign-off times the corner
   set rules [dict get $view_corners $corner rules]
   set channel [open $rules]
   set models [regexp -all -line {^DensityModel \d+} [read $channel]]
   close $channel
   if {$models != 1} {
-    error "$rules holds $models models; choose each corner's with define_process_corner"
+    error "$rules holds $models models, where one nominal model is scaled for each corner"
   }
-  puts "views: $corner SPEF from the nominal wires of $rules, which holds no model for each corner"
-  extract_parasitics -ext_model_file $rules -allow_connection_faults
-  write_spef $out/taranto_ocm_$corner.spef
+  source flow/extraction.tcl
+  set rc [dict get $view_corners $corner rc]
+  if {![dict exists $rc_capacitance_scale $rc]} {
+    error "corner $corner takes the RC $rc, which has no capacitance scale"
+  }
+  extract_corner $rules [dict get $rc_capacitance_scale $rc] $out/taranto_ocm_$corner.spef
+  file delete $out/taranto_ocm_$corner.rules
   read_spef $out/taranto_ocm_$corner.spef
 
   # timing model of the main mode
