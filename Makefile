@@ -247,10 +247,11 @@ SIM_MODELS = tests/models/kit_cells.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavior
 .PHONY: checks checks-bad check-four-state check-four-state-bad check-tm2-spacing check-tm2-spacing-bad check-ir \
 	check-ir-estimate check-ir-signoff check-ir-bad check-size check-size-bad check-scan-shift check-scan-shift-bad
 
-checks: check-four-state check-tm2-spacing check-size check-ir check-scan-shift check-scan-capture checks-bad
+checks: check-four-state check-tm2-spacing check-size check-ir check-scan-shift check-scan-capture check-scan-stil \
+	checks-bad
 
 checks-bad: check-four-state-bad check-tm2-spacing-bad check-size-bad check-ir-bad check-scan-shift-bad \
-	check-scan-capture-bad
+	check-scan-capture-bad check-scan-stil-bad
 
 # no control output unknown after reset, on the RTL and the synthesized netlist
 FOUR_STATE = $(CHECK_DIR)/four_state
@@ -410,6 +411,57 @@ bus-plan-bad: scripts/bus_plan.py tests/cases/bus_plan_bad.py tests/cases/bus_pl
 	grep -q "^FAIL bus plan: replay bus B, station to correlator inputs: setup slack -" $(BUS_DIR)/bad.log
 	grep -q "^bus plan: [0-9]* failure" $(BUS_DIR)/bad.log
 
+# chain description, flush test in STIL and ATPG figures traced from the stitched netlist, and the flush test applied
+# at the chip pins
+SCAN_STIL = $(CHECK_DIR)/scan_stil
+SCAN_LIBERTY = $(CELL_LIBERTY) $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib flow/bond_pad.lib \
+	$(foreach sram,$(SRAMS),$(call sram_lib,$(sram)))
+SCAN_HANDOFF_OPTIONS = --liberty $(SCAN_LIBERTY) --pads doc/pads.rst --sdc constraints/shift.sdc --rtl rtl
+SCAN_HANDOFF_FILES = taranto_ocm_scan_chains.txt taranto_ocm_flush.stil taranto_ocm_atpg_start.txt
+SCAN_STIL_FILES = tests/stil_flush_tb.sv scripts/scan_handoff.py scripts/stil_vectors.py scripts/liberty_cells.py \
+	doc/pads.rst constraints/shift.sdc
+
+.PHONY: check-scan-stil check-scan-stil-bad
+
+# the flush vectors of a folder through the netlist, with its cell models
+stil_flush = $(SIMULATE) +define+FUNCTIONAL +vectors=$(1)/vectors.txt $(1)/cells.v $(SIM_MODELS) $(SCAN_NETLIST) \
+	tests/stil_flush_tb.sv --top stil_flush_tb > $(1)/flush.log 2>&1
+
+check-scan-stil: $(SCAN_STIL_FILES)
+	mkdir -p $(SCAN_STIL)
+	test -f $(SCAN_NETLIST) -a -f $(SCAN_CHAINS) || { echo "FAIL scan STIL: no stitched netlist and chain list"; exit 1; }
+	python3 scripts/scan_handoff.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_STIL) $(SCAN_HANDOFF_OPTIONS)
+	python3 scripts/liberty_cells.py $(CELL_LIBERTY) $(SCAN_STIL)/cells.v tests/models/kit_cells.v $(SCAN_NETLIST)
+	python3 scripts/stil_vectors.py $(SCAN_STIL)/taranto_ocm_flush.stil $(SCAN_STIL)/vectors.txt
+	$(call stil_flush,$(SCAN_STIL)) || (tail -20 $(SCAN_STIL)/flush.log; false)
+	grep "^MISMATCH\|^STIL FLUSH" $(SCAN_STIL)/flush.log
+	grep -q "^STIL FLUSH PASS" $(SCAN_STIL)/flush.log
+
+# The flush test with the expected bit of scan_out[2] in cycle 3001 turned over must fail at that bit alone, and a
+# chain record with two flops traded between chains 0 and 2 must stop the generator, which names both places.
+SCAN_STIL_BAD = $(SCAN_STIL)/bad
+
+check-scan-stil-bad: $(SCAN_STIL_FILES) tests/flip_stil.py tests/swap_flops.py tests/cases/scan_capture_swap.txt
+	rm -rf $(SCAN_STIL_BAD)
+	mkdir -p $(SCAN_STIL_BAD)
+	test -f $(SCAN_NETLIST) -a -f $(SCAN_CHAINS) || { echo "FAIL scan STIL: no stitched netlist and chain list"; exit 1; }
+	python3 scripts/scan_handoff.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_STIL_BAD) $(SCAN_HANDOFF_OPTIONS) > /dev/null
+	python3 tests/flip_stil.py $(SCAN_STIL_BAD)/taranto_ocm_flush.stil 3001 "scan_out[2]" $(SCAN_STIL_BAD)/flipped.stil
+	python3 scripts/liberty_cells.py $(CELL_LIBERTY) $(SCAN_STIL_BAD)/cells.v tests/models/kit_cells.v $(SCAN_NETLIST)
+	python3 scripts/stil_vectors.py $(SCAN_STIL_BAD)/flipped.stil $(SCAN_STIL_BAD)/vectors.txt
+	! $(call stil_flush,$(SCAN_STIL_BAD))
+	grep "^MISMATCH\|^STIL FLUSH" $(SCAN_STIL_BAD)/flush.log
+	test $$(grep -c "^MISMATCH" $(SCAN_STIL_BAD)/flush.log) -eq 1
+	grep -q "^MISMATCH cycle 3001 pin scan_out\[2\]: expected H, seen 0" $(SCAN_STIL_BAD)/flush.log
+	grep -q "^STIL FLUSH FAIL: 1 of" $(SCAN_STIL_BAD)/flush.log
+	python3 tests/swap_flops.py $(SCAN_CHAINS) tests/cases/scan_capture_swap.txt $(SCAN_STIL_BAD)/scan_chains.tsv
+	! python3 scripts/scan_handoff.py $(SCAN_NETLIST) $(SCAN_STIL_BAD)/scan_chains.tsv $(SCAN_STIL_BAD)/swap \
+		$(SCAN_HANDOFF_OPTIONS) > $(SCAN_STIL_BAD)/swap.log 2>&1
+	cat $(SCAN_STIL_BAD)/swap.log
+	grep -q "chain 0 position 700: the record lists .*, the netlist traces " $(SCAN_STIL_BAD)/swap.log
+	grep -q "chain 2 position 1300: the record lists .*, the netlist traces " $(SCAN_STIL_BAD)/swap.log
+	grep -q "^FAIL scan hand-off: 2 differences" $(SCAN_STIL_BAD)/swap.log
+
 # capture through the chains of the stitched netlist, against the same netlist's next state from a state written
 # straight into every flop
 SCAN_CAPTURE = $(CHECK_DIR)/scan_capture
@@ -527,7 +579,7 @@ VIEWS_MODES = $(shell python3 flow/handoff_lists.py $(VIEWS_CONFIG) modes)
 VIEWS_SLOW_CORNER = $(shell python3 flow/handoff_lists.py $(VIEWS_CONFIG) corners --rc max)
 VIEWS_FILES = taranto_ocm.gds taranto_ocm.lef taranto_ocm.v taranto_ocm_logic.v \
 	$(foreach corner,$(VIEWS_CORNERS),taranto_ocm_$(corner).lib taranto_ocm_$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),taranto_ocm_$(mode).sdc)
+	$(foreach mode,$(VIEWS_MODES),taranto_ocm_$(mode).sdc) $(SCAN_HANDOFF_FILES)
 VIEWS_RUN = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CONFIG=$(VIEWS_CONFIG)
 
 .PHONY: views
@@ -541,7 +593,8 @@ $(FINAL_DIR)/taranto_ocm.odb: $(FINAL_DIR)/taranto_ocm.def ;
 # no routed wire and so no parasitics, as unannotated.
 views: private THREADS = 3
 views: $(VIEWS_DATABASE) $(VIEWS_GDS) flow/handoff_views.tcl flow/handoff_lists.py flow/check_views.py \
-		flow/extraction.tcl flow/views_timing.tcl flow/check_views_timing.py $(VIEWS_CONFIG) $(CONSTRAINTS)
+		flow/extraction.tcl flow/views_timing.tcl flow/check_views_timing.py $(VIEWS_CONFIG) $(CONSTRAINTS) \
+		scripts/scan_handoff.py
 	test -n "$(VIEWS_CORNERS)" -a -n "$(VIEWS_MODES)"
 	test $(abspath $(VIEWS_DIR)) != $(abspath $(dir $(VIEWS_DATABASE)))
 	mkdir -p $(VIEWS_DIR)/logs
@@ -553,6 +606,8 @@ views: $(VIEWS_DATABASE) $(VIEWS_GDS) flow/handoff_views.tcl flow/handoff_lists.
 			|| { tail -20 $(VIEWS_DIR)/logs/$$corner.log; exit 1; }; \
 		grep "^views:\|^extraction:" $(VIEWS_DIR)/logs/$$corner.log; \
 	done
+	python3 scripts/scan_handoff.py $(VIEWS_DIR)/taranto_ocm.v $(SCAN_CHAINS) $(VIEWS_DIR) $(SCAN_HANDOFF_OPTIONS) \
+		> $(VIEWS_DIR)/logs/scan.log 2>&1 || (cat $(VIEWS_DIR)/logs/scan.log; false)
 	$(PYTHON_KLAYOUT) flow/check_views.py $(VIEWS_OUTLINE) $(VIEWS_DIR) $(VIEWS_FILES)
 	for corner in $(VIEWS_CORNERS); do \
 		VIEWS_CORNER=$$corner $(VIEWS_RUN) $(LAYOUT) flow/views_timing.tcl > $(VIEWS_DIR)/logs/timing_$$corner.log 2>&1 \
