@@ -227,7 +227,7 @@ bench:
 signoff: gds
 	signoff run signoff/taranto_ocm.toml
 	$(MAKE) checks replay-latency replay-latency-netlist replay-latency-netlist-bad bus-plan bus-plan-bad check-chains \
-		pads pads-bad
+		pads pads-bad io-supply io-supply-bad
 	$(MAKE) views views-bad unit-picture
 
 ci:
@@ -568,6 +568,51 @@ pads-bad: scripts/pad_table.py tests/cases/pads_bad.def doc/interface.rst
 	grep -q "^FAIL pads: IO_BOND_u_pad_test_mode: pin pad on net scan_en, the pad pin u_pad_test_mode/pad on test_mode" \
 		$(PADS_DIR)/pads_bad.log
 	grep -q "^FAIL pads: 8 found" $(PADS_DIR)/pads_bad.log
+
+# I/O supply of the pad ring from the final layout: rail resistance to the west and east pads, the currents
+# and drops of the drivers there, and the outputs that switch together on each edge
+IO_DIR = build/io
+IO_DEF ?= $(FINAL_DIR)/taranto_ocm.def
+IO_SHEETS ?= scripts/sheet_resistance.csv
+IO_LIBERTY = $(foreach corner,slow_1p08V_3p0V_125C typ_1p2V_3p3V_25C fast_1p32V_3p6V_m40C,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_$(corner).lib)
+IO_LOAD = $(shell awk '$$1 == "set_load" && $$3 == "[all_outputs]" { print $$2 }' constraints/environment.sdc)
+# The convert clocks run at clk / 64, and the scan outputs stay at 0 outside test mode.
+IO_RATES = adc_a_cnv=1.8e6 adc_b_cnv=1.8e6
+IO_HELD = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+
+# one run: layout, sheet resistances, Liberty files
+io_supply = OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 $(PYTHON_KLAYOUT) scripts/io_supply.py --def $(1) --sheets $(2) \
+	$(foreach lib,$(3),--liberty $(lib)) --lef $(PLATFORM)/lef/sg13g2_io.lef --gds $(PLATFORM)/gds/sg13g2_io.gds \
+	--pads doc/pads.rst --load $(IO_LOAD) $(foreach rate,$(IO_RATES),--rate $(rate)) $(foreach port,$(IO_HELD),--held '$(port)')
+
+.PHONY: io-supply io-supply-bad
+
+io-supply: scripts/io_supply.py scripts/sheet_resistance.csv doc/pads.rst constraints/environment.sdc
+	mkdir -p $(IO_DIR)
+	test -n "$(IO_LOAD)" || { echo "FAIL io supply: no output load in constraints/environment.sdc"; exit 1; }
+	$(call io_supply,$(IO_DEF),$(IO_SHEETS),$(IO_LIBERTY)) > $(IO_DIR)/io_supply.txt || { cat $(IO_DIR)/io_supply.txt; exit 1; }
+	cat $(IO_DIR)/io_supply.txt
+
+# A copy of the layout without the IOVDD pad 60 breaks the north rails and the pad order. A sheet resistance
+# table without TopMetal2 and a missing Liberty file must fail as well.
+io-supply-bad: scripts/io_supply.py scripts/sheet_resistance.csv doc/pads.rst
+	mkdir -p $(IO_DIR)
+	test -f $(IO_DEF) || { echo "FAIL io supply: no layout $(IO_DEF)"; exit 1; }
+	sed '/^ *- u_pad_iovdd_n0 sg13g2_IOPadIOVdd /d' $(IO_DEF) > $(IO_DIR)/no_iovdd_n0.def
+	! grep -q "u_pad_iovdd_n0 sg13g2_IOPadIOVdd" $(IO_DIR)/no_iovdd_n0.def
+	! $(call io_supply,$(IO_DIR)/no_iovdd_n0.def,$(IO_SHEETS),$(IO_LIBERTY)) > $(IO_DIR)/bad_layout.log
+	grep -m 4 "^FAIL" $(IO_DIR)/bad_layout.log
+	grep -q "^FAIL io supply: north edge: the rails break between x 1474.000 and 1554.000 um" $(IO_DIR)/bad_layout.log
+	grep -q "^FAIL io supply: pad table: u_pad_iovdd_n0 is not in the layout" $(IO_DIR)/bad_layout.log
+	grep -v "^TopMetal2," $(IO_SHEETS) > $(IO_DIR)/no_topmetal2.csv
+	! $(call io_supply,$(IO_DEF),$(IO_DIR)/no_topmetal2.csv,$(IO_LIBERTY)) > $(IO_DIR)/bad_sheets.log
+	cat $(IO_DIR)/bad_sheets.log
+	grep -q "^FAIL io supply: $(IO_DIR)/no_topmetal2.csv: no sheet resistance for TopMetal2$$" $(IO_DIR)/bad_sheets.log
+	rm -f $(IO_DIR)/missing.lib
+	! $(call io_supply,$(IO_DEF),$(IO_SHEETS),$(IO_DIR)/missing.lib) > $(IO_DIR)/bad_liberty.log
+	cat $(IO_DIR)/bad_liberty.log
+	grep -q "^FAIL io supply: no file $(IO_DIR)/missing.lib$$" $(IO_DIR)/bad_liberty.log
 
 # hand-off views of the final layout
 VIEWS_DATABASE ?= $(FINAL_DIR)/taranto_ocm.odb
