@@ -71,6 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=spi",
+      "+test=spi_test_mode",
       "+test=search_slots",
       "+test=epoch_all",
       "+test=resets",

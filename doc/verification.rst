@@ -99,6 +99,11 @@ Runs
      - Interface, SPI and Registers
      - 3, 4, 14, 15
      - 0.5
+   * - spi_test_mode
+     - With ``test_mode`` high and ``scan_en`` low, ``clk`` is slowed to 80 ns and serves as the shift clock. One read of ID is shifted in from the first rising ``clk`` edge after the release, with CS_N high throughout, because CS_N no longer sets the start flag in this mode. The data must be the chip ID, MISO must be 0 outside the data bits, and MISO must hold from 1 ns before each falling ``clk`` edge to 1 ns before the next rising edge, which shows that it is launched on the rising edge. A reset with ``test_mode`` low then returns the chip to operation.
+     - Interface, SPI; specification, Clocks and modes
+     -
+     - 0.01
    * - search_slots
      - One search of N codes on preloaded snapshot A, each placed at a hypothesis of a different correlator slot in passes spread over the code, one of them with a bit change at snapshot sample 1023. Every result must give the placed phase and the model's score, and the bit-change code must score what it would without the change. A SEARCH written while busy is rejected, and the snapshot window is closed.
      - Specification, Search and Replay pipeline
@@ -130,7 +135,8 @@ Runs
      - 6
      - 0.10
 
-The times are the wall times of the runs in the sign-off bench check, which took about 22 seconds of simulation for all eight runs on the build machine.
+The times are the wall times of the runs in the sign-off bench check, which took about 22 seconds of simulation for the first eight runs on the build machine.
+The spi_test_mode run simulates 19 us and adds about 0.01 seconds.
 The workload run also prints ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, which bound the part of the run where both lanes track and the searches run, as the window for power.
 Review finding 7 is the search figure of the workload run, and finding 9 is covered when the capture run passes in four-state simulation.
 
@@ -199,7 +205,7 @@ The flop ahead of chain 1's falling-edge last flop is observed only on odd patte
 Mutants and coverage
 ====================
 
-The sign-off mutant check draws 30 mutants over all modules and 20 in control logic, and the coverage check counts the lines and branches of the RTL over all eight runs.
+The sign-off mutant check draws 30 mutants over all modules and 20 in control logic, and the coverage check counts the lines and branches of the RTL over all runs of the bench.
 The figures below come from the runs whose output folder is named in the table.
 
 .. list-table::
@@ -231,14 +237,23 @@ The first draw (``build/mut/m1``, with ``acquisition`` still left unmutated) cau
 The tone word with low bits set, the exact tone start, the IRQ_STATUS writes, the SCORE read before a result and the reset at the end of ``epoch_all`` were added for the survivors of that draw, and each of them catches its mutant in ``build/mut/m2``.
 Coverage was already 99.5 % of lines and 99.2 % of branches before the exclusions and the 70-edge transactions (``build/mut/c1``).
 
+The survivor ``u_spi_mux`` test clock input inverted, whose SPI slave ran on the falling ``clk`` edge in test mode only, is caught by the spi_test_mode run.
+On a copy of the RTL with only that input inverted, the read still returns the chip ID, because the host samples a full period after each launch, but MISO changes at the falling edges.
+The run then fails in the simulator and under Verilator with ten lines such as
+
+::
+
+   ERROR 2527.7 ns: test mode: MISO changed from 0 to 1 after the falling clk edge that follows edge 28
+
+and it passes on the RTL.
+The sign-off mutant check on this bench (``build/so_mutants``) draws the same mutants, names spi_test_mode as the run that catches this one, and catches 29 of 30 over all modules and 17 of 20 in control logic, with 2 more proved equivalent.
+
 .. list-table:: Remaining survivors
    :header-rows: 1
    :widths: 30 70
 
    * - mutant
      - behaviour changed
-   * - ``u_spi_mux`` test clock input inverted
-     - The SPI shift logic runs on the falling ``clk`` edge in scan mode only, which the testbench does not exercise.
    * - ``u_read_request_sync.q`` not reset
      - None under the specified reset. The flop loads 0 at the first ``clk`` edge while ``rst_n`` is low, from a first stage that is held in reset, and the register file that reads it is itself in reset until then.
    * - ``request_address`` loaded in every idle cycle
@@ -293,7 +308,8 @@ Limits
 The sign-off bench varies the data clock by up to 5 ns and in the buffer run; the long run with one cycle of sample jitter that review finding 6 asks for is ``make bench-jitter``.
 The replay latency of 4 cycles cannot be seen at the pins alone, so the project's own benches measure it at the snapshot macro pins and the correlator input registers.
 The workload checks its results words with sums chosen so that any live sample input within the FE_SHIFT 15 range leaves them unchanged, so its contexts are not compared.
-The chip bench does not exercise scan mode (``test_mode`` = 1) beyond the start-up reset pulse, and ``scan_en`` and ``scan_in`` stay 0; scan shift and capture are simulated on the routed netlist by the project's own checks.
+The chip bench exercises test mode (``test_mode`` = 1) only in the start-up reset pulse and in the SPI read of the spi_test_mode run, with ``scan_en`` at 0.
+Scan shift and capture are simulated on the routed netlist by the project's own checks.
 A search that wraps through seed 0 is started but its results are not compared.
 The upper clamp of the code loop (``code_phase`` 65535) cannot be reached, because F' is at most 33,278 at an epoch and ``corr`` at most 16,383.
 

@@ -490,6 +490,63 @@ module ocm_tb;
     reg_expect(REG_STATUS, 32'h101, "stop done once the lane runs");
   endtask
 
+  // spi_test_mode: a read of ID with clk as the shift clock
+
+  // With test_mode high the SPI slave runs from clk and CS_N no longer sets the start flag, so the first rising
+  // clk edge after the release takes header bit 15 and one transaction follows, with CS_N left high. The clock
+  // is slowed to 80 ns so that MISO, valid 20 ns after its rising edge, can be seen to hold across the falling
+  // edge.
+  localparam realtime SHIFT_PERIOD = 80.0;
+
+  task automatic test_spi_test_mode();
+    logic [15:0] header;
+    logic [31:0] data;
+    logic        before_fall;
+    realtime     functional_period;
+
+    header = {1'b1, 15'(REG_ID)};
+    data = '0;
+    functional_period = period;
+
+    // test_mode is raised again after the start-up pulse has lowered it at 2 ns
+    #(5.0);
+    test_mode = 1'b1;
+    period = SHIFT_PERIOD;
+    #(200.0);
+    @(negedge clk);
+    #(period / 4.0);
+    u_spi.mosi = header[15];
+    rst_n = 1'b1;
+
+    // host side of the read, sampling 1 ns ahead of each clk edge
+    for (int edge_number = 1; edge_number <= 60; edge_number++) begin
+      @(posedge clk);
+      #(period / 2.0 - 1.0);
+      before_fall = spi_miso;
+      @(negedge clk);
+      #(2.0);
+      u_spi.mosi = edge_number < 16 ? header[15 - edge_number] : 1'b0;
+      #(period / 2.0 - 3.0);
+
+      if (spi_miso !== before_fall)
+        fail($sformatf("test mode: MISO changed from %b to %b after the falling clk edge that follows edge %0d",
+                       before_fall, spi_miso, edge_number));
+      if (edge_number >= 24 && edge_number < 56)
+        data = {data[30:0], spi_miso};
+      else if (spi_miso !== 1'b0)
+        fail($sformatf("test mode: MISO high before edge %0d", edge_number + 1));
+    end
+    check("ID read with test_mode high", data, CHIP_ID);
+
+    // back to operation through a reset
+    rst_n = 1'b0;
+    u_spi.mosi = 1'b0;
+    #(100.0);
+    test_mode = 1'b0;
+    period = functional_period;
+    start_chip();
+  endtask
+
   // buffer: data clock stopped, stretched, overdriven and resumed late
 
   localparam int LATE_START_FRAMES = 128;
@@ -1380,6 +1437,7 @@ module ocm_tb;
     case (test_name)
       "workload": test_workload();
       "spi": test_spi();
+      "spi_test_mode": test_spi_test_mode();
       "search_slots": test_search_slots();
       "epoch_all": test_epoch_all();
       "resets": test_resets();
