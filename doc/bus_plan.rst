@@ -42,7 +42,8 @@ Each leg is found by the instance names of its source and sink registers, and th
 
 The checks that make ``make bus-plan`` fail follow under Checks.
 
-The figures below were measured on the final routed layout of run r22 (commit d09621d), timed on the SPEF written with it.
+The figures below were measured on the final routed layout of run r22 (commit d09621d) and timed in run r23 on the slow corner's SPEF of the corrected extraction (maximum RC, as sign-off times that corner).
+Figures before run r23 were timed on the nominal extraction.
 The core runs from (362.88, 362.88) to (1,995.84, 1,995.84) um in the die.
 Places named below are the placement regions of the specification (Floorplan, Placement regions), since the measurement gives no cell positions.
 In this layout every crossing has its planned number of cycles at every sink, and no leg has negative slack.
@@ -98,7 +99,7 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - correlation
      -
 
-.. list-table:: Replay bus A, run r22
+.. list-table:: Replay bus A, run r23
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -119,8 +120,8 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - 141
      - 4
      - 0
-     - 7.294
-     - 7.294
+     - 7.224
+     - 7.224
      - M2 24%, M3 68%, M4 2%, M5 7%
    * - macro to capture flops
      - 64
@@ -129,8 +130,8 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - 146
      - 1
      - 0
-     - 1.828
-     - 1.828
+     - 1.867
+     - 1.867
      - M2 16%, M3 9%, M4 19%, M5 55%
    * - capture flops to station
      - 64
@@ -139,8 +140,8 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - 967
      - 2
      - 0
-     - 6.528
-     - 6.528
+     - 6.444
+     - 6.444
      - M2 12%, M3 18%, M4 34%, M5 35%
    * - station to correlator inputs
      - 64
@@ -149,11 +150,11 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - 930
      - 3
      - 0
-     - 5.921
-     - 3.710
+     - 5.727
+     - 3.407
      - M2 4%, M3 33%, M4 7%, M5 56%
 
-.. list-table:: Replay bus B, run r22
+.. list-table:: Replay bus B, run r23
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -174,8 +175,8 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - 198
      - 5
      - 1
-     - 7.215
-     - 7.215
+     - 7.150
+     - 7.150
      - M2 25%, M3 73%, M4 2%
    * - macro to capture flops
      - 64
@@ -184,8 +185,8 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - 212
      - 1
      - 0
-     - 1.644
-     - 1.644
+     - 1.664
+     - 1.664
      - M2 6%, M3 7%, M4 15%, M5 72%
    * - capture flops to station
      - 64
@@ -194,8 +195,8 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - 965
      - 1
      - 0
-     - 6.509
-     - 6.509
+     - 6.357
+     - 6.357
      - M2 13%, M3 34%, M4 19%, M5 33%
    * - station to correlator inputs
      - 64
@@ -204,22 +205,22 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - 981
      - 3
      - 0
-     - 5.955
-     - 3.710
+     - 5.740
+     - 3.407
      - M2 4%, M3 33%, M4 7%, M5 56%
 
 On both ports the station count finds 4 cycles from the address at all 768 correlator inputs.
 The address and capture registers of each port are placed in a strip along its macro's pin edge, above snapshot A and below snapshot B.
 The address leg is at most 235 um long with up to five repeaters, and only port B has a hold delay cell on it.
 The capture flops lie within 212 um of the data pins, and the repair puts at most one buffer in front of them.
-This leg keeps 1.83 ns on port A and 1.64 ns on port B, more than the 1.38 ns of the budget, because the flow clocks each SRAM about 0.8 ns ahead of its registers.
+This leg keeps 1.87 ns on port A and 1.66 ns on port B, more than the 1.38 ns of the budget, because the flow clocks each SRAM about 0.8 ns ahead of its registers.
 On port B it has the least slack in the bus plan outside the NCO phase adders.
 
 Both stations are placed in the column at the middle of the row, port A below port B.
 The leg from the capture flops to the station is about 1.0 mm on both ports, close to its span, and needs at most two repeaters.
 The correlators stand in one row between the two pin strips, six on each side of the column, so the last leg fans out to both ends of the row.
 On both ports its longest path ends at correlator 11, at the east end, through two repeaters and two logic cells.
-Both ports keep 3.71 ns at the correlator inputs, where the mask of samples 2,046 and 2,047 also feeds the sinks.
+Both ports keep 3.41 ns at the correlator inputs, where the mask of samples 2,046 and 2,047 also feeds the sinks.
 
 Code window
 ===========
@@ -230,7 +231,7 @@ It leaves ``u_code_window`` in the cycle of the replay address and passes ``chip
 From stage 3 it is expanded to half-chip positions and reaches ``input_code`` and ``input_epoch`` of every correlator at edge 4, together with the word.
 The tags that the correlator assertion compares feed nothing else, so synthesis removes them and they are not in the layout.
 
-.. list-table:: Code window, run r22
+.. list-table:: Code window, run r23
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -251,8 +252,8 @@ The tags that the correlator assertion compares feed nothing else, so synthesis 
      - 147
      - 0
      - 0
-     - 7.442
-     - 7.442
+     - 7.405
+     - 7.405
      - M2 32%, M3 56%, M4 12%
    * - stage 1 to stage 2
      - 17
@@ -261,8 +262,8 @@ The tags that the correlator assertion compares feed nothing else, so synthesis 
      - 33
      - 0
      - 0
-     - 7.647
-     - 7.647
+     - 7.636
+     - 7.636
      - M2 51%, M3 48%, M4 2%
    * - stage 2 to stage 3
      - 17
@@ -271,8 +272,8 @@ The tags that the correlator assertion compares feed nothing else, so synthesis 
      - 22
      - 0
      - 0
-     - 7.689
-     - 7.689
+     - 7.683
+     - 7.683
      - M2 58%, M3 42%
    * - stage 3 to correlator inputs
      - 20
@@ -281,8 +282,8 @@ The tags that the correlator assertion compares feed nothing else, so synthesis 
      - 965
      - 4
      - 0
-     - 4.552
-     - 4.552
+     - 4.276
+     - 4.276
      - M2 4%, M3 34%, M4 6%, M5 55%
 
 The station count finds 4 cycles at all 96 code and epoch inputs and at all 36 flag inputs of the correlators.
@@ -296,7 +297,7 @@ The dump chain moves the four 19-bit sums of every correlator (76 bits) to the p
 Each correlator's ``dump_out`` register is one station, so a link from correlator c + 1 to correlator c is one cycle, and the chain drains in 12 of the 512 cycles of a pass.
 From correlator 0 the sums pass the S1 + S2 and S1 - S2 adders into the first stage of ``u_peak_detector`` (``plus_i1``, ``plus_q1``, ``minus_i1``, ``minus_q1``).
 
-.. list-table:: Dump chain, run r22
+.. list-table:: Dump chain, run r23
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -317,8 +318,8 @@ From correlator 0 the sums pass the S1 + S2 and S1 - S2 adders into the first st
      - 327
      - 0
      - 0
-     - 6.932
-     - 4.949
+     - 6.868
+     - 4.839
      - M2 11%, M3 80%, M4 2%, M5 8%
    * - chain end to peak detector
      - 76
@@ -327,14 +328,14 @@ From correlator 0 the sums pass the S1 + S2 and S1 - S2 adders into the first st
      - 816
      - 2
      - 0
-     - 1.961
-     - 1.961
+     - 1.757
+     - 1.757
      - M2 8%, M3 17%, M4 39%, M5 36%
 
 The station count finds 12 cycles from correlator 11 at all 80 inputs of the first peak detector stage (four 20-bit sums).
 The longest link runs from correlator 6 to correlator 5, across the column at the middle of the row, and needs no repeater.
 The peak detector is not placed next to correlator 0, so the chain end leg spans 816 um.
-Its longest path passes 23 logic cells of the adders and one repeater, runs 1.8 times its span and keeps 1.96 ns.
+Its longest path passes 23 logic cells of the adders and one repeater, runs 1.8 times its span and keeps 1.76 ns.
 
 Results path
 ============
@@ -344,7 +345,7 @@ The decoder drives the macro from its own registers ``sram_addr`` (8 bits), ``sr
 Read data returns from the macro outputs into ``read_data`` in the decoder, which the host window then answers from.
 Each direction is one cycle, and there is no station in between.
 
-.. list-table:: Results path, run r22
+.. list-table:: Results path, run r23
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -365,8 +366,8 @@ Each direction is one cycle, and there is no station in between.
      - 198
      - 5
      - 1
-     - 6.588
-     - 6.588
+     - 6.466
+     - 6.466
      - M2 30%, M3 52%, M4 4%, M5 14%
    * - results macro to decoder
      - 32
@@ -375,13 +376,13 @@ Each direction is one cycle, and there is no station in between.
      - 213
      - 1
      - 0
-     - 3.040
-     - 3.040
+     - 3.104
+     - 3.104
      - M2 31%, M3 52%, M4 9%, M5 9%
 
 The station count finds 2 cycles through the macro at all 32 bits of ``read_data``.
 The decoder registers that drive the macro and ``read_data`` are placed in a strip below the macro's pin edge.
-The read leg carries the macro access and at most 212 um of wire through one repeater, and keeps 3.04 ns.
+The read leg carries the macro access and at most 212 um of wire through one repeater, and keeps 3.10 ns.
 The write leg runs at most 233 um through up to five repeaters and one hold delay cell.
 
 NCO words
@@ -392,7 +393,7 @@ The 32-bit ``tone_word_a`` and ``tone_word_b`` come from ``u_register_file``, an
 Each front end samples them into ``tone_word_sampled`` and ``tone_offset_sampled`` at its sample strobe, and the phase adder of ``u_tone_nco`` reads the sampled words into ``phase``.
 The sampling register is the only station, and both legs are one cycle.
 
-.. list-table:: NCO words, run r22
+.. list-table:: NCO words, run r23
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -413,8 +414,8 @@ The sampling register is the only station, and both legs are one cycle.
      - 653
      - 1
      - 0
-     - 6.531
-     - 4.632
+     - 6.429
+     - 4.510
      - M2 8%, M3 18%, M4 32%, M5 43%
    * - tone offset A to front end
      - 16
@@ -423,8 +424,8 @@ The sampling register is the only station, and both legs are one cycle.
      - 952
      - 1
      - 0
-     - 6.260
-     - 4.861
+     - 6.106
+     - 4.764
      - M2 10%, M3 20%, M4 21%, M5 49%
    * - sampled words A to phase register
      - 48
@@ -433,8 +434,8 @@ The sampling register is the only station, and both legs are one cycle.
      - 218
      - 1
      - 0
-     - 1.149
-     - 1.149
+     - 1.075
+     - 1.075
      - M2 24%, M3 68%, M4 2%, M5 5%
    * - tone word B to front end
      - 32
@@ -443,8 +444,8 @@ The sampling register is the only station, and both legs are one cycle.
      - 1,586
      - 2
      - 0
-     - 5.765
-     - 5.599
+     - 5.535
+     - 5.521
      - M2 8%, M3 15%, M4 41%, M5 35%
    * - tone offset B to front end
      - 16
@@ -453,8 +454,8 @@ The sampling register is the only station, and both legs are one cycle.
      - 1,363
      - 3
      - 0
-     - 5.682
-     - 5.569
+     - 5.475
+     - 5.475
      - M2 13%, M3 21%, M4 34%, M5 31%
    * - sampled words B to phase register
      - 48
@@ -463,16 +464,16 @@ The sampling register is the only station, and both legs are one cycle.
      - 267
      - 1
      - 0
-     - 1.141
-     - 1.113
+     - 1.076
+     - 1.045
      - M2 28%, M3 61%, M4 7%, M5 4%
 
 The station count finds 2 cycles at all 32 bits of ``phase`` from each word of each port.
 The register file is placed about 0.65 mm and the loop unit about 0.95 mm from the sampling registers of front end A, and neither is near front end B, which stands at the east edge below the row.
 Both words of port B therefore cross the die, with spans of 1.6 mm for the tone word and 1.4 mm for the tone offset, and about 2.0 mm of wire on two and three repeaters.
-These legs still keep more than 5.5 ns at their sinks.
+These legs still keep more than 5.4 ns at their sinks.
 The leg into the phase register stays within the front end, but it includes the carry path of the 32-bit phase adder (25 logic cells on the longest path of port A and 29 on port B).
-It has the least slack in the bus plan, 1.15 ns on port A and 1.14 ns on port B, and 1.11 ns at the sinks of port B.
+It has the least slack in the bus plan, 1.08 ns on both ports and 1.05 ns at the sinks of port B.
 
 Front end A
 ===========
@@ -482,7 +483,7 @@ During a capture ``sample_value`` is packed into the 64-bit ``write_data`` regis
 ``write_data`` serves both snapshots, so its leg to snapshot B is listed as well.
 Every leg is one cycle.
 
-.. list-table:: Front end A, run r22
+.. list-table:: Front end A, run r23
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -503,8 +504,8 @@ Every leg is one cycle.
      - 310
      - 0
      - 0
-     - 7.069
-     - 6.379
+     - 7.019
+     - 6.315
      - M2 10%, M3 40%, M4 4%, M5 46%
    * - baseband to snapshot capture
      - 16
@@ -513,8 +514,8 @@ Every leg is one cycle.
      - 453
      - 0
      - 0
-     - 7.040
-     - 5.070
+     - 6.981
+     - 4.868
      - M2 10%, M3 40%, M4 4%, M5 46%
    * - capture to write data
      - 16
@@ -523,8 +524,8 @@ Every leg is one cycle.
      - 212
      - 0
      - 0
-     - 6.953
-     - 2.914
+     - 6.950
+     - 2.573
      - M2 24%, M3 39%, M4 36%, M5 2%
    * - write data to snapshot A
      - 64
@@ -533,8 +534,8 @@ Every leg is one cycle.
      - 1,175
      - 4
      - 0
-     - 6.391
-     - 6.391
+     - 6.121
+     - 6.121
      - M2 8%, M3 24%, M4 33%, M5 34%
    * - write data to snapshot B
      - 64
@@ -543,15 +544,15 @@ Every leg is one cycle.
      - 1,036
      - 6
      - 1
-     - 6.216
-     - 6.216
+     - 5.935
+     - 5.935
      - M2 8%, M3 24%, M4 33%, M5 34%
 
 The station count finds 1 cycle from the baseband registers to lane A and 3 cycles to the data pins of each snapshot.
 Front end A is placed at the west edge above the correlator row, and its baseband legs stay below 460 um.
 The two legs from ``write_data`` are the longest of this crossing, with up to four and six repeaters.
 The wire to snapshot B runs more than twice its span, and at 2,336 um it is the longest leg in the bus plan.
-Both legs keep more than 6.2 ns, and only the leg to snapshot B has a hold delay cell.
+Both legs keep more than 5.9 ns, and only the leg to snapshot B has a hold delay cell.
 
 Checks
 ======
@@ -606,7 +607,7 @@ Scan, reset and clock pins are not followed, and every register keeps the first 
      - ``bb_i`` and ``bb_q`` to lane A, and to the data pins of each snapshot
      - 1, 3
 
-Timing reads the slow-corner libraries of the flow, the functional constraints with every clock propagated, and the SPEF written with the final layout (``BUS_SPEF``, by default the file beside the DEF).
+Timing reads the slow-corner libraries of the flow, the functional constraints with every clock propagated, and the slow corner's SPEF written with the final layout, at maximum RC (``BUS_SPEF``, by default ``taranto_ocm.spef`` beside the DEF, which the final stage copies from ``taranto_ocm_slow.spef``).
 Each leg has two slacks.
 The first is the worst path from the source pins of the leg to its sinks, and the second is the worst at those sinks over every path.
 They differ where other logic also feeds the sinks, as the mask of samples 2,046 and 2,047 does on the correlator inputs.

@@ -75,7 +75,7 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - The 64,000-cell ceiling is twice the 32,000 planned, and synthesis settings that move the count by half could take it to 96,000.
      - moderate
      - None. The ceiling guards against runaway synthesis. The 32,000-cell target is held by the cell count of the first synthesis and by the sizing rule.
-     - the cell count in the README's table of targets and ``make check-size`` (36,567 cells, run r02)
+     - the cell count in the README's table of targets and ``make check-size`` (36,495 cells at synthesis, run r22)
    * - 13
      - A search result had no time reference and no path into the lane. The capture and one code's search take 2,304 samples, and 2,304 mod 2,046 = 258 half-chips, so tracking would start 129 chips off.
      - serious
@@ -95,4 +95,4 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - Scan capture between clock domains was untimed in both modes.
      - moderate
      - Mode shift holds ``test_mode`` = 1, leaves ``scan_en`` free and has no asynchronous clock exceptions, so shift and capture paths, crossings included, are timed for setup and hold.
-     - sign-off timing in mode shift at every corner (setup +1.539 ns, hold +0.097 ns, run r14)
+     - sign-off timing in mode shift at every corner (setup +1.379 ns, hold +0.112 ns, run r22)

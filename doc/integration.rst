@@ -106,8 +106,273 @@ The ranges are those of the kit's corners that sign-off reads.
      - ``sg13g2_io_fast_1p32V_3p6V_m40C``
 
 Sign-off times both modes at the three corners and reads power and IR drop at the typical corner.
-At the workload the chip takes 51.9 mW, and the static drop of the core grid, fed at the 12 core supply pads, is 0.28% on VDD and 0.34% on VSS (4.0 mV), both from run r14.
-The west and east edges carry no I/O supply pad, so their 16 signal pads each take IOVDD and IOVSS through the ring rails from the north and south edges.
+At the workload the chip takes 50.4 mW, and the static drop of the core grid, fed at the 12 core supply pads, is 0.28% on VDD (3.4 mV) and 0.26% on VSS (3.1 mV), both from run r22.
+The west and east edges carry no I/O supply pad, so their 16 signal pads each take IOVDD and IOVSS through the ring rails from the north and south edges, as the next section quantifies.
+
+
+I/O supply of the west and east pads
+====================================
+
+The west and east edges hold 16 signal pads each and no I/O supply pad, so their drivers and receivers take IOVDD and IOVSS through the rails of the pad ring from the five IOVDD and five IOVSS pads on the north and south edges.
+The rails are the pad cells' own metal, joined by abutment through the fillers (``sg13g2_Filler200`` to ``sg13g2_Filler2000``) and the four ``sg13g2_Corner`` cells, and the layout adds no other IOVDD or IOVSS wiring.
+The pad order is that of ``doc/pads.rst`` and is not changed by anything below.
+
+``make io-supply`` computes the figures of this section from the final layout's DEF (``IO_DEF``), the kit's pad LEF, GDS and Liberty, and the sheet resistances in ``scripts/sheet_resistance.csv``, and writes them to ``build/io/io_supply.txt``.
+It fails if an input is missing or not understood, if an edge of the ring has a gap or a cell that faces the core, or if a pad differs from the pad table.
+``make io-supply-bad`` shows that a copy of the layout without IOVDD pad 60, a sheet resistance table without TopMetal2 and a missing Liberty file each fail.
+All figures are from run r22.
+
+Rails
+-----
+
+Each rail runs on Metal3, Metal4, Metal5, TopMetal1 and TopMetal2 in the bands below, given from the die-side edge of the pad cell.
+Every pad cell joins the five metals with via arrays in each band, and the fillers and corners carry the bands without cuts, so the layers are taken in parallel between pad cells.
+The TopMetal2 part of some bands is cut to 3.9 um stubs at both sides of a pad cell that uses TopMetal2 for its own supply: the IOVSS bands at 8.5 and 36 um in every IOVDD pad cell, and every IOVDD and IOVSS band in every VDD pad cell.
+There the current runs on Metal3 to TopMetal1 alone, which the figures include.
+A straight band counts as its length over its width in squares, and a band through a corner cell as its area over its width squared.
+
+.. list-table:: Rail bands and resistance
+   :header-rows: 1
+   :widths: 10 42 16 16 16
+
+   * - rail
+     - bands (um from the die-side edge)
+     - per mm of edge, target at 27 C (mOhm)
+     - per mm of edge, maximum at 125 C (mOhm)
+     - per corner, target at 27 C / maximum at 125 C (mOhm)
+   * - IOVDD
+     - 66 to 91.5 and 93.5 to 119 (TopMetal2: 67.5 to 90 and 95 to 117.5)
+     - 115.4
+     - 194.2
+     - 17.7 / 29.8
+   * - IOVSS
+     - 7 to 32.5, 34.5 to 60 and 126 to 134 (TopMetal2: 8.5 to 31, 36 to 58.5 and 127.5 to 132.5)
+     - 101.7
+     - 170.8
+     - 21.8 / 36.5
+
+The sheet resistances are those of the SG13G2 Process Specification Rev. 1.2, section 2.13 (Resistances, Line Width Deltas, Temperature Coefficients), measured at 27 C (section 1.2, Process Control).
+
+.. list-table:: Sheet resistance
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - layer
+     - target (mOhm/sq)
+     - maximum (mOhm/sq)
+     - temperature coefficient (ppm/K)
+   * - Metal3, Metal4, Metal5
+     - 88
+     - 103
+     - 3,500
+   * - TopMetal1
+     - 18
+     - 21
+     - 3,700
+   * - TopMetal2
+     - 11
+     - 14.5
+     - 3,800
+
+The farthest pad of an edge is the signal pad with the highest resistance to its nearest supply pad of that rail.
+The one-sided figure is the rail along the ring from that supply pad alone.
+The both-sided figure is the resistance seen at the pad with every supply pad of the rail held at its supply, which is how the ring feeds it.
+
+.. list-table:: Resistance from the supply pads to the farthest pads
+   :header-rows: 1
+   :widths: 8 8 17 11 18 12 12 14
+
+   * - edge
+     - rail
+     - farthest pad
+     - nearest supply pad
+     - path
+     - one side, target at 27 C (mOhm)
+     - one side, maximum at 125 C (mOhm)
+     - both sides, maximum at 125 C (mOhm)
+   * - west
+     - IOVDD
+     - 3 (``adc_a_data[0]``)
+     - 60
+     - 1,433 um and the northwest corner
+     - 191
+     - 319
+     - 164
+   * - west
+     - IOVSS
+     - 4 (``adc_a_data[1]``)
+     - 20
+     - 1,528 um and the southwest corner
+     - 189
+     - 315
+     - 161
+   * - east
+     - IOVDD
+     - 46 (``adc_b_data[4]``)
+     - 56
+     - 955 um and the northeast corner
+     - 135
+     - 226
+     - 115
+   * - east
+     - IOVSS
+     - 46 (``adc_b_data[4]``)
+     - 55
+     - 860 um and the northeast corner
+     - 116
+     - 193
+     - 98
+
+Currents and drops
+------------------
+
+The only drivers on the west and east edges are the convert clocks, ``adc_a_cnv`` on pad 1 and ``adc_b_cnv`` on pad 54, both ``sg13g2_IOPadOut16mA`` into 10 pF at 1.8 MHz.
+Their average current is the load's charge per cycle plus the Liberty's internal energy on IOVDD, and it is the same on both rails, because the load's charge comes from IOVDD on the rising edge and returns through IOVSS on the falling edge.
+Their peak is C dV/dt over the Liberty's 10 to 90% transition into 10 pF, which is 3.75 ns rising and 3.55 ns falling at the slow corner, 2.45 and 2.26 ns at the typical corner and 1.73 and 1.61 ns at the fast corner.
+The Liberty gives the input pads (``sg13g2_IOPadIn``) no leakage on IOVDD at any corner and no input current at the pad, and the kit's documents give none either, so the inputs add no static current.
+
+Drops take the maximum sheet resistance at the corner's temperature and the supply pads as ideal sources.
+They are the rails' share alone: bond wires, package inductance and decoupling are not included.
+
+.. list-table:: Currents and drops of the convert clock drivers (IOVDD / IOVSS)
+   :header-rows: 1
+   :widths: 16 10 10 12 13 12 14 13
+
+   * - driver
+     - corner
+     - average per rail (uA)
+     - peak (mA)
+     - resistance at the driver, both sides (mOhm)
+     - average drop (uV)
+     - peak drop at the driver (mV)
+     - peak drop at the farthest pad (mV)
+   * - ``adc_a_cnv`` (1)
+     - slow
+     - 61.0
+     - 6.40 / 6.77
+     - 161 / 159
+     - 9.8 / 9.7
+     - 1.03 / 1.07
+     - 0.93 / 0.93
+   * - ``adc_a_cnv`` (1)
+     - typical
+     - 67.6
+     - 10.79 / 11.66
+     - 117 / 116
+     - 7.9 / 7.8
+     - 1.27 / 1.35
+     - 1.14 / 1.17
+   * - ``adc_a_cnv`` (1)
+     - fast
+     - 74.4
+     - 16.64 / 17.85
+     - 89 / 88
+     - 6.6 / 6.5
+     - 1.48 / 1.57
+     - 1.33 / 1.36
+   * - ``adc_b_cnv`` (54)
+     - slow
+     - 61.0
+     - 6.40 / 6.77
+     - 57 / 46
+     - 3.5 / 2.8
+     - 0.37 / 0.31
+     - 0.22 / 0.18
+   * - ``adc_b_cnv`` (54)
+     - typical
+     - 67.6
+     - 10.79 / 11.66
+     - 42 / 33
+     - 2.8 / 2.3
+     - 0.45 / 0.39
+     - 0.27 / 0.23
+   * - ``adc_b_cnv`` (54)
+     - fast
+     - 74.4
+     - 16.64 / 17.85
+     - 32 / 25
+     - 2.4 / 1.9
+     - 0.52 / 0.45
+     - 0.31 / 0.27
+
+The farthest pads are those of the resistance table, 3 and 4 on the west edge and 46 on the east edge.
+
+Simultaneous switching
+----------------------
+
+Every output of the chip is an ``sg13g2_IOPadOut16mA``, whose Liberty drive is 16 mA, and the south edge has none.
+Both convert clocks come from one frame counter and change on the same rising ``clk`` edge.
+In mode func the scan outputs are held at 0, ``alarm`` and ``irq`` change on ``clk`` edges and ``spi_miso`` on rising ``spi_sclk`` edges.
+In mode shift every output is launched by the rising ``clk`` edge, so all nine can switch together.
+Each group below is taken as switching at once, and its drop is the highest on the ring with the maximum sheet resistance at the corner's temperature.
+
+.. list-table:: Outputs that switch together (IOVDD / IOVSS)
+   :header-rows: 1
+   :widths: 14 20 12 8 9 15 11 11
+
+   * - group
+     - outputs (pads)
+     - peak, C dV/dt at the fast corner (mA)
+     - peak at 16 mA each (mA)
+     - supply pads on the edge
+     - nearest supply pads along the ring
+     - drop, C dV/dt at the fast corner (mV)
+     - drop, 16 mA each at 125 C (mV)
+   * - west
+     - ``adc_a_cnv`` (1)
+     - 16.6 / 17.9
+     - 16
+     - 0 / 0
+     - IOVDD 60 and 19, IOVSS 59 and 20
+     - 1.48 / 1.57
+     - 2.57 / 2.54
+   * - east
+     - ``adc_b_cnv`` (54)
+     - 16.6 / 17.9
+     - 16
+     - 0 / 0
+     - IOVDD 56 and 35, IOVSS 55 and 36
+     - 0.52 / 0.45
+     - 0.91 / 0.73
+   * - north, mode shift
+     - ``scan_out[3:0]``, ``alarm``, ``irq``, ``spi_miso`` (63 to 69)
+     - 116.5 / 124.9
+     - 112
+     - 2 / 2
+     - IOVDD 60 and 19, IOVSS 59 and 20
+     - 5.80 / 6.61
+     - 10.08 / 10.70
+   * - north, mode func
+     - ``alarm``, ``irq``, ``spi_miso`` (67 to 69)
+     - 49.9 / 53.5
+     - 48
+     - 2 / 2
+     - IOVDD 60 and 19, IOVSS 59 and 20
+     - 3.21 / 3.50
+     - 5.58 / 5.67
+   * - whole die, mode shift
+     - all nine outputs
+     - 149.8 / 160.6
+     - 144
+     - 5 / 5
+     -
+     - 6.68 / 7.54
+     - 11.61 / 12.22
+
+The I/O supply pads of the north edge (55, 56, 59 and 60) stand east of the north outputs, so the rails carry most of the north group's current over 287 to 860 um of the north edge to IOVDD pad 60 and 382 to 955 um to IOVSS pad 59, and the rest comes round the northwest corner from pads 19 and 20.
+The I/O library's drive strength simulation (SimOutDriveStrength, tables Sink current and Source current) gives ``sg13g2_IOPadOut16mA`` 16.0 mA at the nominal corner and up to 25.5 mA sourced and 24.5 mA sunk at its fast corner.
+The drops scale with the current, so at those currents they are 1.6 times the 16 mA figures.
+
+Supply pad and clamp spacing in the kit
+---------------------------------------
+
+In the kit's netlist of the pad cells the clamp between IOVDD and IOVSS, an RC-triggered NMOS, is in each IOVDD pad cell (``sg13g2_IOPadIOVdd``), and every signal pad has diodes to IOVDD and IOVSS.
+A discharge on a west or east pad therefore reaches a clamp through the one-sided rail resistance of the table above.
+
+The kit's documents give no rule or guidance on the spacing, number or placement of I/O supply pads or ESD clamps along a pad ring, nor a limit on the rail resistance between a pad and its clamp.
+The SG13G2 Layout Rules Rev. 0.4, section 6.8 (ESD Protection Devices), only name the clamp devices and refer to separate ESD documents for the protection level, and those documents are not in the kit.
+Section 7.2 (Latch-up Guidelines) of the same rules asks for guard rings around output buffers and limits the distance to substrate and well ties, and says nothing about pads.
+The SG13G2 Process Specification Rev. 1.2 and the I/O library's README and simulation pages say nothing on either subject.
 
 Clocks
 ======
@@ -227,7 +492,7 @@ Port timing and board loads
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
 The constraints take each input as driven by an ``sg13g2_buf_4`` and load each output with 10 pF.
 Budgets count from the clock edge at its pin, so the clock tree inside the chip is part of each path.
-The budgets below are those of ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the board model and margins of ``constraints/environment.sdc``, and sign-off run r14 meets them in both modes at the three corners.
+The budgets below are those of ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the board model and margins of ``constraints/environment.sdc``, and sign-off run r22 meets them in both modes at the three corners.
 
 .. list-table:: Mode func (``test_mode`` = 0, ``scan_en`` = 0)
    :header-rows: 1
@@ -312,51 +577,274 @@ The budgets below are those of ``constraints/func.sdc`` and ``constraints/shift.
 The 10 pF board load lies within the delay tables of the output pads, but above the maximum capacitance and transition that their Liberty states (0.7 to 2.6 pF, 1.2 ns).
 Sign-off takes the delays from the tables and waives those two limits on the nine output pads.
 
-Test mode and scan
-==================
+Scan test
+=========
 
-``test_mode`` (pad 29) must be tied low in operation and is set to 1 for scan only.
-With ``test_mode`` = 1 every register runs from ``clk``, the reset synchronizers are bypassed, the ``spi_cs_n`` set of the SPI start flag is held inactive and the clock gates are held open.
-``scan_en`` (pad 30) selects shift when high and capture when low.
-Each chain end reaches its ``scan_out`` pad through an AND gate with ``test_mode``, so the scan outputs stay at 0 in operation.
+Every flip-flop of Taranto-OCM is a scan flip-flop (``sg13g2_sdfrbpq_1`` or ``_2``) on one of four chains, 8,144 in all.
+``test_mode`` puts every register on ``clk``, bypasses the reset synchronizers and opens the clock gates, and ``scan_en`` then selects between shift and capture.
+The figures below are those of run r22, traced from its routed netlist.
 
-Every flip-flop is a scan flip-flop on one of four chains, 8,144 in all.
-The chains shift at 25 MHz with the tester budgets of mode shift.
+Shift and capture
+-----------------
 
-.. list-table:: Scan chains
+.. list-table:: Test pins
    :header-rows: 1
-   :widths: 10 22 22 22 24
+   :widths: 20 10 20 20 30
 
-   * - chain
-     - input (pad)
-     - output (pad)
-     - flip-flops
-     - shift cycles
-   * - 0
-     - ``scan_in[0]`` (34)
-     - ``scan_out[0]`` (63)
-     - 2,036
-     - 2,036
-   * - 1
-     - ``scan_in[1]`` (33)
-     - ``scan_out[1]`` (64)
-     - 2,036
-     - 2,036
-   * - 2
-     - ``scan_in[2]`` (32)
-     - ``scan_out[2]`` (65)
-     - 2,036
-     - 2,036
-   * - 3
-     - ``scan_in[3]`` (31)
-     - ``scan_out[3]`` (66)
-     - 2,036
-     - 2,035
+   * - pin
+     - pad
+     - shift
+     - capture
+     - notes
+   * - ``test_mode``
+     - 29
+     - 1
+     - 1
+     - 0 in operation
+   * - ``scan_en``
+     - 30
+     - 1
+     - 0
+     - reaches every scan enable through a tree of 1,752 buffers
+   * - ``rst_n``
+     - 28
+     - 1
+     - 1
+     - 0 clears the 5,029 flops that have a reset, the other 3,115 have none
+   * - ``clk``
+     - 27
+     - pulsed
+     - pulsed
+     - 25 MHz, a 40 ns period
+   * - ``scan_in[3:0]``
+     - 31 to 34
+     - chain data
+     -
+     -
+   * - ``scan_out[3:0]``
+     - 63 to 66
+     - chain data
+     -
+     - 0 while ``test_mode`` is 0
 
-Chain 3 ends on the SPI start flag (``u_core.u_host_interface.u_spi_slave.start_done``), which is clocked on the falling edge.
-It passes its bit on within the cycle it takes it, so chain 3 shifts one cycle fewer than it holds flip-flops.
-The chain record, written when the chains are stitched (``6_scan_chains.tsv`` in the layout build folder), lists each chain from its input to its output with the clock edge of each flip-flop.
-No chain ends on the first stage of a synchronizer.
+The shift clock is ``clk`` at 25 MHz, the period of mode shift.
+Its rising edge shifts every chain. As the budgets of mode shift require, the tester changes the inputs 0 to 10 ns after that edge and strobes the outputs within the last 10 ns before the next one.
+With ``test_mode`` = 1 all 8,144 flops are clocked from ``clk``, 8,143 on its rising edge and the SPI start flag on its falling edge.
+The test enable of all 12 clock gates comes from one gate (``_28819_``, ``sg13g2_nand2b_2``) and is 1 whenever ``test_mode`` or ``scan_en`` is 1, so the gates stay open in shift and in capture.
+
+Chains
+------
+
+Each chain runs from its ``scan_in`` pad through the chain's flops to an ``sg13g2_and2_1`` with ``test_mode``, which drives its ``scan_out`` pad.
+No chain has an inverting element between its scan input and its scan output.
+Chain 3 ends on the SPI start flag (``u_core.u_host_interface.u_spi_slave.start_done``), which takes its predecessor's bit on the falling edge and passes it on within the same cycle, so the chain shifts one cycle fewer than it holds flops.
+
+.. list-table:: Chain 0
+   :widths: 30 70
+
+   * - scan input
+     - ``scan_in[0]``, pad 34
+   * - scan output
+     - ``scan_out[0]``, pad 63
+   * - length
+     - 2,036 flops, 2,036 shift cycles
+   * - first flop
+     - ``u_core.u_lane_b.word_q[7][3]$_DFF_PP0_``
+   * - last flop
+     - ``u_core.u_id_decoder.sram_wdata[9]$_DFFE_PP0P_``
+   * - output gate
+     - ``scan_out_gate_0`` (``sg13g2_and2_1``)
+   * - inversions
+     - 0
+
+.. list-table:: Chain 1
+   :widths: 30 70
+
+   * - scan input
+     - ``scan_in[1]``, pad 33
+   * - scan output
+     - ``scan_out[1]``, pad 64
+   * - length
+     - 2,036 flops, 2,036 shift cycles
+   * - first flop
+     - ``u_core.u_lane_b.word_q[7][30]$_DFF_PP0_``
+   * - last flop
+     - ``u_core.u_lane_a.stop_q[7]$_DFF_PP0_``
+   * - output gate
+     - ``scan_out_gate_1`` (``sg13g2_and2_1``)
+   * - inversions
+     - 0
+
+.. list-table:: Chain 2
+   :widths: 30 70
+
+   * - scan input
+     - ``scan_in[2]``, pad 32
+   * - scan output
+     - ``scan_out[2]``, pad 65
+   * - length
+     - 2,036 flops, 2,036 shift cycles
+   * - first flop
+     - ``u_core.u_lane_a.word_q[10][19]$_DFF_PP0_``
+   * - last flop
+     - ``u_core.u_lane_a.sweep_index[7]$_DFFE_PP0P_``
+   * - output gate
+     - ``scan_out_gate_2`` (``sg13g2_and2_1``)
+   * - inversions
+     - 0
+
+.. list-table:: Chain 3
+   :widths: 30 70
+
+   * - scan input
+     - ``scan_in[3]``, pad 31
+   * - scan output
+     - ``scan_out[3]``, pad 66
+   * - length
+     - 2,036 flops, 2,035 shift cycles
+   * - first flop
+     - ``u_core.u_lane_a.read_data[15]$_DFF_PP0_``
+   * - last flop
+     - ``u_core.u_host_interface.u_spi_slave.start_done$_DFF_NN0_``, on the falling edge
+   * - output gate
+     - ``scan_out_gate_3`` (``sg13g2_and2_1``)
+   * - inversions
+     - 0
+
+``make views`` writes the chain description, ``taranto_ocm_scan_chains.txt``, beside the other views.
+It gives the settings above and, for each chain, its pins, pads, gate and every flop in order from the scan input, with its cell and clock edge.
+The description is traced from the hand-off netlist itself, from each ``scan_in`` pin through its pad cell and each flop's scan data input and output to the gate and the ``scan_out`` pin.
+The trace must agree flop by flop and edge by edge with the chain record written when the chains were stitched, or no file is written.
+
+Flush test
+----------
+
+``taranto_ocm_flush.stil`` (IEEE 1450-1999) is the chain integrity test.
+It shifts a repeating 0011 through all four chains at once.
+
+.. list-table:: Tester cycle
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - event
+     - time (ns)
+     - waveform
+   * - ``clk`` rises
+     - 0
+     - ``P``, and ``0`` holds it low
+   * - inputs change
+     - 5
+     - ``0`` and ``1``
+   * - ``clk`` falls
+     - 20
+     - ``P``
+   * - outputs strobed
+     - 35
+     - ``L``, ``H``, or ``X`` for no compare
+
+Cycle 0 sets ``test_mode``, ``scan_en``, ``rst_n`` and ``spi_cs_n`` to 1 and every other input to 0, with ``clk`` low, and gives the first pattern bit.
+Cycles 1 to 4,072 pulse ``clk`` and carry the pattern on to every scan input, twice the longest chain.
+``scan_out[n]`` in cycle k shows the bit driven on ``scan_in[n]`` in cycle k - s, where s is the chain's shift count, and is expected as ``X`` while the chain fills.
+The file holds 4,073 cycles and 8,149 compared bits, from cycle 2,036 on for chains 0 to 2 and from cycle 2,035 for chain 3.
+The flops start in an unknown state, because the test applies no reset.
+
+``make check-scan-stil`` writes the three files again from the routed netlist (``SCAN_NETLIST``, by default the final one) and the chain record (``SCAN_CHAINS``), and applies the STIL file at the chip pins of that netlist in the simulator.
+A reader turns the file's vectors and waveforms into cycles for the testbench, and stops on any construct that it does not read, so that what is simulated is what is handed over.
+The testbench compares every strobed bit in its cycle and passes only when all agree and their number is the one that the file holds.
+It takes about 15 s, and run r22 gives::
+
+   STIL FLUSH PASS: 8149 strobed bits in 4073 cycles of 40.0 ns agree, as many as the file holds
+
+``make check-scan-stil-bad`` turns over the expected bit of ``scan_out[2]`` in cycle 3,001, which must fail at that bit alone, and trades two flops between chains 0 and 2 in a copy of the chain record, which the trace must reject by name::
+
+   MISMATCH cycle 3001 pin scan_out[2]: expected H, seen 0
+   STIL FLUSH FAIL: 1 of 8149 strobed bits differ, 8149 compared where the file holds 8149
+   chain 0 position 700: the record lists u_core.u_acquisition.first_seed[3]$_DFFE_PP0P_, the netlist traces u_core.u_front_end_b.tone_offset_sampled[8]$_DFFE_PP0P_
+   chain 2 position 1300: the record lists u_core.u_front_end_b.tone_offset_sampled[8]$_DFFE_PP0P_, the netlist traces u_core.u_acquisition.first_seed[3]$_DFFE_PP0P_
+
+ATPG starting figures
+---------------------
+
+No ATPG patterns exist, because no ATPG tool is installed.
+The figures below, written to ``taranto_ocm_atpg_start.txt`` with the views, are counted from the routed netlist of run r22 for the tool that will make them.
+
+.. list-table:: Run r22
+   :header-rows: 1
+   :widths: 70 30
+
+   * - figure
+     - value
+   * - flip-flops
+     - 8,144
+   * - on the four chains
+     - 8,144
+   * - not on a chain
+     - 0
+   * - on the falling edge of ``clk`` in test mode
+     - 1
+   * - reset by ``rst_n`` in test mode
+     - 5,029
+   * - without reset
+     - 3,115
+   * - latches
+     - 0
+   * - clock gates, all open in test mode
+     - 12
+   * - flops behind a clock gate
+     - 3,847
+   * - flops behind a clock multiplexer
+     - 125
+   * - flops whose D input cone reaches an SRAM output
+     - 288
+   * - SRAM input nets that are not constant
+     - 375
+   * - logic cells seen only by SRAM inputs
+     - 892 of 37,498
+
+The SRAM outputs are not controlled in capture, so the 288 flops that load an SRAM output capture an unknown value.
+Each of them takes the output straight from the SRAM pin with no gate between, and no SRAM output reaches any other flop, pin or gate.
+These are the same 288 flops that the capture simulation of run r22 (``make check-scan-capture``) leaves unknown.
+
+.. list-table:: SRAM outputs in capture
+   :header-rows: 1
+   :widths: 34 34 16 16
+
+   * - SRAM
+     - cell
+     - outputs used
+     - flops
+   * - ``u_core.u_context_a0.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 32 of 64
+     - 32
+   * - ``u_core.u_context_a1.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 32 of 64
+     - 32
+   * - ``u_core.u_context_b0.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 32 of 64
+     - 32
+   * - ``u_core.u_context_b1.u_macro``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 32 of 64
+     - 32
+   * - ``u_core.u_results.u_macro``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 32 of 32
+     - 32
+   * - ``u_core.u_snapshot_a.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 64 of 64
+     - 64
+   * - ``u_core.u_snapshot_b.u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 64 of 64
+     - 64
+
+There is no SRAM bypass.
+No gate after an SRAM output is steered by ``test_mode`` in the netlist. In the RTL ``test_mode`` is read only by the clock multiplexers, the reset synchronizers, the clock gates' test enable and the SPI start flag, and no SRAM wrapper has a test input.
+The 892 logic cells that drive only SRAM addresses, data and controls are therefore not observed in capture, and their faults count against the coverage.
 
 Kept-out corner
 ===============
@@ -387,13 +875,34 @@ Hand-off views
    * - netlist
      - Verilog without physical cells, and with them (fillers, pad fillers and corners)
    * - SPEF
-     - parasitics at each corner
+     - parasitics at each corner, at the RC that sign-off times that corner with
    * - SDC
      - constraints of mode func and mode shift
+   * - scan
+     - chain description, flush test in STIL and the ATPG starting figures (Scan test)
 
 ``make views`` writes them into ``build/views`` (``VIEWS_DIR``), from the final database (``VIEWS_DATABASE``, by default ``build/flow/final/taranto_ocm.odb``) and the GDS beside it, and fails if any view is missing or empty, if the GDS has no seal ring, or if the die outline differs between the layout's DEF, the abstract, the GDS, sign-off's report and the pad table.
 Each corner's Liberty model is written in a session that loads only that corner's libraries and extraction, and covers mode func.
-The platform's extraction rules hold one nominal model, so the three SPEF files are the same extraction, and sign-off's own parasitics, nominal capacitance times 1.12 at the slow corner and 0.88 at the fast one, stay in its run folder.
+
+Parasitics
+----------
+
+Each SPEF is one extraction of the routed wires with the kit's OpenRCX rules, the same rules that sign-off extracts with.
+Sign-off times the slow corner at maximum RC and the fast corner at minimum RC, which it takes as the nominal extraction with every capacitance scaled by 1.12 and 0.88 and the resistance unchanged.
+The views do the same in the extraction itself: each corner's session extracts with a copy of the rules whose coupling and ground capacitance columns are scaled by the corner's factor, so the slow file holds 1.12 times the nominal capacitance and the fast file 0.88 times.
+The cut layers take the technology LEF's resistances (20 ohm a cut from Via1 to Via4), as in sign-off.
+
+Only nets with routed wire are written.
+The 50 port nets have none: each joins its port, its pad cell's pad pin and its bond pad by the overlap of their pin shapes, and the pad cell's Liberty holds the capacitance of the pad (0.19 to 0.24 pF on an input pad).
+Sign-off's extraction writes no parasitics for them either, so a timer takes the pin capacitance and the board load of the constraints on those nets (0.244 pF on each input's net and 10 pF on each output's at the slow corner, in both).
+The bond pad's own plate, a 70 um square stack from Metal1 to TopMetal2, is counted by neither, since the kit gives it no model.
+The 136 nets with one pin have no wire and are left out as well.
+
+``make views`` then times the chip on the views alone, in a session for each corner that reads that corner's Liberty files, ``taranto_ocm_logic.v``, the corner's SPEF and each mode's SDC, and fails where a worst setup or hold slack of either mode at any corner differs from sign-off's figure by more than 2% of the mode's period (0.174 ns in func, 0.8 ns in shift).
+Sign-off's figures are read from its report of the same layout, which must list the DEF with the same checksum.
+On the layout of run r22 the twelve slacks agree within 0.059 ns (func setup at the slow corner, where the views read 0.689 ns and sign-off 0.748 ns), run r23.
+``make views-bad`` shows the check failing on release 1.1's extraction at the slow corner (func setup 0.499 ns against 0.748 ns) and on a sign-off report that lists another DEF.
+The nominal SPEF at the slow corner is not a bad input for it: its func setup of 0.787 ns lies 0.039 ns from sign-off's, inside the 2%.
 
 .. list-table:: Files
    :header-rows: 1
@@ -411,10 +920,16 @@ The platform's extraction rules hold one nominal model, so the three SPEF files 
      - the routed netlist with every cell
    * - ``taranto_ocm_logic.v``
      - the same without fill, decap, antenna diodes, pad fillers, corners and bond pads
-   * - ``taranto_ocm_slow_1p08V_125C.spef`` and the typical and fast files
-     - extracted parasitics
+   * - ``taranto_ocm_slow_1p08V_125C.spef``, ``taranto_ocm_typ_1p20V_25C.spef``, ``taranto_ocm_fast_1p32V_m40C.spef``
+     - extracted parasitics at maximum, nominal and minimum RC
    * - ``taranto_ocm_func.sdc``, ``taranto_ocm_shift.sdc``
      - each mode's constraints as sign-off reads them, with ``environment.sdc`` in place of its ``source`` line and every clock propagated
+   * - ``taranto_ocm_scan_chains.txt``
+     - the chain description, every flop in order
+   * - ``taranto_ocm_flush.stil``
+     - the chain flush test (IEEE 1450-1999)
+   * - ``taranto_ocm_atpg_start.txt``
+     - the figures of ATPG starting figures, counted from the routed netlist
 
 The chain record is ``build/flow/6_scan_chains.tsv``.
 
@@ -423,6 +938,6 @@ Not signed off
 
 The items below are known to be open at hand-off.
 
-* Scan test patterns. No ATPG patterns exist. Shift through each chain and one capture cycle of four pseudo-random patterns are simulated on the routed netlist (``make check-scan-shift``, ``make check-scan-capture``), with the 288 flops fed by the SRAMs left unknown.
-* The I/O supply of the west and east edges, which reaches them through the ring rails alone, is not analysed for simultaneous switching or ESD.
-* The SPEF views come from the platform's extraction, which counts the pin shapes of each port's pad cell and bond pad as wire: about 1.6 pF on each of the 50 port nets, where sign-off's extraction gives 0.24 pF on ``rst_n``. Timing on them reads misses on the paths from and to the ports that sign-off does not see (``runs/r16_bond_pads.rst``).
+* Scan test patterns. No ATPG patterns exist, because no ATPG tool is installed. The flush test and shift through each chain, and one capture cycle of four pseudo-random patterns, are simulated on the routed netlist (``make check-scan-stil``, ``make check-scan-shift``, ``make check-scan-capture``), with the 288 flops fed by the SRAMs left unknown.
+* The I/O supply of the west and east edges is analysed above for rail resistance, drop and simultaneous switching, but the kit states no rule for the spacing of I/O supply pads or clamps, so whether it suffices for ESD is for the package team to decide.
+* The bond pads' own capacitance is counted by neither the views' extraction nor sign-off's (Parasitics).

@@ -21,3 +21,4 @@ r19,ed29c61,routed (record run on the figure checks),12,47196,882535,60.7,0.748,
 r20,912bd2d,release run (stopped during sign-off; checks reading netlists lacked bond pad views),12,,,,,,,1,,r16_bond_pads.rst
 r21,117ed1a,release run from a clean checkout (sign-off PASS; stopped at the size check),12,47196,882535,60.7,0.748,0.0,0.112,1,0,r16_bond_pads.rst
 r22,d09621d,release run from a clean checkout (make signoff),12,47196,882535,60.7,0.748,0.0,0.112,1,0,r16_bond_pads.rst
+r23,c6accf9,final stage and views re-extracted on the layout of r22 (flow figures),12,47196,882535,60.7,0.689,0.0,0.111,,,r23_extraction.rst
