@@ -2,6 +2,75 @@
 Release notes
 =============
 
+Release 1.2
+===========
+
+Release 1.2 keeps the layout, the RTL, the pad ring and the limits of release 1.1 and makes what is handed
+over with it agree with sign-off.
+``make signoff`` from a clean checkout of commit ``1e7e9d3`` (run r24, 37 minutes on 8 threads)
+ended with SIGNOFF PASS: 30 checks passed, frozen, rebuilt, levels and faults not applicable, nothing
+pending, and the record compared.
+Its layout equals r22's: the final DEF has the same checksum (``6c03ee4d…``), so every figure of release 1.1
+holds and the targets table names r22.
+
+Changes
+-------
+
+* Parasitics. The flow's extraction priced the pin shapes of each port net (port, pad cell pin and bond pad,
+  which meet by overlap) as 1.62 pF of wire, kept the platform's thousandfold lower cut resistances and
+  gave every corner the nominal extraction. It now writes only nets with routed wire, as sign-off's
+  extraction does, takes the technology LEF's cut resistances, and extracts each corner with the
+  capacitance of the RC that sign-off times it with (1.12 and 0.88 times nominal at the slow and fast
+  corners). The flow's final report went from -1.315 to +0.689 ns of func setup at the slow corner
+  (sign-off +0.748) and its mean clock arrival from 3.95 to 2.20 ns; the bus plan is timed at maximum RC
+  (run record ``runs/r23_extraction.rst``).
+* Views timing. ``make views`` times the views on their own Liberty, netlist, SPEF and SDC at the three
+  corners in both modes and fails where a worst slack differs from sign-off's for the same DEF by more than
+  2% of the mode's period; the twelve slacks agree within 0.059 ns.
+* Scan hand-off. The views hold a chain description traced from the routed netlist and checked against the
+  chain record, a 0011 flush test of the four chains in STIL at 25 MHz, which ``make check-scan-stil``
+  applies at the pins of the routed netlist (8,149 strobed bits agree), and the figures an ATPG run starts
+  from.
+* I/O supply. ``make io-supply`` gives the rail resistance from the I/O supply pads to the farthest west
+  and east pads, the convert clocks' currents and drops and the outputs that switch together on each edge
+  (``doc/integration.rst``).
+* Verification. The bench run spi_test_mode reads ID over SPI with ``clk`` as the shift clock in test mode
+  and catches the mutant with ``u_spi_mux``'s test clock inverted, which had survived.
+
+Every own check that ``make signoff`` runs after the sign-off passed, with each bad case failing as
+required: the four-state, size, IR, scan shift, scan capture and STIL flush checks, the replay latency on
+the RTL and the routed netlist, the bus plan, the chains, the pad table, the I/O supply analysis, the views
+with one die outline in 5 sources, the views' timing (12 slacks within 2% of sign-off's) and the layout
+picture. The excerpts ``runs/excerpts/r24_release_verdicts.txt`` and ``r24_release_own_checks.txt`` hold
+their lines; the FAIL lines in the second are the bad cases.
+The mutant check caught 29 of 30 mutants over all modules and 17 of 20 in control logic (r22: 28 of 30 and
+17 of 20), the spi_test_mode run catching the test clock mutant. Every other figure of sign-off equals
+r22's.
+
+Listed misses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - scan test patterns
+     - No ATPG patterns, because no ATPG tool is installed. The flush test, shift and one capture cycle are simulated on the routed netlist.
+   * - I/O supply pad and clamp spacing
+     - The kit's documents give no rule; the rails, drops and simultaneous switching are analysed for the package team.
+   * - bond pad capacitance
+     - Counted by neither the flow's extraction nor sign-off's; the kit has no model.
+   * - the kit's extra DRC rules and antenna deck
+     - Not part of the sign-off run; run once on release 1.1's GDS, which release 1.2 keeps.
+
+Release 1.1 from its commit
+---------------------------
+
+Release 1.1 is rebuilt by ``make signoff`` in a clean checkout of ``d09621d``; the limits have not changed
+since, so its lock check passes as in r22.
+
 Release 1.1
 ===========
 

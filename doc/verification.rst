@@ -247,6 +247,7 @@ The run then fails in the simulator and under Verilator with ten lines such as
 
 and it passes on the RTL.
 The sign-off mutant check on this bench (``build/so_mutants``) draws the same mutants, names spi_test_mode as the run that catches this one, and catches 29 of 30 over all modules and 17 of 20 in control logic, with 2 more proved equivalent.
+The release run r24 caught the same 29 of 30 and 17 of 20.
 
 .. list-table:: Remaining survivors
    :header-rows: 1

@@ -161,3 +161,10 @@ Not checked
   check cannot tell that mistake apart; its bad case uses release 1.1's extraction instead.
 * The flow's extractor and sign-off's differ by about 3% on a median net with the same rules; the difference is
   the tools', and it moves slow setup by 0.06 ns.
+
+Release run
+-----------
+
+Run r24, ``make signoff`` from a clean checkout of ``1e7e9d3``, rebuilt the same layout (final DEF checksum
+``6c03ee4d…``) and ended with SIGNOFF PASS; its views timing check passed with the table above and its bad
+cases failed as required (``runs/excerpts/r24_release_own_checks.txt``).

@@ -22,3 +22,4 @@ r20,912bd2d,release run (stopped during sign-off; checks reading netlists lacked
 r21,117ed1a,release run from a clean checkout (sign-off PASS; stopped at the size check),12,47196,882535,60.7,0.748,0.0,0.112,1,0,r16_bond_pads.rst
 r22,d09621d,release run from a clean checkout (make signoff),12,47196,882535,60.7,0.748,0.0,0.112,1,0,r16_bond_pads.rst
 r23,c6accf9,final stage and views re-extracted on the layout of r22 (flow figures),12,47196,882535,60.7,0.689,0.0,0.111,,,r23_extraction.rst
+r24,1e7e9d3,release run from a clean checkout (make signoff; layout equal to r22),12,47196,882535,60.7,0.748,0.0,0.112,1,0,r23_extraction.rst
