@@ -776,7 +776,182 @@ Mode ``shift`` holds ``test_mode`` = 1 and leaves ``scan_en`` free, with no asyn
 Shift paths and capture paths, the former crossings included, are therefore timed for setup and hold on ``clk`` at 40 ns.
 
 Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1`` with SCE driven by ``scan_en | test_mode``.
-They gate the correlator bank, the DSP registers of each front end and the loop unit.
+They are listed under Clock gating.
+
+Clock gating
+============
+
+The workload run of release 1.2 (50.41 mW at the typical corner) spends 28.7 mW in the 8,144 flip-flops and 11.1 mW in the clock tree, against about 4 mW in the data logic.
+A flip-flop on the free-running clock takes 4.5 to 5.6 uW whether its data changes or not, and one behind a closed gate 0.3 to 0.6 uW.
+Every register bank that holds its value for most cycles in normal operation is therefore clocked through a gate of its own, whose enable is the bank's load condition.
+The gates below are added to the 12 of release 1.2 (correlator bank, each front end's DSP registers, the loop unit's pipeline and its lanes).
+Load share is the bank's flip-flop power on that run, and changes is the highest rate of change of any of its bits, per ``clk`` cycle.
+
+.. list-table:: Gated banks
+   :header-rows: 1
+   :widths: 24 30 8 9 9 20
+
+   * - gate
+     - registers
+     - flops
+     - mW
+     - changes
+     - enable
+   * - ``u_register_file.u_tone_word_a_gate``, ``_b_gate``
+     - ``tone_word_a``, ``tone_word_b``
+     - 2 x 32
+     - 0.316
+     - 0
+     - write of TONE_WORD_A or _B
+   * - ``u_register_file.u_loop_gains_gate``
+     - ``loop_gains``
+     - 14
+     - 0.069
+     - 0
+     - write of LOOP_GAINS
+   * - ``u_register_file.u_start_a_gate``, ``_b_gate``
+     - ``start_channel_x``, ``start_seed_x``, ``start_epoch_x``
+     - 2 x 27
+     - 0.266
+     - 0
+     - write of CHAN_START_x with no start pending on that lane
+   * - ``u_register_file.u_search_gate``
+     - ``search_seed``, ``search_count``, ``search_port``, ``search_capture``
+     - 20
+     - 0.089
+     - 0
+     - write of SEARCH while the search is idle
+   * - ``u_register_file.u_settings_gate``
+     - ``control``, ``fe_shift``, ``irq_enable``, ``stop_channel``
+     - 22
+     - 0.106
+     - 0
+     - any register write (each register keeps its own select)
+   * - ``u_register_file.u_request_gate``
+     - ``request_write``, ``request_address``, ``request_data``
+     - 48
+     - 0.189
+     - 0.28%
+     - idle with a read or write toggle pending
+   * - ``u_register_file.u_read_data_gate``
+     - ``read_data``
+     - 32
+     - 0.150
+     - 0.02%
+     - the cycle in which a read completes
+   * - ``u_snapshot_port_a.u_read_gate``, ``b``
+     - ``read_word``, ``station_word``
+     - 2 x 128
+     - 1.358
+     - 0, 18%
+     - an access of the macro in either of the two cycles before
+   * - ``u_acquisition.u_write_data_gate``
+     - ``write_data``
+     - 64
+     - 0.279
+     - 0.07%
+     - host write or captured sample
+   * - ``u_acquisition.u_host_gate``
+     - ``host_port``, ``host_address``, ``host_half``, ``host_we``, ``host_data``
+     - 44
+     - 0.193
+     - 0.13%
+     - start of a host window access
+   * - ``u_acquisition.u_host_read_gate``
+     - ``snap_rdata``
+     - 32
+     - 0.158
+     - 0
+     - the cycle in which ``snap_done`` is set
+   * - ``u_acquisition.u_capture_gate``
+     - ``sample_value``, ``sample_number``, ``capture_count``, ``snap_index``, ``snap_index_a``, ``snap_index_b``, ``snap_port``
+     - 72
+     - 0.322
+     - 0.39%
+     - capture busy, sample strobe or search accepted
+   * - ``u_peak_detector.u_pipeline_gate``
+     - ``plus_*1``, ``minus_*1``, ``amplitude_*2``, ``score3``, ``hypothesis3``, ``best_score``, ``best_hypothesis``
+     - 185
+     - 0.883
+     - 0.75%
+     - an entry in any of the four stages
+   * - ``u_peak_detector.u_result_gate``
+     - ``result0_*``, ``result1_*``, ``result_seed``, ``result_slot``
+     - 117
+     - 0.538
+     - 0
+     - search start, code done or a result read
+   * - ``u_code_window.u_prepare_gate``
+     - ``start_g1``, ``start_g2``, ``start_parity``, ``code_seed``, ``prepare_pass``, ``advance_left``, ``filling``, ``fill_*``
+     - 85
+     - 0.374
+     - 0.50%
+     - search start, pass start, code advance or fill
+   * - ``u_acquisition.u_dump_gate``
+     - every correlator's ``dump_out``
+     - 912
+     - 1.530
+     - 0.42%
+     - dump load or drain
+   * - ``u_correlator.u_wrap_gate``, one per correlator
+     - ``before_wrap_i``, ``before_wrap_q``
+     - 12 x 38
+     - 0.663
+     - 0.04%
+     - a valid word that holds the code wrap
+   * - ``u_lane_x.u_start_gate``
+     - ``start_channel_q``, ``start_seed_q``, ``start_epoch_q``
+     - 2 x 27
+     - 0.266
+     - 0
+     - start request accepted
+   * - ``u_lane_x.u_sweep_gate``
+     - ``sweep_i``, ``sweep_q``, ``sweep_index``, ``sample_index``, ``accumulate_i``, ``accumulate_q``
+     - 2 x 54
+     - 0.409
+     - 0.39%
+     - baseband sample or the sweep's accumulate point
+   * - ``u_lane_x.u_window_gate``
+     - ``window_address``, ``window_data``, ``window_half``, ``window_write``
+     - 2 x 42
+     - 0.358
+     - 0.06%
+     - host window start
+   * - ``u_id_decoder.u_read_gate``
+     - ``read_data``
+     - 32
+     - 0.159
+     - 0.02%
+     - results read in its data cycle
+   * - ``u_id_decoder.u_write_data_gate``
+     - ``sram_wdata``
+     - 32
+     - 0.158
+     - 0.02%
+     - decoder write of an ID or status word
+   * - ``u_front_end_x.u_entry_gate``
+     - ``entry_0``, ``entry_1``, ``bb_i``, ``bb_q``
+     - 2 x 48
+     - 0.363
+     - 0.18%
+     - store into the elastic buffer or its read point
+
+Together these banks hold 2,883 flip-flops and took 9.2 mW.
+With a gated flip-flop at about 0.5 uW and a quarter of the leaf buffers behind the new gates, the chip is expected near 42 mW on the same workload.
+The dump chain and the wrap registers were already behind the correlator bank gate, which is open for the whole replay, so their gates take the clock from ``clk`` with an enable that implies the bank's.
+The lanes' context pipeline (``word_q``, 1,664 flip-flops, 9.5 mW) is left on the free-running clock, because a lane visits one context in every cycle while it runs.
+Single flags, pulses, synchronizers, the read acknowledge and the small state registers stay ungated.
+
+A gate's enable is a register output or a shallow function of registers of the ``clk`` domain.
+The gate's latch is transparent while ``clk`` is low, so the enable must settle before the rising edge at the gate's clock pin, which arrives earlier than the edge at the bank by the delay of the tree below the gate (about 0.5 ns).
+A register whose load condition also selects between several values keeps that select as a multiplexer behind the gate.
+A register that used to load every cycle (the snapshot read words, the peak detector's pipeline, the decoder's read data) is loaded only when its consumer will read it, and its value at other times is free.
+Each gate's SCE is ``test_enable`` (``scan_en | test_mode``), so every gated register shifts and captures on every ``clk`` edge in test mode, as behind the existing gates.
+Gated registers keep their asynchronous reset, so a reset clears them with the gate closed, and no enable is true in the first cycle after a reset.
+
+The clock tree is built with each gate as a sink of the top tree, placed by the placer beside the bank that it drives, and with a subtree of its own below it.
+The tree builder balances the gated subtrees against the free-running leaves.
+Leaves drive at most eight clock pins, the library's fanout limit.
 
 Resets
 ======
