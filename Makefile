@@ -39,7 +39,7 @@ global-place: $(FLOW_DIR)/4_global_place.odb
 place: $(FLOW_DIR)/5_detail_place.odb timing
 
 $(FLOW_DIR)/1_floorplan.odb: $(NETLIST) $(LIBRARIES) $(CONSTRAINTS) flow/floorplan.tcl flow/settings.tcl \
-		flow/outline.tcl flow/pads.tcl flow/macros.tcl flow/keepout.tcl
+		flow/outline.tcl flow/pads.tcl flow/macros.tcl flow/keepout.tcl flow/ties.tcl
 	mkdir -p $(FLOW_DIR)
 	NETLIST=$(NETLIST) $(LAYOUT_STRICT) flow/floorplan.tcl > $(FLOW_DIR)/1_floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/1_floorplan.log; false)
 
@@ -437,8 +437,9 @@ check-scan-stil: $(SCAN_STIL_FILES)
 	grep "^MISMATCH\|^STIL FLUSH" $(SCAN_STIL)/flush.log
 	grep -q "^STIL FLUSH PASS" $(SCAN_STIL)/flush.log
 
-# The flush test with the expected bit of scan_out[2] in cycle 3001 turned over must fail at that bit alone, and a
-# chain record with two flops traded between chains 0 and 2 must stop the generator, which names both places.
+# The flush test with the expected bit of scan_out[2] in cycle 3001 turned over must fail at that bit alone, a
+# chain record with two flops traded between chains 0 and 2 must stop the generator, which names both places, and
+# a chain length in ScanStructures that the vectors do not bear out must stop the reader.
 SCAN_STIL_BAD = $(SCAN_STIL)/bad
 
 check-scan-stil-bad: $(SCAN_STIL_FILES) tests/flip_stil.py tests/swap_flops.py tests/cases/scan_capture_swap.txt
@@ -461,6 +462,13 @@ check-scan-stil-bad: $(SCAN_STIL_FILES) tests/flip_stil.py tests/swap_flops.py t
 	grep -q "chain 0 position 700: the record lists .*, the netlist traces " $(SCAN_STIL_BAD)/swap.log
 	grep -q "chain 2 position 1300: the record lists .*, the netlist traces " $(SCAN_STIL_BAD)/swap.log
 	grep -q "^FAIL scan hand-off: 2 differences" $(SCAN_STIL_BAD)/swap.log
+	sed '/ScanChain "chain2"/,/}/ s/ScanLength [0-9]*;/ScanLength 2000;/' $(SCAN_STIL_BAD)/taranto_ocm_flush.stil \
+		> $(SCAN_STIL_BAD)/short_chain.stil
+	! python3 scripts/stil_vectors.py $(SCAN_STIL_BAD)/short_chain.stil $(SCAN_STIL_BAD)/short_vectors.txt \
+		> $(SCAN_STIL_BAD)/short_chain.log 2>&1
+	cat $(SCAN_STIL_BAD)/short_chain.log
+	grep -q "ScanChain chain2: length 2000, but scan_out\[2\] is first strobed after [0-9]* shift pulses" \
+		$(SCAN_STIL_BAD)/short_chain.log
 
 # capture through the chains of the stitched netlist, against the same netlist's next state from a state written
 # straight into every flop

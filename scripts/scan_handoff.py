@@ -745,7 +745,7 @@ def nanoseconds(value):
     return f"{value:g}ns"
 
 
-def write_stil(path, netlist, timing, vectors, held):
+def write_stil(path, netlist, timing, vectors, held, lengths):
     inputs = [port for port in netlist.port_order if netlist.ports[port] == "input"]
     outputs = [port for port in netlist.port_order if netlist.ports[port] == "output"]
     clock = timing["port"]
@@ -770,6 +770,16 @@ def write_stil(path, netlist, timing, vectors, held):
               f"  \"data_inputs\" = '\"held_inputs\" + \"scan_in\"';",
               f"  \"all_outputs\" = '\"scan_out\" + \"other_outputs\"';",
               "}", "",
+              "ScanStructures {"]
+    for chain, length in enumerate(lengths):
+        lines += [f'  ScanChain "chain{chain}" {{',
+                  f"    ScanLength {length};",
+                  f'    ScanIn "{scan_in[chain]}";',
+                  f'    ScanOut "{scan_out[chain]}";',
+                  '    ScanEnable "scan_en";',
+                  f'    ScanMasterClock "{clock}";',
+                  "  }"]
+    lines += ["}", "",
               "Timing {",
               '  WaveformTable "shift" {',
               f"    Period '{nanoseconds(timing['period'])}';",
@@ -1072,7 +1082,7 @@ def main():
     held.update({"test_mode": "1", "scan_en": "1", "rst_n": "1", "spi_cs_n": "1"})
     vectors = flush_vectors([chain["shift"] for chain in chains])
     stil = os.path.join(options.folder, "taranto_ocm_flush.stil")
-    write_stil(stil, netlist, timing, vectors, held)
+    write_stil(stil, netlist, timing, vectors, held, [chain["shift"] for chain in chains])
     compares = sum(character != "X" for _, _, expected in vectors for character in expected)
 
     figures = atpg_figures(design, chains, gates, options.rtl)

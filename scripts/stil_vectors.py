@@ -48,7 +48,8 @@ def picoseconds(expression):
 # construct, so that the simulated vectors are exactly those of the file.
 def parse(text):
     reader = Reader(text)
-    design = {"signals": {}, "order": [], "groups": {}, "tables": {}, "bursts": {}, "exec": None, "patterns": {}}
+    design = {"signals": {}, "order": [], "groups": {}, "tables": {}, "bursts": {}, "exec": None, "patterns": {},
+              "chains": {}}
     reader.take("STIL")
     if reader.take() != "1.0":
         raise StilError("only STIL 1.0 is read")
@@ -100,6 +101,42 @@ def parse(text):
                     raise StilError(f"group {group} declared twice")
                 design["groups"][group] = members
                 reader.take(";")
+            reader.take("}")
+
+        elif block == "ScanStructures":
+            if reader.peek() != "{":
+                reader.name()
+            reader.take("{")
+            while reader.peek() != "}":
+                reader.take("ScanChain")
+                chain = reader.name()
+                if chain in design["chains"]:
+                    raise StilError(f"scan chain {chain} declared twice")
+                statements = {}
+                reader.take("{")
+                while reader.peek() != "}":
+                    keyword = reader.take()
+                    if keyword not in ("ScanLength", "ScanIn", "ScanOut", "ScanEnable", "ScanMasterClock"):
+                        raise StilError(f"ScanChain {chain}: statement {keyword} not understood")
+                    if keyword in statements:
+                        raise StilError(f"ScanChain {chain}: {keyword} given twice")
+                    value = reader.take()
+                    if keyword == "ScanLength":
+                        if not value.isdigit() or int(value) == 0:
+                            raise StilError(f"ScanChain {chain}: length {value} not understood")
+                        value = int(value)
+                    else:
+                        value = value[1:-1] if value.startswith('"') and value.endswith('"') else value
+                        wanted = "Out" if keyword == "ScanOut" else "In"
+                        if design["signals"].get(value) != wanted:
+                            raise StilError(f"ScanChain {chain}: {keyword} {value} is not a declared {wanted} signal")
+                    statements[keyword] = value
+                    reader.take(";")
+                reader.take("}")
+                for keyword in ("ScanLength", "ScanIn", "ScanOut"):
+                    if keyword not in statements:
+                        raise StilError(f"ScanChain {chain} has no {keyword}")
+                design["chains"][chain] = statements
             reader.take("}")
 
         elif block == "Timing":
@@ -328,6 +365,20 @@ def vectors(design):
     def strobe(signal, character):
         return waves[(signal, character)][-1][1]
 
+    # each chain's output is first strobed once its length of shift pulses has filled it
+    if not design["chains"]:
+        raise StilError("no ScanStructures block")
+    for chain, statements in sorted(design["chains"].items()):
+        out = statements["ScanOut"]
+        strobed = [number for number, row in enumerate(rows) if strobe(out, row[out]) != "X"]
+        pulses = [number for number, row in enumerate(rows) if drive(clock, row[clock]) == "P"]
+        if not strobed or not pulses:
+            raise StilError(f"ScanChain {chain}: {out} is never strobed after a pulse")
+        filled = sum(1 for number in pulses if number <= strobed[0])
+        if filled != statements["ScanLength"]:
+            raise StilError(f"ScanChain {chain}: length {statements['ScanLength']}, but {out} is first strobed "
+                            f"after {filled} shift pulses")
+
     lines = [f"period_ps {period}", f"clock {clock} {rise} {fall}", f"input_ps {data_time}",
              f"strobe_ps {strobe_time}", f"inputs {len(inputs)}", *inputs, f"outputs {len(outputs)}", *outputs]
     compares = 0
@@ -346,12 +397,15 @@ def main():
         sys.exit("usage: stil_vectors.py PATTERN.stil VECTORS.txt")
     source, target = sys.argv[1:]
     try:
-        lines, count, compares = vectors(parse(open(source).read()))
+        design = parse(open(source).read())
+        lines, count, compares = vectors(design)
     except (StilError, OSError) as error:
         sys.exit(f"FAIL STIL: {source}: {error}")
     with open(target, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(f"{source}: {count} vectors, {compares} strobed bits, written to {target}")
+    for chain, statements in sorted(design["chains"].items()):
+        print(f"{chain}: {statements['ScanIn']} to {statements['ScanOut']}, {statements['ScanLength']} cells")
 
 
 if __name__ == "__main__":
