@@ -30,6 +30,7 @@ source flow/macros.tcl
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 source flow/keepout.tcl
+source flow/ties.tcl
 
 write_db $::env(FLOW_BUILD)/1_floorplan.odb
 write_def $::env(FLOW_BUILD)/1_floorplan.def
