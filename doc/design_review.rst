@@ -3,7 +3,7 @@ Design review
 =============
 
 Each row is a fault found in the plan before design work, with the case that shows it, its severity, the fix taken in the specification, and the test or run that covers it.
-Rows 13 to 16 come from a second pass over the specification.
+Rows 13 to 16 come from a second pass over the specification, and rows 17 to 24 from a review of the clock gating plan of release 1.3 (specification, Clock gating).
 Tests marked planned do not exist yet, and a figure names the run that produced it.
 The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+test=``.
 
@@ -96,3 +96,43 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - moderate
      - Mode shift holds ``test_mode`` = 1, leaves ``scan_en`` free and has no asynchronous clock exceptions, so shift and capture paths, crossings included, are timed for setup and hold.
      - sign-off timing in mode shift at every corner (setup +1.379 ns, hold +0.112 ns, run r22)
+   * - 17
+     - The code window's prepare gate, with the enable first written as "search start, pass start, code advance or fill", stays closed at the end of a capture, which is when a search with capture starts the code window. The first such search after reset then replays against seed 0 and reports the requested seed.
+     - serious
+     - The enable is the RTL's load condition of the bank, ``start | pass_begins | (advance_left != 0) | filling``, where ``start`` includes the end of a capture.
+     - ``+test=capture`` (a capture search) and ``+test=workload``, on the RTL and the routed netlist
+   * - 18
+     - With SCE driven by ``scan_en | test_mode``, every new gate is open whenever ``test_mode`` = 1. In an SPI read in test mode (``+test=spi_test_mode``) the register file's ``read_data`` is loaded at edge 21 but taken by the SPI slave at edge 24, and an open gate reloads it at edges 22 and 23 from the window data.
+     - serious
+     - The new gates take SCE from ``scan_en`` alone, so with ``scan_en`` = 0 they work as in mode ``func`` in test mode too.
+     - ``+test=spi_test_mode`` on the RTL and the routed netlist
+   * - 19
+     - With SCE held at 1 through capture, no stuck-at fault on a new gate's enable or on the holding that replaced an enable multiplexer could be detected by scan.
+     - moderate
+     - As row 18: capture cycles run with the functional enables. The 12 gates of release 1.2 keep ``scan_en | test_mode``.
+     - ``make check-scan-capture`` (one capture cycle of the routed netlist against its own next state)
+   * - 20
+     - The wrap gate with the enable "a valid word that holds the code wrap" also loads at the second wrap of a pass. For hypothesis 2045 (correlator 5 of the last pass) S1 then equals the total and S2 is 0, so the score is wrong.
+     - moderate
+     - The enable is the RTL's ``input_valid & take_wrap``, the first wrap of the pass only.
+     - ``+test=search_slots`` and the equivalence of the routed netlist with the RTL
+   * - 21
+     - The plan's figure of 42 mW could not be derived from its own numbers: 1,368 of the 2,883 flip-flops were already gated, the leaf buffers' share was not given, and snapshot port B's gate is open in 78% of the workload.
+     - moderate
+     - The expectation is derived in the specification from the flip-flops, port B's open share and the leaf buffers' 6.2 mW, as a range of 41 to 43 mW.
+     - sign-off's power check on the release run
+   * - 22
+     - A gate whose bank spans the die is early by more than the 0.5 ns stated: each snapshot port's read words sit at the SRAM and its station words about 966 um away, and the dump chain spans the correlator row.
+     - moderate
+     - Each snapshot port has a gate at the SRAM (``read_word``) and one at the station (``station_word``). The clock-gating setup check of sign-off's timing is the criterion for every gate.
+     - sign-off timing at the slow and fast corners in both modes
+   * - 23
+     - Three enables were named by events that lie one cycle apart (code done, ``snap_done`` set, an access of the macro), and the later reading loses the load.
+     - minor
+     - Every enable is named by its RTL signals in the specification's table.
+     - ``+test=workload``, ``+test=spi`` and ``make replay-latency``
+   * - 24
+     - The stated range of 4.5 to 5.6 uW for a free-running flip-flop did not cover eight rows of the plan's own table (3.8 to 4.5 uW).
+     - minor
+     - The range is stated as 3.8 to 6.3 uW.
+     - ``scripts/power_groups.py`` on the release run

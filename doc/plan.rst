@@ -775,17 +775,18 @@ No chain ends on the first stage of a synchronizer.
 Mode ``shift`` holds ``test_mode`` = 1 and leaves ``scan_en`` free, with no asynchronous clock groups.
 Shift paths and capture paths, the former crossings included, are therefore timed for setup and hold on ``clk`` at 40 ns.
 
-Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1`` with SCE driven by ``scan_en | test_mode``.
-They are listed under Clock gating.
+Clock gates are ``clock_gate`` wrappers around ``sg13g2_slgcp_1``.
+The 12 gates of release 1.2 have SCE driven by ``scan_en | test_mode``, and the gates added for power (Clock gating) by ``scan_en`` alone.
 
 Clock gating
 ============
 
 The workload run of release 1.2 (50.41 mW at the typical corner) spends 28.7 mW in the 8,144 flip-flops and 11.1 mW in the clock tree, against about 4 mW in the data logic.
-A flip-flop on the free-running clock takes 4.5 to 5.6 uW whether its data changes or not, and one behind a closed gate 0.3 to 0.6 uW.
+A flip-flop on the free-running clock takes 3.8 to 6.3 uW whether its data changes or not (the lower figures belong to registers with short output wires), and one behind a closed gate 0.3 to 0.6 uW.
 Every register bank that holds its value for most cycles in normal operation is therefore clocked through a gate of its own, whose enable is the bank's load condition.
 The gates below are added to the 12 of release 1.2 (correlator bank, each front end's DSP registers, the loop unit's pipeline and its lanes).
 Load share is the bank's flip-flop power on that run, and changes is the highest rate of change of any of its bits, per ``clk`` cycle.
+Each enable is given by the RTL signals that form it.
 
 .. list-table:: Gated banks
    :header-rows: 1
@@ -802,143 +803,151 @@ Load share is the bank's flip-flop power on that run, and changes is the highest
      - 2 x 32
      - 0.316
      - 0
-     - write of TONE_WORD_A or _B
+     - ``register_write`` with ``index`` TONE_WORD_A or _B
    * - ``u_register_file.u_loop_gains_gate``
      - ``loop_gains``
      - 14
      - 0.069
      - 0
-     - write of LOOP_GAINS
+     - ``register_write`` with ``index`` LOOP_GAINS
    * - ``u_register_file.u_start_a_gate``, ``_b_gate``
      - ``start_channel_x``, ``start_seed_x``, ``start_epoch_x``
      - 2 x 27
      - 0.266
      - 0
-     - write of CHAN_START_x with no start pending on that lane
+     - ``register_write`` with ``index`` CHAN_START_x and ``!start_pending_x``
    * - ``u_register_file.u_search_gate``
      - ``search_seed``, ``search_count``, ``search_port``, ``search_capture``
      - 20
      - 0.089
      - 0
-     - write of SEARCH while the search is idle
+     - ``register_write`` with ``index`` SEARCH and ``!search_busy``
    * - ``u_register_file.u_settings_gate``
      - ``control``, ``fe_shift``, ``irq_enable``, ``stop_channel``
      - 22
      - 0.106
      - 0
-     - any register write (each register keeps its own select)
+     - ``register_write`` (each register keeps its own select)
    * - ``u_register_file.u_request_gate``
      - ``request_write``, ``request_address``, ``request_data``
      - 48
      - 0.189
      - 0.28%
-     - idle with a read or write toggle pending
+     - ``state`` IDLE with ``write_pending`` or ``read_pending``
    * - ``u_register_file.u_read_data_gate``
      - ``read_data``
      - 32
      - 0.150
      - 0.02%
-     - the cycle in which a read completes
-   * - ``u_snapshot_port_a.u_read_gate``, ``b``
-     - ``read_word``, ``station_word``
-     - 2 x 128
-     - 1.358
+     - ``!request_write`` with ``state`` EXECUTE and ``!window_start``, or ``state`` WAIT and ``window_done``
+   * - ``u_snapshot_port_x.u_read_gate``
+     - ``read_word`` (at the SRAM pins)
+     - 2 x 64
+     - 0.693
      - 0, 18%
-     - an access of the macro in either of the two cycles before
+     - ``sram_en`` delayed by one cycle
+   * - ``u_snapshot_port_x.u_station_gate``
+     - ``station_word`` (in the station column)
+     - 2 x 64
+     - 0.665
+     - 0, 18%
+     - ``sram_en`` delayed by two cycles
    * - ``u_acquisition.u_write_data_gate``
      - ``write_data``
      - 64
      - 0.279
      - 0.07%
-     - host write or captured sample
+     - ``host_write`` or ``sample_strobe``
    * - ``u_acquisition.u_host_gate``
      - ``host_port``, ``host_address``, ``host_half``, ``host_we``, ``host_data``
      - 44
      - 0.193
      - 0.13%
-     - start of a host window access
+     - ``host_start``
    * - ``u_acquisition.u_host_read_gate``
      - ``snap_rdata``
      - 32
      - 0.158
      - 0
-     - the cycle in which ``snap_done`` is set
+     - the D input of ``snap_done`` (``snap_req`` or ``host_step`` = 3)
    * - ``u_acquisition.u_capture_gate``
      - ``sample_value``, ``sample_number``, ``capture_count``, ``snap_index``, ``snap_index_a``, ``snap_index_b``, ``snap_port``
      - 72
      - 0.322
      - 0.39%
-     - capture busy, sample strobe or search accepted
+     - ``capture_busy``, ``sample_strobe`` or ``search_accept``
    * - ``u_peak_detector.u_pipeline_gate``
      - ``plus_*1``, ``minus_*1``, ``amplitude_*2``, ``score3``, ``hypothesis3``, ``best_score``, ``best_hypothesis``
      - 185
      - 0.883
      - 0.75%
-     - an entry in any of the four stages
+     - ``entry_valid``, ``valid1``, ``valid2`` or ``valid3``
    * - ``u_peak_detector.u_result_gate``
      - ``result0_*``, ``result1_*``, ``result_seed``, ``result_slot``
      - 117
      - 0.538
      - 0
-     - search start, code done or a result read
+     - ``search_start``, ``best_done``, ``result0_read`` or ``result1_read``
    * - ``u_code_window.u_prepare_gate``
      - ``start_g1``, ``start_g2``, ``start_parity``, ``code_seed``, ``prepare_pass``, ``advance_left``, ``filling``, ``fill_*``
      - 85
      - 0.374
      - 0.50%
-     - search start, pass start, code advance or fill
+     - ``start`` (a search without capture, or the end of a capture), ``pass_begins``, ``advance_left`` not 0, or ``filling``
    * - ``u_acquisition.u_dump_gate``
      - every correlator's ``dump_out``
      - 912
      - 1.530
      - 0.42%
-     - dump load or drain
+     - ``dump_load`` or ``drain_active``
    * - ``u_correlator.u_wrap_gate``, one per correlator
      - ``before_wrap_i``, ``before_wrap_q``
      - 12 x 38
      - 0.663
      - 0.04%
-     - a valid word that holds the code wrap
+     - ``input_valid & take_wrap`` (the first wrap of a pass)
    * - ``u_lane_x.u_start_gate``
      - ``start_channel_q``, ``start_seed_q``, ``start_epoch_q``
      - 2 x 27
      - 0.266
      - 0
-     - start request accepted
+     - ``start_go & ~start_pending`` with ``start_epoch`` in range
    * - ``u_lane_x.u_sweep_gate``
      - ``sweep_i``, ``sweep_q``, ``sweep_index``, ``sample_index``, ``accumulate_i``, ``accumulate_q``
      - 2 x 54
      - 0.409
      - 0.39%
-     - baseband sample or the sweep's accumulate point
+     - ``bb_valid``, or ``address_3`` = 0
    * - ``u_lane_x.u_window_gate``
      - ``window_address``, ``window_data``, ``window_half``, ``window_write``
      - 2 x 42
      - 0.358
      - 0.06%
-     - host window start
+     - ``window_start``
    * - ``u_id_decoder.u_read_gate``
      - ``read_data``
      - 32
      - 0.159
      - 0.02%
-     - results read in its data cycle
+     - ``read_phase[2]``
    * - ``u_id_decoder.u_write_data_gate``
      - ``sram_wdata``
      - 32
      - 0.158
      - 0.02%
-     - decoder write of an ID or status word
+     - ``!initializing & !host_slot & (write_id | write_status)``
    * - ``u_front_end_x.u_entry_gate``
      - ``entry_0``, ``entry_1``, ``bb_i``, ``bb_q``
      - 2 x 48
      - 0.363
      - 0.18%
-     - store into the elastic buffer or its read point
+     - ``store`` or ``read_point``
 
 Together these banks hold 2,883 flip-flops and took 9.2 mW.
-With a gated flip-flop at about 0.5 uW and a quarter of the leaf buffers behind the new gates, the chip is expected near 42 mW on the same workload.
-The dump chain and the wrap registers were already behind the correlator bank gate, which is open for the whole replay, so their gates take the clock from ``clk`` with an enable that implies the bank's.
+1,515 of them were on the free-running clock, and the dump chain and the wrap registers (1,368) were behind the correlator bank gate, which is open for the whole replay.
+Their gates take the clock from ``clk`` with an enable that implies the bank's.
+With a closed gate's flip-flop at 0.5 uW, the flip-flops alone would bring the chip to 42.7 mW, and to about 43.1 mW with snapshot port B's gates open in the 78% of the workload that replays it.
+The leaf buffers behind the new gates (1,107 leaves take 6.2 mW, and the new gates hold 18.6% of the sinks) take up to 1.2 mW more off, and the 41 gate cells add a little, so the chip is expected between 41 and 43 mW on the same workload.
 The lanes' context pipeline (``word_q``, 1,664 flip-flops, 9.5 mW) is left on the free-running clock, because a lane visits one context in every cycle while it runs.
 Single flags, pulses, synchronizers, the read acknowledge and the small state registers stay ungated.
 
@@ -946,7 +955,10 @@ A gate's enable is a register output or a shallow function of registers of the `
 The gate's latch is transparent while ``clk`` is low, so the enable must settle before the rising edge at the gate's clock pin, which arrives earlier than the edge at the bank by the delay of the tree below the gate (about 0.5 ns).
 A register whose load condition also selects between several values keeps that select as a multiplexer behind the gate.
 A register that used to load every cycle (the snapshot read words, the peak detector's pipeline, the decoder's read data) is loaded only when its consumer will read it, and its value at other times is free.
-Each gate's SCE is ``test_enable`` (``scan_en | test_mode``), so every gated register shifts and captures on every ``clk`` edge in test mode, as behind the existing gates.
+Each new gate's SCE is ``scan_en``, so every gated register shifts on every ``clk`` edge, and in a capture cycle (``scan_en`` = 0) it loads only where its enable is true, as in normal operation.
+Scan capture therefore tests the enables and the holding that replaced the enable multiplexers.
+With ``test_mode`` = 1 and ``scan_en`` = 0 the new gates work as in mode ``func``, so a register that must hold between two loads, such as the register file's read data in an SPI read, also holds in test mode.
+The 12 gates of release 1.2 are open whenever ``test_mode`` = 1, as before.
 Gated registers keep their asynchronous reset, so a reset clears them with the gate closed, and no enable is true in the first cycle after a reset.
 
 The clock tree is built with each gate as a sink of the top tree, placed by the placer beside the bank that it drives, and with a subtree of its own below it.
