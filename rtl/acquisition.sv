@@ -160,29 +160,44 @@ module acquisition
   logic [10:0] capture_count;
   logic [10:0] snap_index_a;
   logic [10:0] snap_index_b;
+  logic        capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_strobe <= 1'b0;
+    end else if (selected_port) begin
+      sample_strobe <= capture_busy & bb_valid_b & sample_taken_b;
+    end else begin
+      sample_strobe <= capture_busy & bb_valid_a & sample_taken_a;
+    end
+  end
+
+  // the sample registers are read only with sample_strobe, which is loaded only from a
+  // cycle with capture_busy set, so they hold outside a capture.
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_busy | sample_strobe | search_accept),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sample_value <= '0;
       sample_number <= '0;
+    end else if (selected_port) begin
+      sample_value <= {bb_q_b, bb_i_b};
+      sample_number <= sample_index_b;
     end else begin
-      if (selected_port) begin
-        sample_strobe <= capture_busy & bb_valid_b & sample_taken_b;
-        sample_value <= {bb_q_b, bb_i_b};
-        sample_number <= sample_index_b;
-      end else begin
-        sample_strobe <= capture_busy & bb_valid_a & sample_taken_a;
-        sample_value <= {bb_q_a, bb_i_a};
-        sample_number <= sample_index_a;
-      end
+      sample_value <= {bb_q_a, bb_i_a};
+      sample_number <= sample_index_a;
     end
   end
 
   assign capture_write = sample_strobe & (capture_count[1:0] == 2'd3);
   assign capture_finish = sample_strobe & (capture_count == 11'd2047);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_count <= '0;
       snap_index_a <= '0;
@@ -217,44 +232,72 @@ module acquisition
   logic [31:0] host_data;
   logic        host_start;
   logic        host_write;
+  logic        host_reply;
   logic [63:0] host_read_word;
   logic [63:0] merged_word;
+  logic        host_clk;
+  logic        host_read_clk;
 
   assign host_start = snap_req & ~search_busy;
   assign host_write = (host_step == 2'd3) & host_we;
+  assign host_reply = ~host_start & (snap_req | (host_step == 2'd3));
   assign merged_word = host_half ? {host_data, host_read_word[31:0]} : {host_read_word[63:32], host_data};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_step <= '0;
+      snap_done <= 1'b0;
+    end else begin
+      assert (!(snap_req & (host_step != 2'd0)));
+      assert (!(host_write & (sample_strobe | replay_read)));
+      snap_done <= host_reply;
+      if (host_start) begin
+        host_step <= 2'd1;
+      end else if (~snap_req & (host_step != 2'd0)) begin
+        host_step <= host_step + 2'd1;
+      end
+    end
+  end
+
+  // host access registers
+  clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_start),
+    .test_enable (test_enable),
+    .gated_clk   (host_clk)
+  );
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
       host_port <= 1'b0;
       host_address <= '0;
       host_half <= 1'b0;
       host_we <= 1'b0;
       host_data <= '0;
-      snap_done <= 1'b0;
+    end else begin
+      host_port <= snap_addr[10];
+      host_address <= snap_addr[9:1];
+      host_half <= snap_addr[0];
+      host_we <= snap_we;
+      host_data <= snap_wdata;
+    end
+  end
+
+  // read data, 0 for a write or a refused request
+  clock_gate u_host_read_gate (
+    .clk         (clk),
+    .enable      (host_reply),
+    .test_enable (test_enable),
+    .gated_clk   (host_read_clk)
+  );
+
+  always_ff @(posedge host_read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_rdata <= '0;
+    end else if (snap_req | host_we) begin
       snap_rdata <= '0;
     end else begin
-      assert (!(snap_req & (host_step != 2'd0)));
-      assert (!(host_write & (sample_strobe | replay_read)));
-      snap_done <= 1'b0;
-      if (host_start) begin
-        host_step <= 2'd1;
-        host_port <= snap_addr[10];
-        host_address <= snap_addr[9:1];
-        host_half <= snap_addr[0];
-        host_we <= snap_we;
-        host_data <= snap_wdata;
-      end else if (snap_req) begin
-        snap_done <= 1'b1;
-        snap_rdata <= '0;
-      end else if (host_step != 2'd0) begin
-        host_step <= host_step + 2'd1;
-        if (host_step == 2'd3) begin
-          snap_done <= 1'b1;
-          snap_rdata <= host_we ? '0 : (host_half ? host_read_word[63:32] : host_read_word[31:0]);
-        end
-      end
+      snap_rdata <= host_half ? host_read_word[63:32] : host_read_word[31:0];
     end
   end
 
@@ -289,7 +332,16 @@ module acquisition
 
   // both macros share one write-data register, which also assembles the captured
   // samples. The fourth sample of a word is loaded together with the write command.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic write_data_clk;
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (host_write | sample_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_data <= '0;
     end else if (host_write) begin
@@ -310,6 +362,7 @@ module acquisition
   snapshot_port u_snapshot_port_a (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .access       (access_a),
     .write        (command_write),
     .word         (command_word),
@@ -324,6 +377,7 @@ module acquisition
   snapshot_port u_snapshot_port_b (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .access       (access_b),
     .write        (command_write),
     .word         (command_word),
@@ -345,6 +399,7 @@ module acquisition
   code_window u_code_window (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .start       (window_start),
     .seed        (capture_busy ? first_seed : search_seed),
     .advance     (replay_read),
@@ -494,14 +549,27 @@ module acquisition
     .gated_clk   (bank_clk)
   );
 
+  // dump chain clock, open for the load and the drain
+  logic dump_clk;
+
+  clock_gate u_dump_gate (
+    .clk         (clk),
+    .enable      (dump_load | drain_active),
+    .test_enable (test_enable),
+    .gated_clk   (dump_clk)
+  );
+
   logic [4*SUM_WIDTH-1:0] dump_link [NUM_CORRELATORS+1];
 
   assign dump_link[NUM_CORRELATORS] = '0;
 
   for (genvar c = 0; c < NUM_CORRELATORS; c++) begin : g_correlator
     correlator u_correlator (
-      .clk               (bank_clk),
+      .clk               (clk),
+      .bank_clk          (bank_clk),
+      .dump_clk          (dump_clk),
       .rst_n             (rst_n),
+      .test_enable       (test_enable),
       .replay_valid      (valid3),
       .replay_first      (flags3[0]),
       .replay_last       (flags3[1]),
@@ -518,6 +586,7 @@ module acquisition
   peak_detector u_peak_detector (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (test_enable),
     .search_start      (search_accept),
     .search_seed       (search_seed),
     .snap_index        (selected_port ? snap_index_b : snap_index_a),

@@ -3,6 +3,7 @@ module code_window
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           test_enable,
   input  logic                           start,
   input  logic [9:0]                     seed,
   input  logic                           advance,
@@ -63,7 +64,16 @@ module code_window
   assign ready = ~filling;
 
   // next pass preparation
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic prepare_clk;
+
+  clock_gate u_prepare_gate (
+    .clk         (clk),
+    .enable      (start | pass_begins | (advance_left != 4'd0) | filling),
+    .test_enable (test_enable),
+    .gated_clk   (prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_g1 <= '1;
       start_g2 <= '0;

@@ -2,7 +2,10 @@ module correlator
   import ocm_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     bank_clk,
+  input  logic                     dump_clk,
   input  logic                     rst_n,
+  input  logic                     test_enable,
   input  logic                     replay_valid,
   input  logic                     replay_first,
   input  logic                     replay_last,
@@ -25,7 +28,7 @@ module correlator
   logic [16:0] input_data_tag;
   logic [16:0] input_window_tag;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
       input_first <= 1'b0;
@@ -38,7 +41,7 @@ module correlator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     input_word <= replay_word;
     input_code <= replay_code;
     input_epoch <= replay_epoch;
@@ -126,7 +129,7 @@ module correlator
   assign wrap_here = |input_epoch;
   assign take_wrap = wrap_here & (input_first | ~wrapped);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       wrapped <= 1'b0;
     end else if (input_valid) begin
@@ -136,21 +139,32 @@ module correlator
 
   // the total is left free to follow invalid words at the end of a replay, because
   // the first word of every pass restarts it and the dump takes only valid last words.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     total_i <= total_next_i;
     total_q <= total_next_q;
-    if (input_valid & take_wrap) begin
-      before_wrap_i <= before_wrap_next_i;
-      before_wrap_q <= before_wrap_next_q;
-    end
+  end
+
+  // sum before the wrap
+  logic wrap_clk;
+
+  clock_gate u_wrap_gate (
+    .clk         (clk),
+    .enable      (input_valid & take_wrap),
+    .test_enable (test_enable),
+    .gated_clk   (wrap_clk)
+  );
+
+  always_ff @(posedge wrap_clk) begin
+    before_wrap_i <= before_wrap_next_i;
+    before_wrap_q <= before_wrap_next_q;
   end
 
   // dump register, one link of the chain. It loads the sums one cycle after the last
-  // word and otherwise shifts on every bank clock edge. The far end feeds zeros, so
-  // between drains the chain holds zeros and does not toggle.
+  // word and shifts through the drain that follows. The far end feeds zeros, so
+  // between drains the chain holds zeros.
   logic pass_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_done <= 1'b0;
     end else begin
@@ -158,7 +172,7 @@ module correlator
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge dump_clk) begin
     if (pass_done) begin
       dump_out <= {total_q, total_i, before_wrap_q, before_wrap_i};
     end else begin

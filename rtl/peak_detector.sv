@@ -3,6 +3,7 @@ module peak_detector
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
   input  logic                   search_start,
   input  logic [9:0]             search_seed,
   input  logic [10:0]            snap_index,
@@ -35,8 +36,21 @@ module peak_detector
   assign total_i = entry_sums[3*SUM_WIDTH-1:2*SUM_WIDTH];
   assign total_q = entry_sums[4*SUM_WIDTH-1:3*SUM_WIDTH];
 
+  // The pipeline registers are clocked only while an entry is in one of the stages. The sums
+  // and amplitudes are used only in the cycle after an entry loads them, so they may hold in between.
+  logic valid1;
+  logic valid2;
+  logic valid3;
+  logic pipeline_clk;
+
+  clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (entry_valid | valid1 | valid2 | valid3),
+    .test_enable (test_enable),
+    .gated_clk   (pipeline_clk)
+  );
+
   // S1 + S2 is the total, S1 - S2 is twice S1 less the total
-  logic                        valid1;
   logic [2:0]                  flags1;
   logic signed [SUM_WIDTH:0]   plus_i1;
   logic signed [SUM_WIDTH:0]   plus_q1;
@@ -53,7 +67,7 @@ module peak_detector
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     plus_i1 <= (SUM_WIDTH+1)'(total_i);
     plus_q1 <= (SUM_WIDTH+1)'(total_q);
     minus_i1 <= ((SUM_WIDTH+1)'(before_wrap_i) <<< 1) - (SUM_WIDTH+1)'(total_i);
@@ -61,7 +75,6 @@ module peak_detector
   end
 
   // A = |I| + |Q|
-  logic               valid2;
   logic [2:0]         flags2;
   logic [SUM_WIDTH:0] amplitude_plus2;
   logic [SUM_WIDTH:0] amplitude_minus2;
@@ -85,13 +98,12 @@ module peak_detector
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     amplitude_plus2 <= magnitude_plus_i + magnitude_plus_q;
     amplitude_minus2 <= magnitude_minus_i + magnitude_minus_q;
   end
 
   // score and hypothesis number
-  logic                   valid3;
   logic [2:0]             flags3;
   logic [SCORE_WIDTH-1:0] score3;
   logic [11:0]            hypothesis3;
@@ -100,15 +112,19 @@ module peak_detector
     if (!rst_n) begin
       valid3 <= 1'b0;
       flags3 <= '0;
-      score3 <= '0;
-      hypothesis3 <= '0;
     end else begin
       valid3 <= valid2;
       flags3 <= flags2;
-      if (valid2) begin
-        score3 <= (amplitude_plus2 > amplitude_minus2) ? SCORE_WIDTH'(amplitude_plus2) : SCORE_WIDTH'(amplitude_minus2);
-        hypothesis3 <= flags2[0] ? 12'd0 : hypothesis3 + 12'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score3 <= '0;
+      hypothesis3 <= '0;
+    end else if (valid2) begin
+      score3 <= (amplitude_plus2 > amplitude_minus2) ? SCORE_WIDTH'(amplitude_plus2) : SCORE_WIDTH'(amplitude_minus2);
+      hypothesis3 <= flags2[0] ? 12'd0 : hypothesis3 + 12'd1;
     end
   end
 
@@ -125,15 +141,19 @@ module peak_detector
     if (!rst_n) begin
       best_done <= 1'b0;
       best_search_last <= 1'b0;
-      best_score <= '0;
-      best_hypothesis <= '0;
     end else begin
       best_done <= valid3 & flags3[1];
       best_search_last <= valid3 & flags3[2];
-      if (valid3 & take_entry) begin
-        best_score <= score3;
-        best_hypothesis <= hypothesis3[10:0];
-      end
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_score <= '0;
+      best_hypothesis <= '0;
+    end else if (valid3 & take_entry) begin
+      best_score <= score3;
+      best_hypothesis <= hypothesis3[10:0];
     end
   end
 
@@ -157,12 +177,6 @@ module peak_detector
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result0_pos <= '0;
-      result0_score <= '0;
-      result1_pos <= '0;
-      result1_score <= '0;
-      result_seed <= '0;
-      result_slot <= 1'b0;
       code_done_pulse <= 1'b0;
       search_done_pulse <= 1'b0;
       overrun_pulse <= 1'b0;
@@ -170,7 +184,27 @@ module peak_detector
       code_done_pulse <= best_done;
       search_done_pulse <= search_finishing;
       overrun_pulse <= (write0 & slot0_valid & ~result0_read) | (write1 & slot1_valid & ~result1_read);
+    end
+  end
 
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (search_start | best_done | result0_read | result1_read),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result0_pos <= '0;
+      result0_score <= '0;
+      result1_pos <= '0;
+      result1_score <= '0;
+      result_seed <= '0;
+      result_slot <= 1'b0;
+    end else begin
       if (search_start) begin
         result_seed <= search_seed;
         result_slot <= 1'b0;
