@@ -4,6 +4,7 @@ module acquisition
   input  logic              clk,
   input  logic              rst_n,
   input  logic              test_enable,
+  input  logic              scan_enable,
 
   input  logic              bb_valid_a,
   input  logic signed [7:0] bb_i_a,
@@ -172,12 +173,16 @@ module acquisition
     end
   end
 
+  // The gates below and those of the submodules take scan_enable alone as their test enable,
+  // so with test_mode set and scan_en low they keep their enables, which scan capture then
+  // tests. The correlator bank gate keeps test_enable.
+
   // the sample registers are read only with sample_strobe, which is loaded only from a
   // cycle with capture_busy set, so they hold outside a capture.
   clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (capture_busy | sample_strobe | search_accept),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (capture_clk)
   );
 
@@ -263,7 +268,7 @@ module acquisition
   clock_gate u_host_gate (
     .clk         (clk),
     .enable      (host_start),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (host_clk)
   );
 
@@ -287,7 +292,7 @@ module acquisition
   clock_gate u_host_read_gate (
     .clk         (clk),
     .enable      (host_reply),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (host_read_clk)
   );
 
@@ -337,7 +342,7 @@ module acquisition
   clock_gate u_write_data_gate (
     .clk         (clk),
     .enable      (host_write | sample_strobe),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (write_data_clk)
   );
 
@@ -362,7 +367,7 @@ module acquisition
   snapshot_port u_snapshot_port_a (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_enable  (test_enable),
+    .scan_enable  (scan_enable),
     .access       (access_a),
     .write        (command_write),
     .word         (command_word),
@@ -377,7 +382,7 @@ module acquisition
   snapshot_port u_snapshot_port_b (
     .clk          (clk),
     .rst_n        (rst_n),
-    .test_enable  (test_enable),
+    .scan_enable  (scan_enable),
     .access       (access_b),
     .write        (command_write),
     .word         (command_word),
@@ -399,7 +404,7 @@ module acquisition
   code_window u_code_window (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_enable (test_enable),
+    .scan_enable (scan_enable),
     .start       (window_start),
     .seed        (capture_busy ? first_seed : search_seed),
     .advance     (replay_read),
@@ -555,7 +560,7 @@ module acquisition
   clock_gate u_dump_gate (
     .clk         (clk),
     .enable      (dump_load | drain_active),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (dump_clk)
   );
 
@@ -569,7 +574,7 @@ module acquisition
       .bank_clk          (bank_clk),
       .dump_clk          (dump_clk),
       .rst_n             (rst_n),
-      .test_enable       (test_enable),
+      .scan_enable       (scan_enable),
       .replay_valid      (valid3),
       .replay_first      (flags3[0]),
       .replay_last       (flags3[1]),
@@ -586,7 +591,7 @@ module acquisition
   peak_detector u_peak_detector (
     .clk               (clk),
     .rst_n             (rst_n),
-    .test_enable       (test_enable),
+    .scan_enable       (scan_enable),
     .search_start      (search_accept),
     .search_seed       (search_seed),
     .snap_index        (selected_port ? snap_index_b : snap_index_a),

@@ -3,7 +3,7 @@ module code_window
 (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           test_enable,
+  input  logic                           scan_enable,
   input  logic                           start,
   input  logic [9:0]                     seed,
   input  logic                           advance,
@@ -69,7 +69,7 @@ module code_window
   clock_gate u_prepare_gate (
     .clk         (clk),
     .enable      (start | pass_begins | (advance_left != 4'd0) | filling),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (prepare_clk)
   );
 

@@ -5,7 +5,7 @@ module correlator
   input  logic                     bank_clk,
   input  logic                     dump_clk,
   input  logic                     rst_n,
-  input  logic                     test_enable,
+  input  logic                     scan_enable,
   input  logic                     replay_valid,
   input  logic                     replay_first,
   input  logic                     replay_last,
@@ -150,7 +150,7 @@ module correlator
   clock_gate u_wrap_gate (
     .clk         (clk),
     .enable      (input_valid & take_wrap),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (wrap_clk)
   );
 

@@ -3,7 +3,7 @@ module peak_detector
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_enable,
+  input  logic                   scan_enable,
   input  logic                   search_start,
   input  logic [9:0]             search_seed,
   input  logic [10:0]            snap_index,
@@ -46,7 +46,7 @@ module peak_detector
   clock_gate u_pipeline_gate (
     .clk         (clk),
     .enable      (entry_valid | valid1 | valid2 | valid3),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (pipeline_clk)
   );
 
@@ -192,7 +192,7 @@ module peak_detector
   clock_gate u_result_gate (
     .clk         (clk),
     .enable      (search_start | best_done | result0_read | result1_read),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (result_clk)
   );
 

@@ -1,7 +1,7 @@
 module snapshot_port (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_enable,
+  input  logic        scan_enable,
   input  logic        access,
   input  logic        write,
   input  logic [8:0]  word,
@@ -36,14 +36,22 @@ module snapshot_port (
   end
 
   // The macro output changes only after an access and holds until the next one, so the
-  // capture and station registers are clocked only on the two edges that follow an access.
+  // capture registers load on the edge after an access and the station on the edge after that.
   logic read_clk;
+  logic station_clk;
 
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (macro_access1 | macro_access2),
-    .test_enable (test_enable),
+    .enable      (macro_access1),
+    .test_enable (scan_enable),
     .gated_clk   (read_clk)
+  );
+
+  clock_gate u_station_gate (
+    .clk         (clk),
+    .enable      (macro_access2),
+    .test_enable (scan_enable),
+    .gated_clk   (station_clk)
   );
 
   // the macro output goes straight into the capture flops, with no multiplexer in front,
@@ -53,7 +61,7 @@ module snapshot_port (
   end
 
   // station in the middle of the correlator row
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge station_clk) begin
     station_word <= read_word;
   end
 

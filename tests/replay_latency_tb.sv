@@ -140,7 +140,7 @@ module replay_latency_tb;
   logic [63:0] snapshot_wdata_a, snapshot_wdata_b, snapshot_rdata_a, snapshot_rdata_b;
 
   acquisition dut (
-    .clk (clk), .rst_n (rst_n), .test_enable (1'b0),
+    .clk (clk), .rst_n (rst_n), .test_enable (1'b0), .scan_enable (1'b0),
     .bb_valid_a (1'b0), .bb_i_a ('0), .bb_q_a ('0), .sample_index_a ('0), .sample_taken_a (1'b0),
     .bb_valid_b (1'b0), .bb_i_b ('0), .bb_q_b ('0), .sample_index_b ('0), .sample_taken_b (1'b0),
     .search_go (search_go), .search_seed (10'd1), .search_count (8'd1), .search_port (search_port),
