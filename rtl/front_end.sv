@@ -249,6 +249,7 @@ module front_end #(
   logic        read_point;
   logic        take;
   logic        store;
+  logic        entry_clk;
 
   assign prime_point = frame_cycle == PRIME_CYCLE;
   assign read_point = frame_cycle == READ_CYCLE;
@@ -258,8 +259,6 @@ module front_end #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_0 <= '0;
-      entry_1 <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= '0;
@@ -267,15 +266,8 @@ module front_end #(
       ovf <= 1'b0;
       unf <= 1'b0;
       bb_valid <= 1'b0;
-      bb_i <= '0;
-      bb_q <= '0;
     end else begin
       if (store) begin
-        if (write_pointer) begin
-          entry_1 <= {out_q, out_i};
-        end else begin
-          entry_0 <= {out_q, out_i};
-        end
         write_pointer <= ~write_pointer;
       end
       if (take) begin
@@ -287,6 +279,36 @@ module front_end #(
       count <= count_after_take + {1'b0, store};
 
       bb_valid <= take;
+
+      // sticky flags, a new event wins over a clear
+      ovf <= (ovf && !clear_ovf) || (group_done && !store) || word_lost;
+      unf <= (unf && !clear_unf) || (read_point && primed && !take);
+    end
+  end
+
+  // entries and output word
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (store | read_point),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_0 <= '0;
+      entry_1 <= '0;
+      bb_i <= '0;
+      bb_q <= '0;
+    end else begin
+      if (store) begin
+        if (write_pointer) begin
+          entry_1 <= {out_q, out_i};
+        end else begin
+          entry_0 <= {out_q, out_i};
+        end
+      end
+
       if (read_point) begin
         if (!take) begin
           bb_i <= '0;
@@ -299,10 +321,6 @@ module front_end #(
           bb_q <= entry_0[15:8];
         end
       end
-
-      // sticky flags, a new event wins over a clear
-      ovf <= (ovf && !clear_ovf) || (group_done && !store) || word_lost;
-      unf <= (unf && !clear_unf) || (read_point && primed && !take);
     end
   end
 

@@ -1,6 +1,7 @@
 module id_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [7:0]  frame_cycle,
 
   input  logic        decision_valid,
@@ -164,9 +165,15 @@ module id_decoder (
   logic       refused;
   logic [31:0] read_data;
   logic       host_slot;
+  logic       word_write;
+  logic       read_data_clk;
+  logic       write_data_clk;
 
   assign ready = ~initializing;
   assign host_slot = ~frame_cycle[0];
+
+  // write_id | write_status without the frame check terms, which cancel
+  assign word_write = ~initializing & ~host_slot & visit_valid & (epoch | start | stop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,14 +181,11 @@ module id_decoder (
       sram_en <= 1'b1;
       sram_we <= 1'b1;
       sram_addr <= '0;
-      sram_wdata <= '0;
       host_pending <= 1'b0;
       host_addr <= '0;
       read_phase <= '0;
       refused <= 1'b0;
-      read_data <= '0;
     end else begin
-      read_data <= sram_rdata;
       read_phase[3:2] <= read_phase[2:1];
       read_phase[1] <= 1'b0;
       refused <= 1'b0;
@@ -212,8 +216,39 @@ module id_decoder (
         sram_en <= write_id | write_status;
         sram_we <= 1'b1;
         sram_addr <= {port, channel, write_status};
-        sram_wdata <= write_id ? id_word : status_word;
       end
+    end
+  end
+
+  // the word of a host read is on sram_rdata while read_phase[2] is set
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_phase[2]),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= sram_rdata;
+    end
+  end
+
+  // initialization writes the reset value of sram_wdata, so the gate stays closed until it ends
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (word_write),
+    .test_enable (test_enable),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_wdata <= '0;
+    end else begin
+      sram_wdata <= write_id ? id_word : status_word;
     end
   end
 

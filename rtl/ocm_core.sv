@@ -285,6 +285,7 @@ module ocm_core (
   ) u_lane_a (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_enable       (test_enable),
     .frame_cycle       (frame_cycle),
     .bb_valid          (bb_valid_a),
     .bb_i              (bb_i_a),
@@ -341,6 +342,7 @@ module ocm_core (
   ) u_lane_b (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_enable       (test_enable),
     .frame_cycle       (frame_cycle),
     .bb_valid          (bb_valid_b),
     .bb_i              (bb_i_b),
@@ -441,6 +443,7 @@ module ocm_core (
   id_decoder u_id_decoder (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .test_enable         (test_enable),
     .frame_cycle         (frame_cycle),
     .decision_valid      (decision_valid),
     .decision_port       (decision_port),
@@ -588,6 +591,7 @@ module ocm_core (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .test_mode             (test_mode),
+    .test_enable           (test_enable),
     .spi_sclk              (spi_clk),
     .spi_rst_n             (spi_rst_n),
     .spi_cs_n              (spi_cs_n),

@@ -1,6 +1,7 @@
 module register_file (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   input  logic        [14:0] command_address,
   input  logic        [31:0] command_data,
@@ -209,62 +210,161 @@ module register_file (
   assign fe_shift_a = fe_shift[3:0];
   assign fe_shift_b = fe_shift[7:4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register write clocks
+  logic tone_word_a_write;
+  logic tone_word_b_write;
+  logic loop_gains_write;
+  logic start_a_write;
+  logic start_b_write;
+  logic search_write;
+  logic tone_word_a_clk;
+  logic tone_word_b_clk;
+  logic loop_gains_clk;
+  logic start_a_clk;
+  logic start_b_clk;
+  logic search_clk;
+  logic settings_clk;
+
+  assign tone_word_a_write = register_write && index == ADDR_TONE_WORD_A;
+  assign tone_word_b_write = register_write && index == ADDR_TONE_WORD_B;
+  assign loop_gains_write = register_write && index == ADDR_LOOP_GAINS;
+  assign start_a_write = register_write && index == ADDR_CHAN_START_A && !start_pending_a;
+  assign start_b_write = register_write && index == ADDR_CHAN_START_B && !start_pending_b;
+  assign search_write = register_write && index == ADDR_SEARCH && !search_busy;
+
+  clock_gate u_tone_word_a_gate (
+    .clk         (clk),
+    .enable      (tone_word_a_write),
+    .test_enable (test_enable),
+    .gated_clk   (tone_word_a_clk)
+  );
+
+  clock_gate u_tone_word_b_gate (
+    .clk         (clk),
+    .enable      (tone_word_b_write),
+    .test_enable (test_enable),
+    .gated_clk   (tone_word_b_clk)
+  );
+
+  clock_gate u_loop_gains_gate (
+    .clk         (clk),
+    .enable      (loop_gains_write),
+    .test_enable (test_enable),
+    .gated_clk   (loop_gains_clk)
+  );
+
+  clock_gate u_start_a_gate (
+    .clk         (clk),
+    .enable      (start_a_write),
+    .test_enable (test_enable),
+    .gated_clk   (start_a_clk)
+  );
+
+  clock_gate u_start_b_gate (
+    .clk         (clk),
+    .enable      (start_b_write),
+    .test_enable (test_enable),
+    .gated_clk   (start_b_clk)
+  );
+
+  clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_write),
+    .test_enable (test_enable),
+    .gated_clk   (search_clk)
+  );
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (register_write),
+    .test_enable (test_enable),
+    .gated_clk   (settings_clk)
+  );
+
+  // tone words and loop gains
+  always_ff @(posedge tone_word_a_clk or negedge rst_n) begin
     if (!rst_n) begin
-      control <= 5'b00011;
       tone_word_a <= '0;
+    end else begin
+      tone_word_a <= request_data;
+    end
+  end
+
+  always_ff @(posedge tone_word_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tone_word_b <= '0;
-      fe_shift <= 8'h88;
+    end else begin
+      tone_word_b <= request_data;
+    end
+  end
+
+  always_ff @(posedge loop_gains_clk or negedge rst_n) begin
+    if (!rst_n) begin
       loop_gains <= {2'd1, 4'd8, 4'd8, 4'd4};
-      irq_enable <= '0;
+    end else begin
+      loop_gains <= request_data[13:0];
+    end
+  end
+
+  // channel starts, held while a start is pending on the lane
+  always_ff @(posedge start_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
       start_channel_a <= '0;
       start_seed_a <= '0;
       start_epoch_a <= '0;
+    end else begin
+      start_channel_a <= request_data[5:0];
+      start_seed_a <= request_data[15:6];
+      start_epoch_a <= request_data[26:16];
+    end
+  end
+
+  always_ff @(posedge start_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
       start_channel_b <= '0;
       start_seed_b <= '0;
       start_epoch_b <= '0;
-      stop_channel <= '0;
+    end else begin
+      start_channel_b <= request_data[5:0];
+      start_seed_b <= request_data[15:6];
+      start_epoch_b <= request_data[26:16];
+    end
+  end
+
+  // search parameters, held while a search runs
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
       search_seed <= '0;
       search_count <= '0;
       search_port <= 1'b0;
       search_capture <= 1'b0;
-    end else if (register_write) begin
+    end else begin
+      search_seed <= request_data[9:0];
+      search_count <= request_data[17:10];
+      search_port <= request_data[24];
+      search_capture <= request_data[25];
+    end
+  end
+
+  // small settings, clocked on any register write
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control <= 5'b00011;
+      fe_shift <= 8'h88;
+      irq_enable <= '0;
+      stop_channel <= '0;
+    end else begin
       if (index == ADDR_IRQ_ENABLE) begin
         irq_enable <= request_data[2:0];
       end
       if (index == ADDR_CONTROL) begin
         control <= request_data[4:0];
       end
-      if (index == ADDR_TONE_WORD_A) begin
-        tone_word_a <= request_data;
-      end
-      if (index == ADDR_TONE_WORD_B) begin
-        tone_word_b <= request_data;
-      end
       if (index == ADDR_FE_SHIFT) begin
         fe_shift <= request_data[7:0];
       end
-      if (index == ADDR_LOOP_GAINS) begin
-        loop_gains <= request_data[13:0];
-      end
-      if (index == ADDR_CHAN_START_A && !start_pending_a) begin
-        start_channel_a <= request_data[5:0];
-        start_seed_a <= request_data[15:6];
-        start_epoch_a <= request_data[26:16];
-      end
-      if (index == ADDR_CHAN_START_B && !start_pending_b) begin
-        start_channel_b <= request_data[5:0];
-        start_seed_b <= request_data[15:6];
-        start_epoch_b <= request_data[26:16];
-      end
       if (index == ADDR_CHAN_STOP && !stop_pending) begin
         stop_channel <= request_data[5:0];
-      end
-      if (index == ADDR_SEARCH && !search_busy) begin
-        search_seed <= request_data[9:0];
-        search_count <= request_data[17:10];
-        search_port <= request_data[24];
-        search_capture <= request_data[25];
       end
     end
   end
@@ -284,8 +384,8 @@ module register_file (
       clear_ovf_b <= 1'b0;
       clear_unf_b <= 1'b0;
     end else begin
-      start_go_a <= register_write && index == ADDR_CHAN_START_A && request_data[31] && !start_pending_a;
-      start_go_b <= register_write && index == ADDR_CHAN_START_B && request_data[31] && !start_pending_b;
+      start_go_a <= start_a_write && request_data[31];
+      start_go_b <= start_b_write && request_data[31];
       stop_go_a <= register_write && index == ADDR_CHAN_STOP && request_data[31] && !request_data[6] && !stop_pending;
       stop_go_b <= register_write && index == ADDR_CHAN_STOP && request_data[31] && request_data[6] && !stop_pending;
       search_go <= register_write && index == ADDR_SEARCH && request_data[31];
@@ -376,8 +476,15 @@ module register_file (
 
   // access sequencer, writes first if both toggles are pending
   logic window_start;
+  logic request_take;
+  logic read_done;
+  logic request_clk;
+  logic read_data_clk;
 
   assign window_start = state == STATE_EXECUTE && window_hit && window_open;
+  assign request_take = state == STATE_IDLE && (write_pending || read_pending);
+  assign read_done = !request_write
+                   && ((state == STATE_EXECUTE && !window_start) || (state == STATE_WAIT && window_done));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -385,24 +492,15 @@ module register_file (
       window <= WINDOW_RESULTS;
       read_seen <= 1'b0;
       write_seen <= 1'b0;
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_data <= '0;
-      read_data <= '0;
       read_ack <= 1'b0;
     end else begin
       unique case (state)
         STATE_IDLE: begin
           if (write_pending) begin
             write_seen <= write_request_synced;
-            request_write <= 1'b1;
-            request_address <= command_address;
-            request_data <= command_data;
             state <= STATE_EXECUTE;
           end else if (read_pending) begin
             read_seen <= read_request_synced;
-            request_write <= 1'b0;
-            request_address <= command_address;
             state <= STATE_EXECUTE;
           end
         end
@@ -412,7 +510,6 @@ module register_file (
             state <= STATE_WAIT;
           end else begin
             if (!request_write) begin
-              read_data <= is_register ? register_value : '0;
               read_ack <= read_seen;
             end
             state <= STATE_IDLE;
@@ -421,13 +518,52 @@ module register_file (
         default: begin
           if (window_done) begin
             if (!request_write) begin
-              read_data <= window_rdata;
               read_ack <= read_seen;
             end
             state <= STATE_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // request capture, on the synchronized toggles
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_take),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_data <= '0;
+    end else begin
+      request_write <= write_pending;
+      request_address <= command_address;
+      if (write_pending) begin
+        request_data <= command_data;
+      end
+    end
+  end
+
+  // read data, loaded as the read completes
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (state == STATE_WAIT) begin
+      read_data <= window_rdata;
+    end else begin
+      read_data <= is_register ? register_value : '0;
     end
   end
 

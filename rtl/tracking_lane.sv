@@ -5,6 +5,7 @@ module tracking_lane
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic [7:0]        frame_cycle,
 
   input  logic              bb_valid,
@@ -112,22 +113,36 @@ module tracking_lane
   logic [10:0]       sweep_index;
   logic signed [7:0] accumulate_i;
   logic signed [7:0] accumulate_q;
+  logic              accumulate_point;
+  logic              sweep_clk;
 
   assign sample_taken = bb_valid;
+  assign accumulate_point = address_3 == 8'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sample_index <= '0;
       sweep_sample <= 1'b0;
+    end else if (position == 8'd0) begin
+      sweep_sample <= bb_valid;
+    end
+  end
+
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (bb_valid | accumulate_point),
+    .test_enable (test_enable),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_index <= '0;
       sweep_i <= '0;
       sweep_q <= '0;
       sweep_index <= '0;
       accumulate_i <= '0;
       accumulate_q <= '0;
     end else begin
-      if (position == 8'd0) begin
-        sweep_sample <= bb_valid;
-      end
       if (bb_valid) begin
         sweep_i <= bb_i;
         sweep_q <= bb_q;
@@ -136,7 +151,7 @@ module tracking_lane
       end
 
       // the last words of a sweep still accumulate the previous sample
-      if (address_3 == 8'd0) begin
+      if (accumulate_point) begin
         accumulate_i <= sweep_i;
         accumulate_q <= sweep_q;
       end
@@ -154,18 +169,37 @@ module tracking_lane
   logic        visit_start_q;
   logic        visit_stop_q;
   logic [9:0]  visit_seed;
+  logic        start_accept;
+  logic        start_clk;
 
+  assign start_accept = start_go & ~start_pending & (start_epoch < 11'(CODE_HALF_CHIPS));
   assign match_slot = valid_q[1] & (address_1[1:0] == 2'd0);
   assign stop_hit = match_slot & stop_pending & (stop_channel_q == address_1[7:2]);
   assign start_hit = match_slot & start_pending & ~stop_hit & sweep_sample
                    & (start_channel_q == address_1[7:2]) & (start_epoch_q == sweep_index);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start_accept),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_pending <= 1'b0;
       start_channel_q <= '0;
       start_seed_q <= '0;
       start_epoch_q <= '0;
+    end else begin
+      start_channel_q <= start_channel;
+      start_seed_q <= start_seed;
+      start_epoch_q <= start_epoch;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
       stop_pending <= 1'b0;
       stop_channel_q <= '0;
       visit_start_q <= 1'b0;
@@ -173,11 +207,8 @@ module tracking_lane
       visit_seed <= '0;
     end else begin
       // one request of each kind at a time, later ones are dropped
-      if (start_go & ~start_pending & (start_epoch < 11'(CODE_HALF_CHIPS))) begin
+      if (start_accept) begin
         start_pending <= 1'b1;
-        start_channel_q <= start_channel;
-        start_seed_q <= start_seed;
-        start_epoch_q <= start_epoch;
       end else if (start_hit) begin
         start_pending <= 1'b0;
       end
@@ -208,6 +239,7 @@ module tracking_lane
   logic [7:0] window_address;
   logic [31:0] window_data;
   logic       window_open;
+  logic       window_clk;
 
   assign run_next = (position == 8'd255)
                   ? lane_run & (lane_ready | (initializing & (ctx_wr_addr == 8'd255)))
@@ -426,21 +458,31 @@ module tracking_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_phase <= '0;
+      window_refused <= 1'b0;
+    end else begin
+      window_phase <= {window_phase[2:1], window_start};
+      window_refused <= window_refuse;
+    end
+  end
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_start),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_write <= 1'b0;
       window_half <= 1'b0;
       window_address <= '0;
       window_data <= '0;
-      window_refused <= 1'b0;
     end else begin
-      window_phase <= {window_phase[2:1], window_start};
-      if (window_start) begin
-        window_write <= ctx_we;
-        window_half <= ctx_addr[0];
-        window_address <= ctx_addr[8:1];
-        window_data <= ctx_wdata;
-      end
-
-      window_refused <= window_refuse;
+      window_write <= ctx_we;
+      window_half <= ctx_addr[0];
+      window_address <= ctx_addr[8:1];
+      window_data <= ctx_wdata;
     end
   end
 
