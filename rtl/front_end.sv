@@ -4,6 +4,7 @@ module front_end #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_enable,
+  input  logic               scan_enable,
   input  logic        [7:0]  frame_cycle,
   input  logic               adc_clk,
   input  logic               adc_rst_n,
@@ -287,10 +288,12 @@ module front_end #(
   end
 
   // entries and output word
+  // The entry gate is forced open by scan_en alone, not by test_mode as the dsp gate is, so its enable also
+  // works in test mode and scan capture tests it.
   clock_gate u_entry_gate (
     .clk         (clk),
     .enable      (store | read_point),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (entry_clk)
   );
 

@@ -3,7 +3,7 @@ module host_interface (
   input  logic               rst_n,
 
   input  logic               test_mode,
-  input  logic               test_enable,
+  input  logic               scan_enable,
   input  logic               spi_sclk,
   input  logic               spi_rst_n,
   input  logic               spi_cs_n,
@@ -150,7 +150,7 @@ module host_interface (
   register_file u_register_file (
     .clk                   (clk),
     .rst_n                 (rst_n),
-    .test_enable           (test_enable),
+    .scan_enable           (scan_enable),
     .command_address       (command_address),
     .command_data          (command_data),
     .read_request_synced   (read_request_synced),

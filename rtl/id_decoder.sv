@@ -1,7 +1,7 @@
 module id_decoder (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_enable,
+  input  logic        scan_enable,
   input  logic [7:0]  frame_cycle,
 
   input  logic        decision_valid,
@@ -165,15 +165,11 @@ module id_decoder (
   logic       refused;
   logic [31:0] read_data;
   logic       host_slot;
-  logic       word_write;
   logic       read_data_clk;
   logic       write_data_clk;
 
   assign ready = ~initializing;
   assign host_slot = ~frame_cycle[0];
-
-  // write_id | write_status without the frame check terms, which cancel
-  assign word_write = ~initializing & ~host_slot & visit_valid & (epoch | start | stop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,7 +220,7 @@ module id_decoder (
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_phase[2]),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (read_data_clk)
   );
 
@@ -239,8 +235,8 @@ module id_decoder (
   // initialization writes the reset value of sram_wdata, so the gate stays closed until it ends
   clock_gate u_write_data_gate (
     .clk         (clk),
-    .enable      (word_write),
-    .test_enable (test_enable),
+    .enable      (~initializing & ~host_slot & (write_id | write_status)),
+    .test_enable (scan_enable),
     .gated_clk   (write_data_clk)
   );
 

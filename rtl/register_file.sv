@@ -1,7 +1,7 @@
 module register_file (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_enable,
+  input  logic               scan_enable,
 
   input  logic        [14:0] command_address,
   input  logic        [31:0] command_data,
@@ -235,49 +235,49 @@ module register_file (
   clock_gate u_tone_word_a_gate (
     .clk         (clk),
     .enable      (tone_word_a_write),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (tone_word_a_clk)
   );
 
   clock_gate u_tone_word_b_gate (
     .clk         (clk),
     .enable      (tone_word_b_write),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (tone_word_b_clk)
   );
 
   clock_gate u_loop_gains_gate (
     .clk         (clk),
     .enable      (loop_gains_write),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (loop_gains_clk)
   );
 
   clock_gate u_start_a_gate (
     .clk         (clk),
     .enable      (start_a_write),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (start_a_clk)
   );
 
   clock_gate u_start_b_gate (
     .clk         (clk),
     .enable      (start_b_write),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (start_b_clk)
   );
 
   clock_gate u_search_gate (
     .clk         (clk),
     .enable      (search_write),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (search_clk)
   );
 
   clock_gate u_settings_gate (
     .clk         (clk),
     .enable      (register_write),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (settings_clk)
   );
 
@@ -531,7 +531,7 @@ module register_file (
   clock_gate u_request_gate (
     .clk         (clk),
     .enable      (request_take),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (request_clk)
   );
 
@@ -553,7 +553,7 @@ module register_file (
   clock_gate u_read_data_gate (
     .clk         (clk),
     .enable      (read_done),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (read_data_clk)
   );
 

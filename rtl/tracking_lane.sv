@@ -5,7 +5,7 @@ module tracking_lane
 ) (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              test_enable,
+  input  logic              scan_enable,
   input  logic [7:0]        frame_cycle,
 
   input  logic              bb_valid,
@@ -130,7 +130,7 @@ module tracking_lane
   clock_gate u_sweep_gate (
     .clk         (clk),
     .enable      (bb_valid | accumulate_point),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (sweep_clk)
   );
 
@@ -181,7 +181,7 @@ module tracking_lane
   clock_gate u_start_gate (
     .clk         (clk),
     .enable      (start_accept),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (start_clk)
   );
 
@@ -468,7 +468,7 @@ module tracking_lane
   clock_gate u_window_gate (
     .clk         (clk),
     .enable      (window_start),
-    .test_enable (test_enable),
+    .test_enable (scan_enable),
     .gated_clk   (window_clk)
   );
 
