@@ -523,6 +523,7 @@ module ocm_core (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .test_enable           (test_enable),
+    .scan_enable           (scan_en),
     .bb_valid_a            (bb_valid_a),
     .bb_i_a                (bb_i_a),
     .bb_q_a                (bb_q_a),
