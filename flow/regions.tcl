@@ -159,11 +159,11 @@ foreach inst [$block getInsts] {
 }
 
 set patterns [dict create \
-  stations_a {^u_core\.u_acquisition\.u_snapshot_port_a\.station_} \
-  stations_b {^u_core\.u_acquisition\.u_snapshot_port_b\.station_} \
+  stations_a {^u_core\.u_acquisition\.u_snapshot_port_a\.(station_|u_station_gate\.)} \
+  stations_b {^u_core\.u_acquisition\.u_snapshot_port_b\.(station_|u_station_gate\.)} \
   code_window {^u_core\.u_acquisition\.(u_code_window\.|(chips|epochs|flags|valid|parity)\d)} \
-  snapshot_a {^u_core\.u_acquisition\.u_snapshot_port_a\.(?!station_)} \
-  snapshot_b {^u_core\.u_acquisition\.u_snapshot_port_b\.(?!station_)} \
+  snapshot_a {^u_core\.u_acquisition\.u_snapshot_port_a\.(?!station_|u_station_gate\.)} \
+  snapshot_b {^u_core\.u_acquisition\.u_snapshot_port_b\.(?!station_|u_station_gate\.)} \
   front_end_a {^u_core\.u_front_end_a\.} \
   front_end_b {^u_core\.u_front_end_b\.}]
 for {set index 0} {$index < $count} {incr index} {
