@@ -25,7 +25,8 @@ repair_design
 # The leaves drive eight pins at most, the library's fanout limit, and each tree behind a clock gate or mux
 # is balanced against the rest. Only the root nets get the wider rule, since the trunk shares the channel
 # between the context pairs with every lane net bound north.
-clock_tree_synthesis -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size -max_skew $clock_skew \
+clock_tree_synthesis -root_buf $clock_root_buffer -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_skew \
   -apply_ndr root_only
 
 # A clock with few registers can be left without a tree of its own ahead of its mux, which sign-off reads as

@@ -38,6 +38,34 @@ foreach clock {clk adc_a_dclk adc_b_dclk spi_sclk} {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
 
+# insertion at each clock gate and at the registers behind it
+proc clock_sinks {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend pins {*}[clock_sinks [$output getNet]]
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend pins [string map {\\ \\\\} [$inst getName]]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set gate [string map {\\ \\\\} [$inst getName]]
+  set arrivals [lmap pin [clock_sinks [[$inst findITerm GCLK] getNet]] { get_property [get_pins $pin] arrival_max_rise }]
+  puts $report [format "gate %s: clock %.3f ns, %d registers %.3f to %.3f ns" [$inst getName] \
+    [get_property [get_pins $gate/CLK] arrival_max_rise] [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 set cells 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
