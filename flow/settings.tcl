@@ -31,7 +31,7 @@ set clock_cluster_size 8
 # The banks behind the clock gates are spread thinner than the free-running registers, and with the tree
 # builder's own cluster span a third of the leaves drove four or five pins. A span of 200 um fills them:
 # 1,397 leaves and 1,829 tree cells in place of 1,471 and 1,966, 208 mm of clock wire in place of 218 mm,
-# and a latency of at most 2.68 ns in place of 2.84 ns (the tree stage of runs r28 and r29).
+# and a latency of at most 2.68 ns in place of 2.84 ns (the tree stage of runs r27 and r29).
 set clock_cluster_diameter 200
 set clock_skew 0.1
 # Each SRAM is clocked this far ahead of its registers, within the balance bound, since its inputs need

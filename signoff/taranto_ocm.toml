@@ -160,3 +160,13 @@ sources.VSS = [["TopMetal2", 2056.0, 1876.0], ["TopMetal1", 1387.7, 2056.0], ["T
 sources.IOVDD = [["TopMetal2", 368.0, 141.5]]
 sources.IOVSS = [["TopMetal2", 463.0, 141.5]]
 
+
+# release 1.3: power and cells recovered at the same clock, outline, pads and function
+# (release 1.2: 50.41 mW on the workload at the typical corner, 47,196 placed cells)
+[[goal]]
+figure = "power_mw"
+max = 44.0
+
+[[goal]]
+figure = "placed_cells"
+max = 44000
