@@ -180,8 +180,10 @@ PIN_ACCESS = 0.5
 EXTRA_CYCLES = 2
 
 
+# Synthesis names a register after its RTL bit with a suffix such as $_DFFE_PP0P_, which is dropped. Repair
+# names new cells after a load with a count behind that suffix ($_DFF_P__9), and those keep their whole name.
 def plain(name):
-    return re.sub(r"\$.*$", "", name.replace("\\", ""))
+    return re.sub(r"\$_[A-Z0-9_]*_$", "", name.replace("\\", ""))
 
 
 def fail_now(message):
@@ -234,7 +236,10 @@ dbu = block.getDbUnitsPerMicron()
 
 instances = {}
 for inst in block.getInsts():
-    instances[plain(inst.getName())] = inst
+    name = plain(inst.getName())
+    if name in instances:
+        fail_now(f"two cells read as {name}: {instances[name].getName()} and {inst.getName()}")
+    instances[name] = inst
 
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 if not macros:
