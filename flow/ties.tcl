@@ -35,8 +35,25 @@ foreach tie [$block getInsts] {
       lassign [pin_position $b] bx by
       expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by ? 1 : 0))}
     }}} $iterms]
-    for {set first 0} {$first < [llength $ordered]} {incr first $tie_fanout} {
-      set group [lrange $ordered $first [expr {$first + $tie_fanout - 1}]]
+    # Along an SRAM edge each tie takes every other pin of a run, so that no two of its pins are neighbours.
+    # The router otherwise joined neighbouring pins with a jog on Metal2 inside the SRAM's outline.
+    set groups {}
+    if {$owner eq "logic"} {
+      for {set first 0} {$first < [llength $ordered]} {incr first $tie_fanout} {
+        lappend groups [lrange $ordered $first [expr {$first + $tie_fanout - 1}]]
+      }
+    } else {
+      for {set first 0} {$first < [llength $ordered]} {incr first [expr {2 * $tie_fanout}]} {
+        set run [lrange $ordered $first [expr {$first + 2 * $tie_fanout - 1}]]
+        foreach parity {0 1} {
+          set group [lmap {even odd} $run { expr {$parity ? ($odd eq "" ? [continue] : $odd) : $even} }]
+          if {[llength $group]} {
+            lappend groups $group
+          }
+        }
+      }
+    }
+    foreach group $groups {
       set name tie_${level}_$tie_count
       set cell [odb::dbInst_create $block $master $name]
       set group_net [odb::dbNet_create $block ${name}_net]
