@@ -42,8 +42,7 @@ Each leg is found by the instance names of its source and sink registers, and th
 
 The checks that make ``make bus-plan`` fail follow under Checks.
 
-The figures below were measured on the final routed layout of run r22 (commit d09621d) and timed in run r23 on the slow corner's SPEF of the corrected extraction (maximum RC, as sign-off times that corner).
-Figures before run r23 were timed on the nominal extraction.
+The figures below were measured on the final routed layout of run r31 and timed on that run's slow-corner SPEF at maximum RC, as sign-off times that corner.
 The core runs from (362.88, 362.88) to (1,995.84, 1,995.84) um in the die.
 Places named below are the placement regions of the specification (Floorplan, Placement regions), since the measurement gives no cell positions.
 In this layout every crossing has its planned number of cycles at every sink, and no leg has negative slack.
@@ -61,7 +60,7 @@ The first cycle carries the address from its register at the snapshot pins into 
 The second is the macro access, whose derated clock-to-output delay of up to 7.04 ns leaves 1.38 ns, so the capture flops sit at the data pins with no logic in front of them.
 The third carries the word from the capture flops to the station in the middle of the correlator row.
 The fourth carries it through the port multiplexer and a repeater tree into the input registers of all 12 correlators.
-The station splits the way from the capture flops to the far correlator into two legs, measured below at about 1.0 mm and 1.2 to 1.3 mm of routed wire.
+The station splits the way from the capture flops to the far correlator into two legs, measured below at about 0.9 to 1.0 mm and 1.1 to 1.2 mm of routed wire.
 The code window, its flags and its tag travel through the same number of registers, so no correlator needs a window delayed against its word.
 The other crossings have no latency target, and each of their legs is one cycle between registers that the function needs anyway.
 
@@ -99,7 +98,7 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
      - correlation
      -
 
-.. list-table:: Replay bus A, run r23
+.. list-table:: Replay bus A, run r31
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -116,45 +115,45 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
    * - address register to macro
      - 9
      - 9
-     - 171
-     - 141
-     - 4
+     - 147
+     - 135
+     - 3
      - 0
-     - 7.224
-     - 7.224
-     - M2 24%, M3 68%, M4 2%, M5 7%
+     - 7.226
+     - 7.226
+     - M2 25%, M3 70%, M4 3%, M5 2%
    * - macro to capture flops
      - 64
      - 64
-     - 144
-     - 146
-     - 1
-     - 0
-     - 1.867
-     - 1.867
-     - M2 16%, M3 9%, M4 19%, M5 55%
-   * - capture flops to station
-     - 64
-     - 64
-     - 971
-     - 967
+     - 614
+     - 610
      - 2
      - 0
-     - 6.444
-     - 6.444
-     - M2 12%, M3 18%, M4 34%, M5 35%
+     - 1.430
+     - 1.430
+     - M2 7%, M3 15%, M4 16%, M5 62%
+   * - capture flops to station
+     - 64
+     - 64
+     - 935
+     - 937
+     - 2
+     - 0
+     - 6.185
+     - 6.185
+     - M2 11%, M3 24%, M4 30%, M5 36%
    * - station to correlator inputs
      - 64
      - 768
-     - 1,298
-     - 930
-     - 3
+     - 1,180
+     - 997
+     - 2
      - 0
-     - 5.727
-     - 3.407
-     - M2 4%, M3 33%, M4 7%, M5 56%
+     - 5.486
+     - 3.922
+     - M2 4%, M3 28%, M4 7%, M5 60%
 
-.. list-table:: Replay bus B, run r23
+.. list-table:: Replay bus B, run r31
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -171,56 +170,56 @@ Each replay bus carries one 64-bit snapshot word (four samples of 8-bit I and Q)
    * - address register to macro
      - 9
      - 9
-     - 235
      - 198
-     - 5
-     - 1
-     - 7.150
-     - 7.150
-     - M2 25%, M3 73%, M4 2%
+     - 199
+     - 3
+     - 0
+     - 7.358
+     - 7.358
+     - M2 26%, M3 68%, M4 4%, M5 2%
    * - macro to capture flops
      - 64
      - 64
-     - 213
-     - 212
-     - 1
+     - 407
+     - 400
+     - 2
      - 0
-     - 1.664
-     - 1.664
-     - M2 6%, M3 7%, M4 15%, M5 72%
+     - 1.524
+     - 1.524
+     - M2 13%, M3 28%, M4 16%, M5 44%
    * - capture flops to station
      - 64
      - 64
-     - 1,033
-     - 965
-     - 1
+     - 987
+     - 953
+     - 2
      - 0
-     - 6.357
-     - 6.357
-     - M2 13%, M3 34%, M4 19%, M5 33%
+     - 5.791
+     - 5.791
+     - M2 12%, M3 41%, M4 14%, M5 33%
    * - station to correlator inputs
      - 64
      - 768
-     - 1,206
-     - 981
-     - 3
+     - 1,132
+     - 1,043
+     - 2
      - 0
-     - 5.740
-     - 3.407
-     - M2 4%, M3 33%, M4 7%, M5 56%
+     - 5.439
+     - 3.922
+     - M2 4%, M3 28%, M4 8%, M5 59%
 
 On both ports the station count finds 4 cycles from the address at all 768 correlator inputs.
 The address and capture registers of each port are placed in a strip along its macro's pin edge, above snapshot A and below snapshot B.
-The address leg is at most 235 um long with up to five repeaters, and only port B has a hold delay cell on it.
-The capture flops lie within 212 um of the data pins, and the repair puts at most one buffer in front of them.
-This leg keeps 1.87 ns on port A and 1.66 ns on port B, more than the 1.38 ns of the budget, because the flow clocks each SRAM about 0.8 ns ahead of its registers.
-On port B it has the least slack in the bus plan outside the NCO phase adders.
+The address leg is at most 198 um long with up to three repeaters, and neither port has a hold delay cell on it.
+The capture flops lie up to 610 um from the data pins on port A and 400 um on port B, and the repair puts up to two buffers in front of them.
+This leg keeps 1.43 ns on port A and 1.52 ns on port B, more than the 1.38 ns of the budget, because the flow clocks each SRAM about 0.8 ns ahead of its registers.
+On port A it has the least slack in the bus plan outside the NCO phase adders.
 
 Both stations are placed in the column at the middle of the row, port A below port B.
-The leg from the capture flops to the station is about 1.0 mm on both ports, close to its span, and needs at most two repeaters.
+The leg from the capture flops to the station runs 935 um on port A and 987 um on port B, close to its span, and needs two repeaters.
 The correlators stand in one row between the two pin strips, six on each side of the column, so the last leg fans out to both ends of the row.
-On both ports its longest path ends at correlator 11, at the east end, through two repeaters and two logic cells.
-Both ports keep 3.41 ns at the correlator inputs, where the mask of samples 2,046 and 2,047 also feeds the sinks.
+On both ports its longest path ends at correlator 11, at the east end, through one repeater and two logic cells.
+Both ports keep 3.92 ns at the correlator inputs, where the mask of samples 2,046 and 2,047 also feeds the sinks.
 
 Code window
 ===========
@@ -231,7 +230,7 @@ It leaves ``u_code_window`` in the cycle of the replay address and passes ``chip
 From stage 3 it is expanded to half-chip positions and reaches ``input_code`` and ``input_epoch`` of every correlator at edge 4, together with the word.
 The tags that the correlator assertion compares feed nothing else, so synthesis removes them and they are not in the layout.
 
-.. list-table:: Code window, run r23
+.. list-table:: Code window, run r31
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -248,46 +247,46 @@ The tags that the correlator assertion compares feed nothing else, so synthesis 
    * - generator to stage 1
      - 17
      - 17
-     - 148
-     - 147
+     - 61
+     - 54
      - 0
      - 0
-     - 7.405
-     - 7.405
-     - M2 32%, M3 56%, M4 12%
+     - 7.565
+     - 7.565
+     - M2 38%, M3 58%, M4 4%
    * - stage 1 to stage 2
      - 17
      - 17
-     - 34
-     - 33
+     - 21
+     - 21
      - 0
      - 0
-     - 7.636
-     - 7.636
-     - M2 51%, M3 48%, M4 2%
+     - 7.599
+     - 7.599
+     - M2 45%, M3 51%, M4 4%
    * - stage 2 to stage 3
      - 17
      - 17
-     - 23
-     - 22
+     - 34
+     - 34
      - 0
      - 0
-     - 7.683
-     - 7.683
-     - M2 58%, M3 42%
+     - 7.605
+     - 7.605
+     - M2 43%, M3 53%, M4 4%
    * - stage 3 to correlator inputs
      - 20
      - 132
-     - 1,092
-     - 965
-     - 4
+     - 1,082
+     - 995
+     - 3
      - 0
-     - 4.276
-     - 4.276
-     - M2 4%, M3 34%, M4 6%, M5 55%
+     - 5.447
+     - 5.447
+     - M2 3%, M3 25%, M4 6%, M5 66%
 
 The station count finds 4 cycles at all 96 code and epoch inputs and at all 36 flag inputs of the correlators.
-The generator and stages 1 to 3 are placed in the column at the middle of the row, at most 148 um apart, so nearly all of the length falls on the row leg.
+The generator and stages 1 to 3 are placed in the column at the middle of the row, at most 61 um apart, so nearly all of the length falls on the row leg.
 Like the last replay leg, the row leg fans out to both ends of the row, and its longest path ends at correlator 0, at the west end.
 
 Dump chain
@@ -297,7 +296,7 @@ The dump chain moves the four 19-bit sums of every correlator (76 bits) to the p
 Each correlator's ``dump_out`` register is one station, so a link from correlator c + 1 to correlator c is one cycle, and the chain drains in 12 of the 512 cycles of a pass.
 From correlator 0 the sums pass the S1 + S2 and S1 - S2 adders into the first stage of ``u_peak_detector`` (``plus_i1``, ``plus_q1``, ``minus_i1``, ``minus_q1``).
 
-.. list-table:: Dump chain, run r23
+.. list-table:: Dump chain, run r31
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -314,28 +313,28 @@ From correlator 0 the sums pass the S1 + S2 and S1 - S2 adders into the first st
    * - correlator to next correlator (11 links)
      - 836
      - 836
-     - 352
-     - 327
+     - 367
+     - 353
      - 0
      - 0
-     - 6.868
-     - 4.839
-     - M2 11%, M3 80%, M4 2%, M5 8%
+     - 6.947
+     - 5.296
+     - M2 11%, M3 77%, M4 3%, M5 9%
    * - chain end to peak detector
      - 76
      - 80
-     - 1,488
-     - 816
-     - 2
+     - 629
+     - 464
+     - 1
      - 0
-     - 1.757
-     - 1.757
-     - M2 8%, M3 17%, M4 39%, M5 36%
+     - 2.519
+     - 2.519
+     - M2 20%, M3 42%, M4 26%, M5 11%
 
 The station count finds 12 cycles from correlator 11 at all 80 inputs of the first peak detector stage (four 20-bit sums).
 The longest link runs from correlator 6 to correlator 5, across the column at the middle of the row, and needs no repeater.
-The peak detector is not placed next to correlator 0, so the chain end leg spans 816 um.
-Its longest path passes 23 logic cells of the adders and one repeater, runs 1.8 times its span and keeps 1.76 ns.
+The chain end leg spans 464 um from correlator 0 to the peak detector.
+Its longest path passes six logic cells of the adders and one repeater, runs 1.4 times its span and keeps 2.52 ns.
 
 Results path
 ============
@@ -345,7 +344,7 @@ The decoder drives the macro from its own registers ``sram_addr`` (8 bits), ``sr
 Read data returns from the macro outputs into ``read_data`` in the decoder, which the host window then answers from.
 Each direction is one cycle, and there is no station in between.
 
-.. list-table:: Results path, run r23
+.. list-table:: Results path, run r31
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -362,28 +361,28 @@ Each direction is one cycle, and there is no station in between.
    * - decoder to results macro
      - 42
      - 43
-     - 233
-     - 198
-     - 5
+     - 181
+     - 155
+     - 4
      - 1
-     - 6.466
-     - 6.466
-     - M2 30%, M3 52%, M4 4%, M5 14%
+     - 6.507
+     - 6.507
+     - M2 40%, M3 44%, M4 4%, M5 11%
    * - results macro to decoder
      - 32
      - 32
-     - 212
-     - 213
-     - 1
+     - 136
+     - 134
      - 0
-     - 3.104
-     - 3.104
-     - M2 31%, M3 52%, M4 9%, M5 9%
+     - 0
+     - 3.364
+     - 3.364
+     - M2 46%, M3 52%, M4 2%
 
 The station count finds 2 cycles through the macro at all 32 bits of ``read_data``.
 The decoder registers that drive the macro and ``read_data`` are placed in a strip below the macro's pin edge.
-The read leg carries the macro access and at most 212 um of wire through one repeater, and keeps 3.10 ns.
-The write leg runs at most 233 um through up to five repeaters and one hold delay cell.
+The read leg carries the macro access and at most 136 um of wire with no repeater, and keeps 3.36 ns.
+The write leg runs at most 181 um through up to four repeaters and one hold delay cell.
 
 NCO words
 =========
@@ -393,7 +392,7 @@ The 32-bit ``tone_word_a`` and ``tone_word_b`` come from ``u_register_file``, an
 Each front end samples them into ``tone_word_sampled`` and ``tone_offset_sampled`` at its sample strobe, and the phase adder of ``u_tone_nco`` reads the sampled words into ``phase``.
 The sampling register is the only station, and both legs are one cycle.
 
-.. list-table:: NCO words, run r23
+.. list-table:: NCO words, run r31
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -410,70 +409,71 @@ The sampling register is the only station, and both legs are one cycle.
    * - tone word A to front end
      - 32
      - 32
-     - 652
-     - 653
-     - 1
+     - 468
+     - 457
      - 0
-     - 6.429
-     - 4.510
-     - M2 8%, M3 18%, M4 32%, M5 43%
+     - 0
+     - 6.897
+     - 5.099
+     - M2 10%, M3 26%, M4 31%, M5 33%
    * - tone offset A to front end
      - 16
      - 16
-     - 971
-     - 952
-     - 1
+     - 1,761
+     - 1,310
+     - 3
      - 0
-     - 6.106
-     - 4.764
-     - M2 10%, M3 20%, M4 21%, M5 49%
+     - 5.883
+     - 5.038
+     - M2 7%, M3 22%, M4 19%, M5 52%
    * - sampled words A to phase register
      - 48
      - 32
-     - 384
-     - 218
-     - 1
+     - 479
+     - 281
+     - 2
      - 0
-     - 1.075
-     - 1.075
-     - M2 24%, M3 68%, M4 2%, M5 5%
+     - 1.108
+     - 1.108
+     - M2 32%, M3 61%, M4 6%, M5 1%
    * - tone word B to front end
      - 32
      - 32
-     - 1,970
-     - 1,586
-     - 2
+     - 1,725
+     - 1,532
+     - 3
      - 0
-     - 5.535
-     - 5.521
-     - M2 8%, M3 15%, M4 41%, M5 35%
+     - 5.661
+     - 3.991
+     - M2 7%, M3 11%, M4 42%, M5 40%
    * - tone offset B to front end
      - 16
      - 16
-     - 2,010
-     - 1,363
-     - 3
+     - 1,834
+     - 1,052
+     - 4
      - 0
-     - 5.475
-     - 5.475
-     - M2 13%, M3 21%, M4 34%, M5 31%
+     - 6.039
+     - 3.995
+     - M2 7%, M3 18%, M4 36%, M5 39%
    * - sampled words B to phase register
      - 48
      - 32
-     - 345
-     - 267
+     - 477
+     - 206
      - 1
      - 0
-     - 1.076
-     - 1.045
-     - M2 28%, M3 61%, M4 7%, M5 4%
+     - 1.039
+     - 1.039
+     - M2 25%, M3 68%, M4 3%, M5 4%
 
 The station count finds 2 cycles at all 32 bits of ``phase`` from each word of each port.
-The register file is placed about 0.65 mm and the loop unit about 0.95 mm from the sampling registers of front end A, and neither is near front end B, which stands at the east edge below the row.
-Both words of port B therefore cross the die, with spans of 1.6 mm for the tone word and 1.4 mm for the tone offset, and about 2.0 mm of wire on two and three repeaters.
-These legs still keep more than 5.4 ns at their sinks.
-The leg into the phase register stays within the front end, but it includes the carry path of the 32-bit phase adder (25 logic cells on the longest path of port A and 29 on port B).
-It has the least slack in the bus plan, 1.08 ns on both ports and 1.05 ns at the sinks of port B.
+The register file is placed about 0.46 mm and the loop unit about 1.3 mm from the sampling registers of front end A, and neither is near front end B, which stands at the east edge below the row.
+Three legs therefore span more than 1 mm: the tone offset of port A (1.3 mm) and the tone word and tone offset of port B (1.5 mm and 1.1 mm).
+They carry 1.7 to 1.8 mm of wire on three or four repeaters, and at 1,834 um the tone offset of port B is the longest leg in the bus plan.
+They keep more than 5.6 ns on their own paths and more than 3.9 ns at their sinks.
+The leg into the phase register stays within the front end, but it includes the carry path of the 32-bit phase adder (40 logic cells on the longest path of port A and 45 on port B).
+It has the least slack in the bus plan, 1.11 ns on port A and 1.04 ns on port B, both on its own paths and at its sinks.
 
 Front end A
 ===========
@@ -483,7 +483,7 @@ During a capture ``sample_value`` is packed into the 64-bit ``write_data`` regis
 ``write_data`` serves both snapshots, so its leg to snapshot B is listed as well.
 Every leg is one cycle.
 
-.. list-table:: Front end A, run r23
+.. list-table:: Front end A, run r31
    :header-rows: 1
    :widths: 22 5 6 8 7 9 7 7 8 21
 
@@ -500,59 +500,58 @@ Every leg is one cycle.
    * - baseband to lane A
      - 16
      - 16
-     - 307
-     - 310
+     - 883
+     - 841
+     - 1
      - 0
-     - 0
-     - 7.019
-     - 6.315
-     - M2 10%, M3 40%, M4 4%, M5 46%
+     - 6.322
+     - 5.662
+     - M2 12%, M3 9%, M4 50%, M5 29%
    * - baseband to snapshot capture
      - 16
      - 16
-     - 458
-     - 453
+     - 999
+     - 727
+     - 2
      - 0
-     - 0
-     - 6.981
-     - 4.868
-     - M2 10%, M3 40%, M4 4%, M5 46%
+     - 5.726
+     - 5.166
+     - M2 12%, M3 9%, M4 50%, M5 29%
    * - capture to write data
      - 16
      - 64
-     - 219
-     - 212
+     - 454
+     - 453
      - 0
      - 0
-     - 6.950
-     - 2.573
-     - M2 24%, M3 39%, M4 36%, M5 2%
+     - 6.489
+     - 3.206
+     - M2 16%, M3 55%, M4 19%, M5 9%
    * - write data to snapshot A
      - 64
      - 64
-     - 1,176
-     - 1,175
-     - 4
+     - 1,095
+     - 1,023
+     - 3
      - 0
-     - 6.121
-     - 6.121
-     - M2 8%, M3 24%, M4 33%, M5 34%
+     - 6.738
+     - 6.738
+     - M2 5%, M3 24%, M4 31%, M5 40%
    * - write data to snapshot B
      - 64
      - 64
-     - 2,336
-     - 1,036
-     - 6
+     - 1,139
+     - 1,081
+     - 4
      - 1
-     - 5.935
-     - 5.935
-     - M2 8%, M3 24%, M4 33%, M5 34%
+     - 6.037
+     - 6.037
+     - M2 5%, M3 24%, M4 31%, M5 40%
 
 The station count finds 1 cycle from the baseband registers to lane A and 3 cycles to the data pins of each snapshot.
-Front end A is placed at the west edge above the correlator row, and its baseband legs stay below 460 um.
-The two legs from ``write_data`` are the longest of this crossing, with up to four and six repeaters.
-The wire to snapshot B runs more than twice its span, and at 2,336 um it is the longest leg in the bus plan.
-Both legs keep more than 5.9 ns, and only the leg to snapshot B has a hold delay cell.
+Front end A is placed at the west edge above the correlator row, and its baseband legs run 883 um to lane A and 999 um to the snapshot capture, through one and two repeaters.
+The two legs from ``write_data`` are the longest of this crossing, with three and four repeaters, and both run close to their spans.
+Both legs keep more than 6.0 ns, and only the leg to snapshot B has a hold delay cell.
 
 Checks
 ======
