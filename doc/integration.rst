@@ -106,7 +106,7 @@ The ranges are those of the kit's corners that sign-off reads.
      - ``sg13g2_io_fast_1p32V_3p6V_m40C``
 
 Sign-off times both modes at the three corners and reads power and IR drop at the typical corner.
-At the workload the chip takes 50.4 mW, and the static drop of the core grid, fed at the 12 core supply pads, is 0.28% on VDD (3.4 mV) and 0.26% on VSS (3.1 mV), both from run r22.
+At the workload the chip takes 38.7 mW, and the static drop of the core grid, fed at the 12 core supply pads, is 0.22% on VDD (2.6 mV) and 0.23% on VSS (2.8 mV), both from run r31 (release 1.2: 50.4 mW, 0.28% and 0.26%).
 The west and east edges carry no I/O supply pad, so their 16 signal pads each take IOVDD and IOVSS through the ring rails from the north and south edges, as the next section quantifies.
 
 
@@ -121,6 +121,8 @@ The pad order is that of ``doc/pads.rst`` and is not changed by anything below.
 It fails if an input is missing or not understood, if an edge of the ring has a gap or a cell that faces the core, or if a pad differs from the pad table.
 ``make io-supply-bad`` shows that a copy of the layout without IOVDD pad 60, a sheet resistance table without TopMetal2 and a missing Liberty file each fail.
 All figures are from run r22.
+Release 1.3 keeps the pad ring, and ``make io-supply`` on the layout of run r31 gives the same resistances and currents.
+Pads 3 and 4 lie equally far from the west IOVSS supply pads (1,528 um each), and the script may name either as the farthest: r31 names pad 3, where the peak drop of ``adc_a_cnv`` on IOVSS reads 0.98 mV against 0.93 mV at pad 4.
 
 Rails
 -----
@@ -492,7 +494,7 @@ Port timing and board loads
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``.
 The constraints take each input as driven by an ``sg13g2_buf_4`` and load each output with 10 pF.
 Budgets count from the clock edge at its pin, so the clock tree inside the chip is part of each path.
-The budgets below are those of ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the board model and margins of ``constraints/environment.sdc``, and sign-off run r22 meets them in both modes at the three corners.
+The budgets below are those of ``constraints/func.sdc`` and ``constraints/shift.sdc``, with the board model and margins of ``constraints/environment.sdc``, and sign-off run r31 meets them in both modes at the three corners.
 
 .. list-table:: Mode func (``test_mode`` = 0, ``scan_en`` = 0)
    :header-rows: 1
@@ -580,9 +582,9 @@ Sign-off takes the delays from the tables and waives those two limits on the nin
 Scan test
 =========
 
-Every flip-flop of Taranto-OCM is a scan flip-flop (``sg13g2_sdfrbpq_1`` or ``_2``) on one of four chains, 8,144 in all.
-``test_mode`` puts every register on ``clk``, bypasses the reset synchronizers and opens the clock gates, and ``scan_en`` then selects between shift and capture.
-The figures below are those of run r22, traced from its routed netlist.
+Every flip-flop of Taranto-OCM is a scan flip-flop (``sg13g2_sdfrbpq_1`` or ``_2``) on one of four chains, 8,148 in all.
+``test_mode`` puts every register on ``clk``, bypasses the reset synchronizers and opens the 12 clock gates of release 1.2, and ``scan_en`` then selects between shift and capture and opens the 43 gates added for power while it is 1.
+The figures below are those of run r31, traced from its routed netlist.
 
 Shift and capture
 -----------------
@@ -605,12 +607,12 @@ Shift and capture
      - 30
      - 1
      - 0
-     - reaches every scan enable through a tree of 1,752 buffers
+     - reaches every scan enable through a tree of 1,788 buffers
    * - ``rst_n``
      - 28
      - 1
      - 1
-     - 0 clears the 5,029 flops that have a reset, the other 3,115 have none
+     - 0 clears the 5,033 flops that have a reset, the other 3,115 have none
    * - ``clk``
      - 27
      - pulsed
@@ -629,14 +631,15 @@ Shift and capture
 
 The shift clock is ``clk`` at 25 MHz, the period of mode shift.
 Its rising edge shifts every chain. As the budgets of mode shift require, the tester changes the inputs 0 to 10 ns after that edge and strobes the outputs within the last 10 ns before the next one.
-With ``test_mode`` = 1 all 8,144 flops are clocked from ``clk``, 8,143 on its rising edge and the SPI start flag on its falling edge.
-The test enable of all 12 clock gates comes from one gate (``_28819_``, ``sg13g2_nand2b_2``) and is 1 whenever ``test_mode`` or ``scan_en`` is 1, so the gates stay open in shift and in capture.
+With ``test_mode`` = 1 all 8,148 flops are clocked from ``clk``, 8,147 on its rising edge and the SPI start flag on its falling edge.
+The test enable of the 12 clock gates of release 1.2 comes from one gate and is 1 whenever ``test_mode`` or ``scan_en`` is 1, so those gates stay open in shift and in capture.
+The 43 gates added for power take ``scan_en`` alone, so they are open in shift and work on their functional enables in capture, where a register behind a closed gate holds its value.
 
 Chains
 ------
 
 Each chain runs from its ``scan_in`` pad through the chain's flops to an ``sg13g2_and2_1`` with ``test_mode``, which drives its ``scan_out`` pad.
-No chain has an inverting element between its scan input and its scan output.
+Repair has put inverter pairs into some scan data paths, so each chain holds an even number of inverting elements (table) and none inverts its data.
 Chain 3 ends on the SPI start flag (``u_core.u_host_interface.u_spi_slave.start_done``), which takes its predecessor's bit on the falling edge and passes it on within the same cycle, so the chain shifts one cycle fewer than it holds flops.
 
 .. list-table:: Chain 0
@@ -647,15 +650,15 @@ Chain 3 ends on the SPI start flag (``u_core.u_host_interface.u_spi_slave.start_
    * - scan output
      - ``scan_out[0]``, pad 63
    * - length
-     - 2,036 flops, 2,036 shift cycles
+     - 2,037 flops, 2,037 shift cycles
    * - first flop
-     - ``u_core.u_lane_b.word_q[7][3]$_DFF_PP0_``
+     - ``u_core.u_lane_b.word_q[15][7]$_DFF_PP0_``
    * - last flop
-     - ``u_core.u_id_decoder.sram_wdata[9]$_DFFE_PP0P_``
+     - ``u_core.u_id_decoder.sram_addr[7]$_DFF_PP0_``
    * - output gate
      - ``scan_out_gate_0`` (``sg13g2_and2_1``)
    * - inversions
-     - 0
+     - 20
 
 .. list-table:: Chain 1
    :widths: 30 70
@@ -665,15 +668,15 @@ Chain 3 ends on the SPI start flag (``u_core.u_host_interface.u_spi_slave.start_
    * - scan output
      - ``scan_out[1]``, pad 64
    * - length
-     - 2,036 flops, 2,036 shift cycles
+     - 2,037 flops, 2,037 shift cycles
    * - first flop
-     - ``u_core.u_lane_b.word_q[7][30]$_DFF_PP0_``
+     - ``u_core.u_lane_a.word_q[9][8]$_DFF_PP0_``
    * - last flop
-     - ``u_core.u_lane_a.stop_q[7]$_DFF_PP0_``
+     - ``u_core.u_id_decoder.bad$_DFF_PP0_``
    * - output gate
      - ``scan_out_gate_1`` (``sg13g2_and2_1``)
    * - inversions
-     - 0
+     - 16
 
 .. list-table:: Chain 2
    :widths: 30 70
@@ -683,15 +686,15 @@ Chain 3 ends on the SPI start flag (``u_core.u_host_interface.u_spi_slave.start_
    * - scan output
      - ``scan_out[2]``, pad 65
    * - length
-     - 2,036 flops, 2,036 shift cycles
+     - 2,037 flops, 2,037 shift cycles
    * - first flop
-     - ``u_core.u_lane_a.word_q[10][19]$_DFF_PP0_``
+     - ``u_core.u_lane_a.word_q[12][8]$_DFF_PP0_``
    * - last flop
-     - ``u_core.u_lane_a.sweep_index[7]$_DFFE_PP0P_``
+     - ``u_core.u_id_decoder.frame_shift[15]$_DFF_PP0_``
    * - output gate
      - ``scan_out_gate_2`` (``sg13g2_and2_1``)
    * - inversions
-     - 0
+     - 4
 
 .. list-table:: Chain 3
    :widths: 30 70
@@ -701,15 +704,15 @@ Chain 3 ends on the SPI start flag (``u_core.u_host_interface.u_spi_slave.start_
    * - scan output
      - ``scan_out[3]``, pad 66
    * - length
-     - 2,036 flops, 2,035 shift cycles
+     - 2,037 flops, 2,036 shift cycles
    * - first flop
-     - ``u_core.u_lane_a.read_data[15]$_DFF_PP0_``
+     - ``u_core.u_lane_a.read_data[3]$_DFF_PP0_``
    * - last flop
      - ``u_core.u_host_interface.u_spi_slave.start_done$_DFF_NN0_``, on the falling edge
    * - output gate
      - ``scan_out_gate_3`` (``sg13g2_and2_1``)
    * - inversions
-     - 0
+     - 8
 
 ``make views`` writes the chain description, ``taranto_ocm_scan_chains.txt``, beside the other views.
 It gives the settings above and, for each chain, its pins, pads, gate and every flop in order from the scan input, with its cell and clock edge.
@@ -743,22 +746,23 @@ It shifts a repeating 0011 through all four chains at once.
      - ``L``, ``H``, or ``X`` for no compare
 
 Cycle 0 sets ``test_mode``, ``scan_en``, ``rst_n`` and ``spi_cs_n`` to 1 and every other input to 0, with ``clk`` low, and gives the first pattern bit.
-Cycles 1 to 4,072 pulse ``clk`` and carry the pattern on to every scan input, twice the longest chain.
+Cycles 1 to 4,074 pulse ``clk`` and carry the pattern on to every scan input, twice the longest chain.
 ``scan_out[n]`` in cycle k shows the bit driven on ``scan_in[n]`` in cycle k - s, where s is the chain's shift count, and is expected as ``X`` while the chain fills.
-The file holds 4,073 cycles and 8,149 compared bits, from cycle 2,036 on for chains 0 to 2 and from cycle 2,035 for chain 3.
+The file holds 4,075 cycles and 8,153 compared bits, from cycle 2,037 on for chains 0 to 2 and from cycle 2,036 for chain 3.
+Its ScanStructures block names each chain's scan input, scan output, length, scan enable and clock, and the reader checks each length against the cycle in which that chain's output is first strobed.
 The flops start in an unknown state, because the test applies no reset.
 
 ``make check-scan-stil`` writes the three files again from the routed netlist (``SCAN_NETLIST``, by default the final one) and the chain record (``SCAN_CHAINS``), and applies the STIL file at the chip pins of that netlist in the simulator.
 A reader turns the file's vectors and waveforms into cycles for the testbench, and stops on any construct that it does not read, so that what is simulated is what is handed over.
 The testbench compares every strobed bit in its cycle and passes only when all agree and their number is the one that the file holds.
-It takes about 15 s, and run r22 gives::
+It takes about 15 s, and run r31 gives::
 
-   STIL FLUSH PASS: 8149 strobed bits in 4073 cycles of 40.0 ns agree, as many as the file holds
+   STIL FLUSH PASS: 8153 strobed bits in 4075 cycles of 40.0 ns agree, as many as the file holds
 
 ``make check-scan-stil-bad`` turns over the expected bit of ``scan_out[2]`` in cycle 3,001, which must fail at that bit alone, and trades two flops between chains 0 and 2 in a copy of the chain record, which the trace must reject by name::
 
    MISMATCH cycle 3001 pin scan_out[2]: expected H, seen 0
-   STIL FLUSH FAIL: 1 of 8149 strobed bits differ, 8149 compared where the file holds 8149
+   STIL FLUSH FAIL: 1 of 8153 strobed bits differ, 8153 compared where the file holds 8153
    chain 0 position 700: the record lists u_core.u_acquisition.first_seed[3]$_DFFE_PP0P_, the netlist traces u_core.u_front_end_b.tone_offset_sampled[8]$_DFFE_PP0P_
    chain 2 position 1300: the record lists u_core.u_front_end_b.tone_offset_sampled[8]$_DFFE_PP0P_, the netlist traces u_core.u_acquisition.first_seed[3]$_DFFE_PP0P_
 
@@ -766,44 +770,45 @@ ATPG starting figures
 ---------------------
 
 No ATPG patterns exist, because no ATPG tool is installed.
-The figures below, written to ``taranto_ocm_atpg_start.txt`` with the views, are counted from the routed netlist of run r22 for the tool that will make them.
+The figures below, written to ``taranto_ocm_atpg_start.txt`` with the views, are counted from the routed netlist of run r31 for the tool that will make them.
 
-.. list-table:: Run r22
+.. list-table:: Run r31
    :header-rows: 1
    :widths: 70 30
 
    * - figure
      - value
    * - flip-flops
-     - 8,144
+     - 8,148
    * - on the four chains
-     - 8,144
+     - 8,148
    * - not on a chain
      - 0
    * - on the falling edge of ``clk`` in test mode
      - 1
    * - reset by ``rst_n`` in test mode
-     - 5,029
+     - 5,033
    * - without reset
      - 3,115
    * - latches
      - 0
-   * - clock gates, all open in test mode
-     - 12
+   * - clock gates, open in test mode / open only while ``scan_en`` is 1
+     - 12 / 43
    * - flops behind a clock gate
-     - 3,847
+     - 5,362
    * - flops behind a clock multiplexer
      - 125
    * - flops whose D input cone reaches an SRAM output
      - 288
    * - SRAM input nets that are not constant
-     - 375
+     - 383
    * - logic cells seen only by SRAM inputs
-     - 892 of 37,498
+     - 710 of 34,652
 
 The SRAM outputs are not controlled in capture, so the 288 flops that load an SRAM output capture an unknown value.
 Each of them takes the output straight from the SRAM pin with no gate between, and no SRAM output reaches any other flop, pin or gate.
-These are the same 288 flops that the capture simulation of run r22 (``make check-scan-capture``) leaves unknown.
+The capture simulation of run r31 (``make check-scan-capture``) leaves 256 of them unknown: the lanes' 128 in every pattern, and the snapshot ports' read words in the patterns that open their gates.
+The ID decoder's 32, and the snapshot read words in the other patterns, sit behind a gate whose enable is 0 in that pattern and hold their shifted values.
 
 .. list-table:: SRAM outputs in capture
    :header-rows: 1
@@ -844,7 +849,7 @@ These are the same 288 flops that the capture simulation of run r22 (``make chec
 
 There is no SRAM bypass.
 No gate after an SRAM output is steered by ``test_mode`` in the netlist. In the RTL ``test_mode`` is read only by the clock multiplexers, the reset synchronizers, the clock gates' test enable and the SPI start flag, and no SRAM wrapper has a test input.
-The 892 logic cells that drive only SRAM addresses, data and controls are therefore not observed in capture, and their faults count against the coverage.
+The 710 logic cells that drive only SRAM addresses, data and controls are therefore not observed in capture, and their faults count against the coverage.
 
 Kept-out corner
 ===============
@@ -900,7 +905,7 @@ The 136 nets with one pin have no wire and are left out as well.
 
 ``make views`` then times the chip on the views alone, in a session for each corner that reads that corner's Liberty files, ``taranto_ocm_logic.v``, the corner's SPEF and each mode's SDC, and fails where a worst setup or hold slack of either mode at any corner differs from sign-off's figure by more than 2% of the mode's period (0.174 ns in func, 0.8 ns in shift).
 Sign-off's figures are read from its report of the same layout, which must list the DEF with the same checksum.
-On the layout of run r22 the twelve slacks agree within 0.059 ns (func setup at the slow corner, where the views read 0.689 ns and sign-off 0.748 ns), run r23.
+On the layout of run r31 the twelve slacks agree within 0.034 ns (func setup at the slow corner, where the views read 0.519 ns and sign-off 0.553 ns); on release 1.2's layout they agreed within 0.059 ns (run r23).
 ``make views-bad`` shows the check failing on release 1.1's extraction at the slow corner (func setup 0.499 ns against 0.748 ns) and on a sign-off report that lists another DEF.
 The nominal SPEF at the slow corner is not a bad input for it: its func setup of 0.787 ns lies 0.039 ns from sign-off's, inside the 2%.
 

@@ -663,6 +663,7 @@ Word 511's samples 2 and 3 are masked.
 
 Passes and codes follow each other with no idle cycle, so the first address of pass p + 1 follows the last address of pass p, and the first address of the next code follows the last pass of the previous code.
 The correlator bank is clocked through a ``clock_gate`` enabled while a replay is running or the dump chain is draining.
+The dump registers and the sums before the wrap have gates of their own (Clock gating).
 
 Dump chain and peak detector
 ----------------------------
@@ -947,7 +948,7 @@ Together these banks hold 2,883 flip-flops and took 9.2 mW.
 1,515 of them were on the free-running clock, and the dump chain and the wrap registers (1,368) were behind the correlator bank gate, which is open for the whole replay.
 Their gates take the clock from ``clk`` with an enable that implies the bank's.
 With a closed gate's flip-flop at 0.5 uW, the flip-flops alone would bring the chip to 42.7 mW, and to about 43.1 mW with snapshot port B's gates open in the 78% of the workload that replays it.
-The leaf buffers behind the new gates (1,107 leaves take 6.2 mW, and the new gates hold 18.6% of the sinks) take up to 1.2 mW more off, and the 41 gate cells add a little, so the chip is expected between 41 and 43 mW on the same workload.
+The leaf buffers behind the new gates (1,107 leaves take 6.2 mW, and the new gates hold 18.6% of the sinks) take up to 1.2 mW more off, and the 43 gate cells add a little, so the chip is expected between 41 and 43 mW on the same workload.
 The lanes' context pipeline (``word_q``, 1,664 flip-flops, 9.5 mW) is left on the free-running clock, because a lane visits one context in every cycle while it runs.
 Single flags, pulses, synchronizers, the read acknowledge and the small state registers stay ungated.
 
@@ -963,7 +964,9 @@ Gated registers keep their asynchronous reset, so a reset clears them with the g
 
 The clock tree is built with each gate as a sink of the top tree, placed by the placer beside the bank that it drives, and with a subtree of its own below it.
 The tree builder balances the gated subtrees against the free-running leaves.
-Leaves drive at most eight clock pins, the library's fanout limit.
+Leaves drive at most eight clock pins, the library's fanout limit, and each leaf cluster spans at most 200 um.
+A gated bank's registers lie thinner than the free-running ones, and with the tree builder's own span a third of the leaves drove only four or five pins.
+With 200 um the tree of the gated design has about 1,400 leaves and 1,830 cells, and its gates' clock pins lie 0.45 to 1.1 ns ahead of their registers, which the enables' setup at the gates must allow for (``runs/r25_power_and_cells.rst``).
 
 Resets
 ======
@@ -1290,3 +1293,5 @@ A later change of the RTL needs a reason from a report, a review or a failing te
      - The register loaded ``power`` on the pipeline clock with the same reset as ``pilot_power``, so it only repeated it (equivalence report of the RTL comparison).
    * - the lanes' stage flags ``valid_q``, ``epoch_q``, ``start_q`` and ``stop_q`` are packed vectors
      - Sign-off's RTL comparison numbers an unpacked array's bits from 0 while synthesis keeps the stage numbers, so 780 registers paired with the wrong stage and the lanes and decoder had to be left out of the comparison. Packed, every stage pairs by name.
+   * - 43 clock gates on register banks that hold their value for most cycles, with four flags in the snapshot ports that time the read and station gates (Clock gating)
+     - Sign-off's power report of release 1.2 on the workload run: 28.7 of 50.4 mW in the flip-flops, 1,515 flip-flops on the free-running clock in banks whose outputs change in under 2% of cycles, and 1,368 more behind the correlator bank gate that load only at a dump or a code wrap.

@@ -2,6 +2,65 @@
 Release notes
 =============
 
+Release 1.3
+===========
+
+Release 1.3 lowers the chip's power and cell count at release 1.2's clock, outline, pad ring, pinout,
+memories, correlator count and behaviour at the pins.
+The whole sign-off run r31 on the layout of commit ``9a3fd5f`` ended with SIGNOFF PASS (29 checks passed,
+frozen, rebuilt, levels, faults and record not applicable, the record written) with both goals of the release
+met: 38.74 mW at the workload (at most 44.0; release 1.2 50.41) and 43,461 placed cells (at most 44,000;
+47,196). Setup at the slow corner is +0.553 ns (at least +0.25), hold at the fast corner +0.102 ns, scan
+shift setup +1.096 ns, and every other figure of release 1.2 is met.
+
+Changes
+-------
+
+* Clock gating. 43 clock gates, each behind the ``clock_gate`` wrapper, now clock the register banks that
+  hold their value for most cycles: the register file's settings, requests and read data, the snapshot
+  ports' read and station words, the acquisition engine's write data, host window and capture registers,
+  the peak detector's pipeline and results, the code window's preparation, the dump chain, each
+  correlator's sums before the wrap, and the lanes', ID decoder's and front ends' quiet registers. Their
+  SCE is ``scan_en`` alone, so they keep their enables in test mode and in scan capture. The plan and its
+  review are in the specification (Clock gating) and in ``doc/design_review.rst`` (rows 17 to 24).
+* Tie cells. The floorplan gives each group of up to eight neighbouring tied pins its own tie cell, where
+  repair had given every SRAM pin one and driven the reset pins of the flip-flops without reset through a
+  buffer tree; along an SRAM edge a tie takes every other pin.
+* Placement is no longer timing-driven, which dropped 30,700 um2 of early repair buffers and left more
+  slack after the later repair.
+* Clock tree. Leaf clusters are filled within 200 um, which took the tree of the gated design from 1,966
+  to 1,829 cells. The final report gives each clock gate's insertion and its registers'.
+* Scan hand-off. The STIL flush test carries a ScanStructures block with each chain's scan-in, scan-out,
+  length, enable and clock, and its reader checks each length against the vectors.
+* The bus plan no longer takes a cell that repair named after a register for that register.
+
+The record of runs r25 to r31, with power by group and by unit and cells by stage before and after, is
+``runs/r25_power_and_cells.rst``.
+
+Every own check passed on r31's layout, with each bad case failing as required, and the kit's extra DRC rules
+and antenna decks found nothing on its GDS (``runs/excerpts/r31_drc_extra_rules.txt``,
+``r31_antenna_deck.txt``).
+The mutant check caught 28 of 30 over all modules and 17 of 20 in control logic.
+
+Listed misses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - mutants 12 and 101 of the gating logic
+     - Survive; each needs a bench run that the locked bench does not have (``doc/verification.rst``), and
+       both stand in ``signoff/pending`` as the project's own items.
+   * - scan test patterns
+     - No ATPG patterns, because no ATPG tool is installed.
+   * - I/O supply pad and clamp spacing
+     - No rule in the kit's documents; left to the package team, as in release 1.2.
+   * - bond pad plate capacitance
+     - Counted by neither extraction, as in release 1.2.
+
 Release 1.2
 ===========
 

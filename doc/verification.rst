@@ -282,6 +282,41 @@ run r22 set 103 aside by the check's own rule, redrew it, and caught 17 of 20 (8
 left. Mutant 101, the mixer accumulation above, was proved equivalent in r17 and survived in r21 and r22.
 Every run stayed above the bar of 70 %.
 
+Release 1.3 puts 43 clock gates into the RTL (specification, Clock gating).
+On that RTL the sign-off mutant check draws new mutants and catches 28 of 30 over all modules and 17 of 20 in
+control logic, with one more proved equivalent (``build/so_mut``; the whole sign-off runs r30 and r31 drew the same mutants with the same result).
+Two survivors lie in the new gating logic, and a bench run that is not in the locked bench would catch each of
+them, so both are listed in ``signoff/pending``.
+
+.. list-table:: Survivors of the release 1.3 draw
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - mutant
+     - behaviour changed
+     - run that would catch it
+   * - 12: ``scan_en`` inverted at the SCE pin of snapshot port A's station gate
+     - None while ``scan_en`` is 0, since the gate is then held open and ``station_word`` loads on every edge
+       as it did in release 1.2. With ``scan_en`` at 1 the station words of port A never load.
+     - A search of port A with ``scan_en`` held at 1 and ``test_mode`` at 0, where every new gate is open
+       and the results must equal those with ``scan_en`` at 0. On the routed netlist,
+       ``make check-scan-shift`` shifts through every chain, station words included.
+   * - 101: the enable of correlator 9's wrap gate held at 0
+     - The sums before the wrap of correlator 9 never load and keep their power-up value, so the scores of
+       its hypotheses are wrong. Every search of the bench still reports the same best hypothesis, so no run
+       fails.
+     - ``search_slots`` with a channel at a hypothesis of correlator 9 and a data bit change at
+       mid-snapshot, found at full score.
+   * - 98: ``step > STEP_COSINE`` held at 1 in the front end's accumulation
+     - None. This is the mixer accumulation of release 1.2's list, now drawn in front end A.
+     -
+   * - 107: ``start`` held at 1 as the condition of the ``fill_epochs`` branch
+     - None found. This is release 1.2's mutant 110 of the code window.
+     -
+   * - 19: ``u_read_request_sync.q`` not reset
+     - None under the specified reset, as in release 1.2.
+     -
+
 Four coverage exclusions in the sign-off configuration leave out code that no input reaches: the upper clamp of the code loop, the default state of the search sequencer, the odd-half-chip window expansion, which needs an odd ``NUM_CORRELATORS``, and a host results request while the decoder initializes, which the register file never sends.
 The one branch left is the scan-mode side of ``reset_sync``.
 

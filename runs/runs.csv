@@ -23,3 +23,10 @@ r21,117ed1a,release run from a clean checkout (sign-off PASS; stopped at the siz
 r22,d09621d,release run from a clean checkout (make signoff),12,47196,882535,60.7,0.748,0.0,0.112,1,0,r16_bond_pads.rst
 r23,c6accf9,final stage and views re-extracted on the layout of r22 (flow figures),12,47196,882535,60.7,0.689,0.0,0.111,,,r23_extraction.rst
 r24,1e7e9d3,release run from a clean checkout (make signoff; layout equal to r22),12,47196,882535,60.7,0.748,0.0,0.112,1,0,r23_extraction.rst
+r25,846b8e2,release 1.2 netlist with grouped ties and timing-driven placement to global route (flow figures),12,44377,,,0.312,0.0,0.050,,,r25_power_and_cells.rst
+r26,819af13,release 1.2 netlist without timing-driven placement to the final stage (flow figures; sign-off power 50.08 mW),12,44314,,,0.890,0.0,0.106,,,r25_power_and_cells.rst
+r27,01c6fc3,gated RTL with the tree builder's own leaf clusters to the final stage (flow figures; sign-off power 40.17 mW),12,43545,867084,60.1,0.951,0.0,0.101,,,r25_power_and_cells.rst
+r28,01c6fc3,tree stage alone on r27's layout with leaf cluster spans of 50 to 800 um,12,,,,,,,,,r25_power_and_cells.rst
+r29,9742a7a,gated RTL with leaf clusters within 200 um to the final stage (flow figures; sign-off power 39.99 mW),12,43228,863529,59.9,0.802,0.0,0.103,,,r25_power_and_cells.rst
+r30,9742a7a,whole sign-off run with --record on r29's layout (SIGNOFF PASS; the bus plan then failed on two SRAM tie jogs),12,43228,863529,59.9,0.849,0.0,0.103,,0,r25_power_and_cells.rst
+r31,9a3fd5f,whole sign-off run with --record on the layout with SRAM ties on every other pin (SIGNOFF PASS; every own check passed),12,43461,863154,59.9,0.553,0.0,0.102,1,0,r25_power_and_cells.rst

@@ -2,17 +2,17 @@ name,figure,value
 taranto_ocm,bench_search_cycles,87552
 taranto_ocm,bench_workload_end_ns,7.08461e+06
 taranto_ocm,bench_workload_start_ns,4.15912e+06
-taranto_ocm,cell_area_um2,863529
+taranto_ocm,cell_area_um2,863154
 taranto_ocm,core_area_um2,2.66656e+06
 taranto_ocm,die_area_um2,5.56488e+06
 taranto_ocm,excepted_endpoints,10338
 taranto_ocm,exceptions,12
-taranto_ocm,hold_slack_ns,0.102596
+taranto_ocm,hold_slack_ns,0.102129
 taranto_ocm,max_delays_ns,8.68
 taranto_ocm,multicycles,3
 taranto_ocm,period_ns,8.68
-taranto_ocm,power_mw,39.9926
-taranto_ocm,setup_slack_ns,0.849488
+taranto_ocm,power_mw,38.7443
+taranto_ocm,setup_slack_ns,0.552744
 taranto_ocm,synth_cells,34396
 taranto_ocm,timed_endpoints,51757
-taranto_ocm,wire_length_um,3.14608e+06
+taranto_ocm,wire_length_um,3.04556e+06
