@@ -807,8 +807,8 @@ The figures below, written to ``taranto_ocm_atpg_start.txt`` with the views, are
 
 The SRAM outputs are not controlled in capture, so the 288 flops that load an SRAM output capture an unknown value.
 Each of them takes the output straight from the SRAM pin with no gate between, and no SRAM output reaches any other flop, pin or gate.
-The capture simulation of run r31 (``make check-scan-capture``) leaves 256 of them unknown: the lanes' 128 in every pattern, and the snapshot ports' read words in the patterns that open their gates.
-The ID decoder's 32, and the snapshot read words in the other patterns, sit behind a gate whose enable is 0 in that pattern and hold their shifted values.
+These are the same 288 flops that the capture simulation of runs r31 and r32 (``make check-scan-capture``) leaves unknown.
+The snapshot ports' read words and the ID decoder's read data sit behind gates, and they capture the unknown SRAM output only in a pattern whose shifted state opens their gate.
 
 .. list-table:: SRAM outputs in capture
    :header-rows: 1

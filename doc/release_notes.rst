@@ -12,6 +12,10 @@ frozen, rebuilt, levels, faults and record not applicable, the record written) w
 met: 38.74 mW at the workload (at most 44.0; release 1.2 50.41) and 43,461 placed cells (at most 44,000;
 47,196). Setup at the slow corner is +0.553 ns (at least +0.25), hold at the fast corner +0.102 ns, scan
 shift setup +1.096 ns, and every other figure of release 1.2 is met.
+``make signoff`` from a clean checkout of commit ``e4f6d0c`` (run r32, 34 minutes on 8 threads) then ended
+with SIGNOFF PASS: 30 checks passed, frozen, rebuilt, levels and faults not applicable, and the record
+compared. Its final DEF equals r31's (checksum ``82bd807a…``), and every own check and bad case passed
+(``runs/excerpts/r32_release_verdicts.txt``, ``r32_release_own_checks.txt``).
 
 Changes
 -------

@@ -44,8 +44,10 @@ by ``scripts/power_groups.py``; the cell counts are the placed standard cells as
        sign-off run with ``--record``: SIGNOFF PASS with 29 checks, 38.74 mW, 43,461 cells, setup
        +0.553 ns; every own check passed. Its figures are in ``runs/signoff.csv``.
    * - r32
-     - see ``runs/runs.csv``
-     - Release run, ``make signoff`` from a clean checkout.
+     - ``e4f6d0c``
+     - Release run, ``make signoff`` from a clean checkout, 34 minutes on 8 threads: SIGNOFF PASS with 30
+       checks, the record compared; every own check and bad case, the views and the picture passed. Its
+       final DEF equals r31's (checksum ``82bd807a…``).
 
 Tie cells
 ---------

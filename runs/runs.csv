@@ -30,3 +30,4 @@ r28,01c6fc3,tree stage alone on r27's layout with leaf cluster spans of 50 to 80
 r29,9742a7a,gated RTL with leaf clusters within 200 um to the final stage (flow figures; sign-off power 39.99 mW),12,43228,863529,59.9,0.802,0.0,0.103,,,r25_power_and_cells.rst
 r30,9742a7a,whole sign-off run with --record on r29's layout (SIGNOFF PASS; the bus plan then failed on two SRAM tie jogs),12,43228,863529,59.9,0.849,0.0,0.103,,0,r25_power_and_cells.rst
 r31,9a3fd5f,whole sign-off run with --record on the layout with SRAM ties on every other pin (SIGNOFF PASS; every own check passed),12,43461,863154,59.9,0.553,0.0,0.102,1,0,r25_power_and_cells.rst
+r32,e4f6d0c,release run from a clean checkout (make signoff; layout equal to r31),12,43461,863154,59.9,0.553,0.0,0.102,1,0,r25_power_and_cells.rst
