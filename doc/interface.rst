@@ -275,7 +275,7 @@ The chip launches MISO on the rising edge, a full period ahead of the host's cap
 CS_N high aborts a transaction at any bit.
 While CS_N is high a start flag is held set asynchronously, so the first rising SCLK edge after CS_N falls always takes header bit 15 and restarts the bit counter, whatever an aborted transaction left behind. The flag is released on the falling SCLK edge after that first rising edge, so its recovery and removal are timed against the falling edge, half a period after CS_N.
 A write aborted before its 48th edge is dropped.
-A read aborted after its 16th edge has still been performed, so reading RESULT0_SCORE or RESULT1_SCORE clears the slot's valid bit even if the data is not clocked out.
+A read aborted after its 16th edge has still been performed, so reading RESULT0_SCORE or RESULT1_SCORE clears the slot's valid bit, and reading LOCK_LOST clears that register, even if the data is not clocked out.
 A completed write is held in a command register until the core has taken it, so CS_N may rise at the earliest allowed time after the last edge without losing the write.
 
 A register write takes effect within 8 ``clk`` cycles of the 48th rising edge, and a window write completes within 16.
@@ -302,7 +302,7 @@ When a W1C field is set by an event in the same cycle as a host write clears it,
    * - ``0x0000``
      - ID
      - RO
-     - ``0x0C4D0100``
+     - ``0x0C4D0101``
      -
    * - ``0x0001``
      - STATUS
@@ -399,6 +399,11 @@ When a W1C field is set by an event in the same cycle as a host write clears it,
      - RO
      - ``0x00000000``
      -
+   * - ``0x0014``
+     - LOCK_LOST
+     - RO
+     - ``0x00000000``
+     - a read clears the register
    * - ``0x1000`` to ``0x10FF``
      - RESULTS
      - RO
@@ -519,12 +524,18 @@ When a W1C field is set by an event in the same cycle as a host write clears it,
      - W1C
      - 0
      - a code result was written to a slot whose valid bit was set
+   * -
+     - 3
+     - lock_lost
+     - W1C
+     - 0
+     - a dump turned a tracking channel's ``locked`` from 1 to 0 (revision 1)
    * - IRQ_ENABLE
-     - 2:0
+     - 3:0
      - enable
      - RW
      - 0
-     - one enable per IRQ_STATUS bit
+     - one enable per IRQ_STATUS bit, bit 3 from revision 1
    * - CONTROL
      - 0
      - lane_run_a
@@ -729,9 +740,31 @@ When a W1C field is set by an event in the same cycle as a host write clears it,
      - RO
      - 0
      - port of the last capture
+   * - LOCK_LOST
+     - 6:0
+     - channel
+     - RO
+     - 0
+     - channel c = 64p + k of the first loss since the last read (revision 1)
+   * -
+     - 15:8
+     - count
+     - RO
+     - 0
+     - losses since the last read, saturating at 255
+   * -
+     - 31
+     - valid
+     - RO
+     - 0
+     - at least one loss since the last read
 
 Register fields
 ---------------
+
+ID is ``0x0C4D0100 + r``, where bits 7:0 give the revision r.
+Releases 1.0 to 1.3 are revision 0 and read ``0x0C4D0100``.
+Revision 1 reads ``0x0C4D0101`` and adds IRQ_STATUS.lock_lost, IRQ_ENABLE bit 3 and LOCK_LOST, which revision 0 reads as 0.
 
 A write to CHAN_START_A or CHAN_START_B while no start of that port is pending stores the fields, and go = 1 makes the request pending.
 A write while a start of that port is pending is ignored, so only one start per port is pending at a time.
@@ -764,6 +797,25 @@ The score is ``max(A(S1 + S2), A(S1 - S2))`` of the correlation sums before and 
 With capture = 0 each code adds exactly ``ceil(2046 / NUM_CORRELATORS) x 512`` ``clk`` cycles (65,536 at 16 correlators) to the time from the end of the SEARCH write to ``search_done``.
 The search-cycles figure is the time to ``irq`` with ``code_count`` = 2 less the time with ``code_count`` = 1, on one port, with capture = 0 and a preloaded snapshot, and only ``search_done`` enabled.
 With capture = 1 the capture adds 2,048 consumed samples (524,288 ``clk`` cycles) before the replay.
+
+Lock loss
+---------
+
+A channel is locked while its ``lock_count`` is 3 (specification, Loop unit).
+A loss is a dump of a tracking channel whose ``lock_count`` was 3 before the dump and is below 3 after it.
+Each loss sets IRQ_STATUS.lock_lost and updates LOCK_LOST one ``clk`` cycle after the loop unit's decision, and ``irq`` follows one cycle later if bit 3 of IRQ_ENABLE is set.
+The first loss after a read of LOCK_LOST (or after reset) sets ``valid``, stores its channel and sets ``count`` to 1.
+Each later loss increments ``count`` up to 255 and leaves ``channel`` as it is.
+A read returns the register and clears it to 0.
+A channel stop or start (a restart, if the channel is tracking) is not a loss, because its visit makes no dump and leaves ``lock_count`` at 0.
+
+The host serves the interrupt by writing 1 to IRQ_STATUS.lock_lost first and reading LOCK_LOST after it.
+A loss that arrives between the two accesses is then counted in the read and sets the flag again, which gives at most one more interrupt whose read returns ``valid`` = 0.
+The other order loses a loss that arrives between the read and the clear until the next loss.
+A read of LOCK_LOST that is aborted after its 16th edge, or repeated after a bus error, returns the losses to nobody, so the host rereads the status words of its tracking channels after such an error.
+
+LOCK_LOST names only the first lost channel.
+With a count above 1 the host reads the status words of its tracking channels, but these give the present state only: a channel that lost lock can relock within three code periods, and a status word is not written at the epoch that ends a frame with a good FCS, so it can show ``locked`` = 1 for one code period after a loss.
 
 Windows
 =======
@@ -901,7 +953,21 @@ Concurrent requests
    * - host read of a result slot while the peak detector writes it
      - A write in the same cycle as a read of the slot's SCORE register wins. The read returns the old score, the slot holds the new result with ``valid`` = 1, and ``overrun`` is set. A POS read and a SCORE read can come from different results only after an overrun.
    * - event and W1C clear of a flag in the same cycle
-     - The flag stays set.
+     - The flag stays set. This holds for IRQ_STATUS.lock_lost as for the other flags.
+   * - loss and a read of LOCK_LOST in the same cycle
+     - The read returns the register as it was before the loss. The register is then ``valid`` = 1, ``count`` = 1 and the lost channel, so the loss is reported by the next read.
+   * - loss and a write of IRQ_ENABLE in the same cycle
+     - IRQ_STATUS.lock_lost is set whatever the enable. ``irq`` takes the new enable one cycle after the write and the new flag one cycle after the loss, so it rises two cycles after the loss if the write sets bit 3.
+   * - losses of lane A and lane B in neighbouring dumps
+     - The loop unit takes one dump every two cycles, lanes alternating, so losses are at least two cycles apart and each one is counted. ``channel`` keeps the first.
+   * - loss with ``count`` at 255
+     - ``count`` stays 255, ``valid`` stays 1 and ``channel`` is unchanged.
+   * - loss whose dump is in flight when CHAN_STOP or CHAN_START of its channel is written
+     - The loss is reported. A stop or start acts at the channel's next visit, 256 cycles after the visit that made the dump, so it never cancels a dump already taken.
+   * - loss in the cycle that ``rst_n`` falls
+     - The reset clears IRQ_STATUS, IRQ_ENABLE and LOCK_LOST at once, and the loss is not recorded.
+   * - first cycle after the core reset
+     - No loss can arrive, because the loop unit's pipeline is cleared by the reset and every context is 0 after initialization. A read of LOCK_LOST returns 0.
    * - SPI transaction while ``rst_n`` is low
      - Ignored. No bit is shifted, MISO is 0, and nothing reaches the core.
    * - SPI transaction and the core reset release

@@ -1295,3 +1295,115 @@ A later change of the RTL needs a reason from a report, a review or a failing te
      - Sign-off's RTL comparison numbers an unpacked array's bits from 0 while synthesis keeps the stage numbers, so 780 registers paired with the wrong stage and the lanes and decoder had to be left out of the comparison. Packed, every stage pairs by name.
    * - 43 clock gates on register banks that hold their value for most cycles, with four flags in the snapshot ports that time the read and station gates (Clock gating)
      - Sign-off's power report of release 1.2 on the workload run: 28.7 of 50.4 mW in the flip-flops, 1,515 flip-flops on the free-running clock in banks whose outputs change in under 2% of cycles, and 1,368 more behind the correlator bank gate that load only at a dump or a code wrap.
+
+Revision 1
+==========
+
+Revision 1 adds a lock-loss interrupt, a register that names the channel, and a revision number in ID.
+It is made as a functional ECO on the routed database of release 1.3, which stays as it is and stays signed off.
+The RTL change is a patch in ``eco/``, applied by make to a copy of the sources, so the frozen RTL still builds revision 0.
+The registers seen by the host are given in the interface description (registers IRQ_STATUS, IRQ_ENABLE, LOCK_LOST and ID, and Concurrent requests).
+
+.. list-table:: Revision 1 against revision 0
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - revision 0 (releases 1.0 to 1.3)
+     - revision 1
+   * - ID
+     - ``0x0C4D0100``
+     - ``0x0C4D0101``, bits 7:0 the revision
+   * - IRQ_STATUS, IRQ_ENABLE
+     - bits 2:0
+     - bits 3:0, bit 3 ``lock_lost``
+   * - LOCK_LOST (``0x0014``)
+     - unmapped, reads 0
+     - first lost channel, loss count, valid, cleared by a read
+   * - loop unit
+     - ``decision_locked`` with each decision
+     - also ``decision_lost``, old ``lock_count`` 3 and new below 3
+   * - flip-flops
+     - 8,148
+     - 8,169 (3 in the loop unit, 18 in the register file)
+
+Loss detection
+--------------
+
+A loss is found in the loop unit, which alone sees the old and the new ``lock_count`` of a dump.
+In step 1, beside ``return_lock``, the flag ``lost`` is loaded with ``lock_count == 3`` and not ``detect``.
+Since the new count is ``min(lock_count + 1, 3)`` on a detect and 0 otherwise, this is exactly old ``lock_count`` 3 and new ``lock_count`` below 3.
+The flag travels with the decision on the pipeline clock, ``lost`` in step 2, ``lost_held`` in step 3 and ``decision_lost`` in step 4, so it arrives with ``decision_valid``, ``decision_port`` and ``decision_locked``.
+
+Only an epoch visit of a tracking channel makes a dump.
+A stop visit writes a zero context and a start visit writes a new one with ``lock_count`` 0, and neither makes a dump, so a channel stop or a restart is never a loss.
+A stop or start request takes effect at the channel's next visit, 256 cycles after the visit whose dump is in flight, so a loss whose dump is in flight when the request is written is reported.
+
+Event path to the register file
+-------------------------------
+
+In step 4 the ID decoder holds the slot's ``port`` and ``channel`` in registers, and ``decision_valid`` equals its ``visit_valid`` and ``epoch`` (an assertion in the decoder checks this).
+The loss event is ``decision_valid`` and ``decision_lost``, and its channel is ``{port, channel}`` of the decoder.
+Both go to the register file in the same ``clk`` domain with no station.
+On the 1.3 layout the decoder's port and channel registers stand 0.63 to 0.75 mm (Manhattan) from the register file's IRQ registers, and ``valid[4]`` of the loop unit, which gives ``decision_valid``, stands 1.22 mm from them beside the loop unit's pipeline gate.
+At the slow corner a repeated wire of 1.22 mm takes about 1.4 ns, against a period of 8.68 ns less 0.26 ns uncertainty, and the longest crossing of release 1.3 (1.8 mm) kept 6 ns of slack, so one cycle is enough.
+The event reaches LOCK_LOST and IRQ_STATUS.lock_lost one cycle after step 4, and ``irq`` one cycle later.
+
+Registers and clocks
+--------------------
+
+.. list-table:: New flip-flops
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - register
+     - bits
+     - clock
+     - reset
+   * - loop unit ``lost``, ``lost_held``, ``decision_lost``
+     - 3
+     - ``pipeline_clk``, the loop unit's dump gate
+     - core reset, 0
+   * - register file ``irq_status[3]``
+     - 1
+     - ``clk``, beside ``irq_status[2:0]``
+     - core reset, 0
+   * - register file ``irq_enable[3]``
+     - 1
+     - ``settings_clk``, the settings gate, beside ``irq_enable[2:0]``
+     - core reset, 0
+   * - register file ``lock_lost_valid``, ``lock_lost_count``, ``lock_lost_first``
+     - 16
+     - ``clk``
+     - core reset, 0
+
+LOCK_LOST is on the free-running clock, because it changes on a loss or a read and a gate of its own would cost a cell and a tree branch for 16 registers.
+Every new register is a scan flip-flop on one of the four chains, inserted next to the chain segment that passes nearest to it, with each chain taking its share so that the chains stay within one flip-flop of each other (2,043, 2,042, 2,042 and 2,042).
+
+Races
+-----
+
+A read of LOCK_LOST returns the register as it was before the read cycle, and the register is cleared in that cycle unless a loss arrives in it.
+A loss in the read cycle is then the first loss of the next interval (``valid`` = 1, ``count`` = 1, its channel).
+Losses come at most one every two cycles, because the loop unit takes one dump every two cycles, lane A and lane B alternating, so two losses never meet in one cycle.
+The count saturates at 255 and the channel is that of the first loss since the last read.
+
+ECO flow
+--------
+
+The ECO starts from the routed database of release 1.3, and no cell of it moves.
+
+1. The patched copy is synthesized with the frozen synthesis script.
+2. The netlists of revision 0 and revision 1 are compared by register name.
+   A register that is new, or whose next-state function differs, is edited in.
+   Its fan-in cone is copied gate by gate back to nets whose function already exists in the routed database, found by simulating both netlists on the same random values at matching registers, ports and macro outputs.
+   Gates of the old cones that no longer drive anything are removed.
+3. The filler cells are removed, every cell of release 1.3 is locked, and the new cells are legalized into the free sites near the pins that they join.
+4. The new flip-flops are scan flip-flops, inserted after the usable chain flip-flop nearest to them, each chain taking its share of them nearest pairs first.
+   A link between two core-clock flip-flops is usable, so no chain changes clock at a new link and no synchronizer stage is parted from the next one.
+   The chain description, the STIL flush test and the scan hand-off are rebuilt from the new chains.
+5. A new clock pin joins the nearest leaf of its own tree that drives flip-flops and fewer than eight pins within 100 um, or else a new leaf buffer beside it, a copy of the nearest leaf's buffer on the nearest net of the tree with room.
+   The new scan enable and reset pins join their buffer trees in the same way within 150 um.
+6. Global and detailed routing run incrementally, keeping the wires of untouched nets, and slew, load and fanout are repaired on the new nets with the cells of release 1.3 held at their sizes.
+7. Setup and hold are repaired in one round on sign-off's extraction of that layout, again with the cells of release 1.3 held, and only the nets whose pins change are routed again.
+8. Extraction, fill, seal ring and GDS are those of the frozen flow.
