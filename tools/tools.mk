@@ -40,3 +40,6 @@ SIMULATE = poppy sim --threads 2 --build-threads 3
 
 # the same simulation from a random start state of the chip's registers: $(call RANDOM_START,SEED)
 RANDOM_START = --seed $(1) --two-state=random:$(1) --two-state-module taranto_ocm
+
+# netlist update of the functional ECO, sourced by the ECO's layout script
+ECO_HOOK = tools/netlist_update.tcl
