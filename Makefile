@@ -118,19 +118,24 @@ $(FINAL_DIR)/taranto_ocm.def: $(FLOW_DIR)/11_eco_3.odb flow/final.tcl flow/extra
 SEAL_RING_FILL_MARGIN = $(shell awk '/^set seal_ring_fill_margin/ { print $$3 }' flow/settings.tcl)
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-$(FINAL_DIR)/taranto_ocm.gds: $(FINAL_DIR)/taranto_ocm.def flow/stream_gds.py flow/fill_gds.py flow/settings.tcl
+# $(call stream_gds,FINAL,LOGS): the GDS of FINAL/taranto_ocm.def
+define stream_gds
 	test -n "$(SEAL_RING_FILL_MARGIN)"
-	STREAM_DEF=$< STREAM_GDS=$(FINAL_DIR)/taranto_ocm_cells.gds klayout -zz -r flow/stream_gds.py \
-		> $(FLOW_DIR)/12_gds.log 2>&1 || (tail -20 $(FLOW_DIR)/12_gds.log; false)
-	side=$$(awk '/^DIEAREA/ { print $$7 / 1000 }' $<) && \
+	STREAM_DEF=$(1)/taranto_ocm.def STREAM_GDS=$(1)/taranto_ocm_cells.gds klayout -zz -r flow/stream_gds.py \
+		> $(2)/12_gds.log 2>&1 || (tail -20 $(2)/12_gds.log; false)
+	side=$$(awk '/^DIEAREA/ { print $$7 / 1000 }' $(1)/taranto_ocm.def) && \
 		PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 		-rd width=$$side -rd height=$$side \
-		-rd input=$(abspath $(FINAL_DIR))/taranto_ocm_cells.gds -rd output=$(abspath $(FINAL_DIR))/taranto_ocm_sealed.gds \
-		>> $(FLOW_DIR)/12_gds.log 2>&1
-	FILL_INPUT=$(FINAL_DIR)/taranto_ocm_sealed.gds FILL_DEF=$< FILL_OUTPUT=$@ \
-		FILL_SEAL_RING_MARGIN=$(SEAL_RING_FILL_MARGIN) klayout -zz -r flow/fill_gds.py >> $(FLOW_DIR)/12_gds.log 2>&1 \
-		|| (rm -f $@; tail -20 $(FLOW_DIR)/12_gds.log; false)
-	grep "mm2 of fill" $(FLOW_DIR)/12_gds.log
+		-rd input=$(abspath $(1))/taranto_ocm_cells.gds -rd output=$(abspath $(1))/taranto_ocm_sealed.gds \
+		>> $(2)/12_gds.log 2>&1
+	FILL_INPUT=$(1)/taranto_ocm_sealed.gds FILL_DEF=$(1)/taranto_ocm.def FILL_OUTPUT=$(1)/taranto_ocm.gds \
+		FILL_SEAL_RING_MARGIN=$(SEAL_RING_FILL_MARGIN) klayout -zz -r flow/fill_gds.py >> $(2)/12_gds.log 2>&1 \
+		|| (rm -f $(1)/taranto_ocm.gds; tail -20 $(2)/12_gds.log; false)
+	grep "mm2 of fill" $(2)/12_gds.log
+endef
+
+$(FINAL_DIR)/taranto_ocm.gds: $(FINAL_DIR)/taranto_ocm.def flow/stream_gds.py flow/fill_gds.py flow/settings.tcl
+	$(call stream_gds,$(FINAL_DIR),$(FLOW_DIR))
 
 # the chains as routed against their record, which the scan shift simulation reads
 check-chains: $(FINAL_DIR)/taranto_ocm.def flow/check_chains.tcl
@@ -825,3 +830,5 @@ antenna-deck: scripts/deck_markers.py tests/cases/deck_no_rules.lyrdb
 	$(PYTHON_KLAYOUT) scripts/deck_markers.py $(ANTENNA_DIR)/kit.lyrdb $(ANTENNA_DIR)/strict.lyrdb \
 		> $(ANTENNA_DIR)/markers.txt || (cat $(ANTENNA_DIR)/markers.txt; false)
 	cat $(ANTENNA_DIR)/markers.txt
+
+include eco/eco.mk
