@@ -228,15 +228,18 @@ replay-latency:
 bench:
 	signoff run signoff/taranto_ocm.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
-# every stage to the filled GDS, the whole sign-off run, then the project's own checks
+# every stage to the filled GDS, the whole sign-off run, then the project's own checks; then the same for the
+# revision 1 ECO on the final database
 signoff: gds
 	signoff run signoff/taranto_ocm.toml
 	$(MAKE) checks replay-latency replay-latency-netlist replay-latency-netlist-bad bus-plan bus-plan-bad check-chains \
 		pads pads-bad io-supply io-supply-bad
 	$(MAKE) views views-bad unit-picture
+	$(MAKE) eco-signoff
+	$(MAKE) eco-checks
 
 ci:
-	bash scripts/run_ci.sh bench replay-latency ci-flow equiv signoff-early
+	bash scripts/run_ci.sh bench eco-bench replay-latency ci-flow equiv signoff-early
 
 # the project's own checks of the targets that sign-off does not measure
 CHECK_DIR = build/checks

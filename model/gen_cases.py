@@ -505,10 +505,284 @@ def build_stream(rng, count):
               "layout constants, fingerprints, capture table, tracking table")
 
 
+# revision 1: lock loss
+
+# window address of each 32-bit half of a context word, channel c = 64p + k
+def context_address(number, word, half):
+    port, channel = divmod(number, 64)
+    return (0x2200 if port else 0x2000) + 2 * (4 * channel + word) + half
+
+
+def lock_context(rng, kind, visits):
+    """A tracking channel with no signal whose epoch comes at visit `visits`.
+
+    lose: lock_count 3 and zero sums, so the epoch is a loss
+    keep: lock_count 3 with a strong prompt, so it stays locked
+    rising: lock_count 2, which drops to 0 without having been locked
+    idle: lock_count 3 but mode 0, so there is no dump
+    """
+    context = model.Context()
+    if kind == "keep":
+        context.prompt = (150000, -20000)
+        context.noise = (1000, 500)
+    place_epoch(context, rng.randrange(1, 1024), visits, rng)
+    context.lock_count = 2 if kind == "rising" else 3
+    if kind == "idle":
+        context.mode = 0
+    return context
+
+
+def chip_with(channels):
+    chip = model.Chip()
+    for number, context in channels.items():
+        chip.ports[number // 64].contexts[number % 64] = context.copy()
+    return chip
+
+
+def context_writes(channels):
+    """(address, data) of every nonzero half word, for a preload after initialization."""
+    writes = []
+    for number in sorted(channels):
+        for word, value in enumerate(channels[number].words()):
+            for half in range(2):
+                data = (value >> (32 * half)) & 0xFFFFFFFF
+                if data:
+                    writes.append((context_address(number, word, half), data))
+    return writes
+
+
+def pair_words(writes):
+    words = [len(writes)]
+    for address, data in writes:
+        words += [address, data]
+    return words
+
+
+def frames_until(chip, visit, start_visit=1):
+    for _ in range(start_visit, visit + 1):
+        chip.frame()
+
+
+def build_epoch_lock(rng):
+    """LOCK_LOST after the epoch_all sweep, with the dumps in time order."""
+    channels = {}
+    for port in range(2):
+        for channel in range(64):
+            channels[64 * port + channel] = epoch_channel(rng, port, channel)
+    chip = chip_with(channels)
+    chip.gains = model.LoopGains(k_phase=3, k_rate=6, k_tone=7, lock_shift=2)
+    for port in chip.ports:
+        port.tone_enable = True
+    chip.frame()
+    write_hex("epoch_lock.hex", [chip.lock_lost_flag, chip.lock_lost.word()], 32,
+              "IRQ_STATUS.lock_lost and LOCK_LOST after the epoch_all sweep")
+
+
+def build_workload_lock(rng):
+    """LOCK_LOST of the workload run, which reads it long after its last epoch."""
+    channels = {}
+    visits = []
+    for port in range(2):
+        for channel in range(64):
+            channels[64 * port + channel], visit = workload_channel(rng, port, channel)
+            visits.append(visit)
+    results = []
+    # lane B may start one sweep before or after lane A, so the first loss must not depend on it
+    for lead in (-1, 0, 1):
+        chip = chip_with(channels)
+        for frame in range(max(visits) + 2):
+            for channel in range(64):
+                for port_index in range(2):
+                    offset = lead if port_index else 0
+                    if frame - offset >= 0:
+                        chip.visit(chip.ports[port_index], channel, (0, 0))
+        results.append(chip.lock_lost.word())
+    if len(set(results)) != 1:
+        raise SystemExit(f"workload_lock: LOCK_LOST depends on the lanes' start, {results}")
+    write_hex("workload_lock.hex", [chip.lock_lost_flag, results[0]], 32,
+              "IRQ_STATUS.lock_lost and LOCK_LOST at the end of the workload run")
+
+
+LOSS_PHASES = (1, 40, 80)
+STOP_CHANNEL = 20
+RESTART_CHANNEL = 64 + 30
+
+
+def build_lock_loss(rng):
+    plan = {
+        # first phase: three losses, lane B channel 3 first
+        5: ("lose", 1), 64 + 3: ("lose", 1), 40: ("lose", 1),
+        6: ("keep", 1), 64 + 4: ("keep", 1), 7: ("rising", 1), 8: ("idle", 1), 64 + 8: ("rising", 1),
+        # second phase, with the interrupt disabled
+        12: ("lose", 40),
+        # third phase: a stopped and a restarted channel, one that stays locked, and one loss
+        STOP_CHANNEL: ("lose", 80), RESTART_CHANNEL: ("lose", 80), 21: ("keep", 80), 22: ("lose", 80),
+    }
+    channels = {number: lock_context(rng, kind, visit) for number, (kind, visit) in plan.items()}
+    restart_seed = 0x2B3
+
+    words = []
+    for stopped in (False, True):
+        chip = chip_with(channels)
+        visit = 0
+        phase_words = []
+        for phase in LOSS_PHASES:
+            if stopped and phase == LOSS_PHASES[-1]:
+                frames_until(chip, 70, visit + 1)
+                visit = 70
+                chip.ports[0].stop = STOP_CHANNEL
+                port = chip.ports[1]
+                port.start = (RESTART_CHANNEL - 64, restart_seed, port.sample_index)
+            frames_until(chip, phase + 1, visit + 1)
+            visit = phase + 1
+            phase_words.append(chip.lock_lost.read())
+        words.append(phase_words)
+    if words[0][2] == words[1][2]:
+        raise SystemExit("lock_loss: the stop and the restart change nothing")
+    if words[1] != [(1 << 31) | (3 << 8) | 67, (1 << 31) | (1 << 8) | 12, (1 << 31) | (1 << 8) | 22]:
+        raise SystemExit(f"lock_loss: LOCK_LOST {[hex(word) for word in words[1]]}")
+
+    header = list(LOSS_PHASES) + words[1] + [STOP_CHANNEL, RESTART_CHANNEL, restart_seed]
+    write_hex("lock_loss.hex", header + chip.results + pair_words(context_writes(channels)), 32,
+              "phase visits, LOCK_LOST after each phase, stopped and restarted channels, restart seed, "
+              "results, then the count and (address, data) of the context preload")
+
+
+# event kinds of lock_races
+CALIBRATE = 0
+READ_RACE = 1
+CLEAR_RACE = 2
+ENABLE_RACE = 3
+NEIGHBOURS = 4
+STOP_RACE = 5
+START_RACE = 6
+RACE_SPACING = 7
+NO_CHANNEL = 0xFFFFFFFF
+
+
+def lock_race_events():
+    events = [(CALIBRATE, 0, None), (CALIBRATE, 64, None)]
+    events += [(READ_RACE, channel, None) for channel in range(1, 21)]
+    events += [(CLEAR_RACE, channel, 64 + channel - 10) for channel in range(21, 37)]
+    events += [(ENABLE_RACE, channel, None) for channel in range(37, 53)]
+    events += [(NEIGHBOURS, 53, 64 + 53), (NEIGHBOURS, 64 + 54, 55)]
+    events += [(STOP_RACE, channel, None) for channel in range(56, 64)]
+    events += [(START_RACE, 64 + channel, None) for channel in range(27, 35)]
+    return events
+
+
+def t0_of(number):
+    port, channel = divmod(number, 64)
+    return 4 * channel + 2 * port
+
+
+def build_lock_races(rng):
+    events = lock_race_events()
+    channels = {}
+    schedule = []
+    for index, (kind, first, second) in enumerate(events):
+        visit = 4 + RACE_SPACING * index
+        for number in (first, second):
+            if number is not None:
+                channels[number] = lock_context(rng, "lose", visit)
+        schedule += [kind, visit, first, NO_CHANNEL if second is None else second]
+
+    # each event loses exactly its channels, in its own sweep, the earlier dump named
+    chip = chip_with(channels)
+    visit = 0
+    for index, (kind, first, second) in enumerate(events):
+        frames_until(chip, 4 + RACE_SPACING * index, visit + 1)
+        visit = 4 + RACE_SPACING * index
+        lost = [first] if second is None else sorted((first, second), key=t0_of)
+        expected = (1 << 31) | (len(lost) << 8) | lost[0]
+        if chip.lock_lost.read() != expected:
+            raise SystemExit(f"lock_races: event {index} does not lose {lost}")
+    write_hex("lock_races.hex", [len(events), RACE_SPACING] + schedule + pair_words(context_writes(channels)), 32,
+              "event count and spacing in sweeps, then kind, visit, first and second channel of each event, "
+              "then the count and (address, data) of the context preload")
+
+
+SATURATION_ROUNDS = ((64 + 45, 2), (33, 2), (None, 1))
+
+
+def build_lock_saturation(rng):
+    """Three rounds of all 128 channels at their epoch, written as the upper halves of E, P and L."""
+    chip = model.Chip()
+    rounds = []
+    words = []
+    for first, visits in SATURATION_ROUNDS:
+        upper = []
+        for number in range(128):
+            context = lock_context(rng, "lose", 1 if number == first else visits)
+            port = chip.ports[number // 64]
+            old = port.contexts[number % 64].words()
+            new = context.words()
+            merged = [(old[word] & 0xFFFFFFFF) | (new[word] >> 32 << 32) for word in range(4)]
+            merged[3] = old[3]
+            port.contexts[number % 64] = model.Context.from_words(merged)
+            upper += [new[word] >> 32 for word in range(3)]
+        rounds.append(upper)
+        frames_until(chip, 3)
+        words.append(chip.lock_lost.word())
+        if len(words) == 1:
+            chip.lock_lost.read()
+    expected = [(1 << 31) | (128 << 8) | (64 + 45), (1 << 31) | (128 << 8) | 33, (1 << 31) | (255 << 8) | 33]
+    if words != expected:
+        raise SystemExit(f"lock_saturation: LOCK_LOST {[hex(word) for word in words]}")
+    header = [len(rounds)] + words
+    write_hex("lock_saturation.hex", header + [word for upper in rounds for word in upper], 32,
+              "round count, LOCK_LOST after each round (read after the first only), "
+              "then per round and channel the upper halves of E, P and L")
+
+
+def build_lock_resets(rng):
+    channels = {5: lock_context(rng, "lose", 1), 64 + 9: lock_context(rng, "lose", 1)}
+    chip = chip_with(channels)
+    chip.frame()
+    write_hex("lock_resets.hex", [chip.lock_lost.word()] + pair_words(context_writes(channels)), 32,
+              "LOCK_LOST after the first sweep, then the count and (address, data) of the context preload")
+
+
+def build_search_wrap(rng, count):
+    """Two codes at hypotheses of correlator 9, the first with a data bit change at its epoch near mid-snapshot."""
+    slot = 9 % count
+    first_seed = 0x1D4
+    near_middle = slot + count * ((model.HALF_CHIPS // 2 - slot) // count)
+    codes = [(first_seed, near_middle, True), (first_seed + 1, slot + count * 40, False)]
+    for attempt in range(40):
+        samples = composite_snapshot(rng, codes, 7.0, 3.0)
+        expected = []
+        for seed, hypothesis, flip in codes:
+            best, score, _ = model.search_code(samples, seed)
+            whole = [0, 0]
+            values = model.half_chip_values(seed)
+            for index in range(model.HALF_CHIPS):
+                sign = -1 if flip and index >= model.HALF_CHIPS - hypothesis else 1
+                value = values[(hypothesis + index) % model.HALF_CHIPS] * sign
+                whole[0] += value * samples[index][0]
+                whole[1] += value * samples[index][1]
+            if best != hypothesis or score != abs(whole[0]) + abs(whole[1]):
+                break
+            expected += [hypothesis, best, score]
+        else:
+            break
+    else:
+        raise SystemExit("search_wrap: no snapshot with both codes found at full score")
+    write_hex("wrap_snapshot.hex", snapshot_window(samples), 32, "snapshot A, window order 0x4000 to 0x43FF")
+    write_hex("wrap_expect.hex", [count, first_seed, len(codes)] + expected, 32,
+              "correlators, first seed, code count, then placed h, best h and score per code")
+
+
 def main():
+    global CASES
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--only", nargs="*", default=None)
+    parser.add_argument("--revision", type=int, choices=(0, 1), default=0,
+                        help="register set of the chip; 1 also writes the lock-loss runs")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES, help="folder for the files")
     arguments = parser.parse_args()
+    model.REVISION = arguments.revision
+    CASES = arguments.out
     model.self_test()
     CASES.mkdir(parents=True, exist_ok=True)
     count = correlators()
@@ -518,6 +792,16 @@ def main():
         "search_slots": lambda: build_slots(random.Random(37), count),
         "stream": lambda: build_stream(random.Random(41), count),
     }
+    if arguments.revision >= 1:
+        builders.update({
+            "epoch_lock": lambda: build_epoch_lock(random.Random(11)),
+            "workload_lock": lambda: build_workload_lock(random.Random(23)),
+            "lock_loss": lambda: build_lock_loss(random.Random(53)),
+            "lock_races": lambda: build_lock_races(random.Random(59)),
+            "lock_saturation": lambda: build_lock_saturation(random.Random(61)),
+            "lock_resets": lambda: build_lock_resets(random.Random(67)),
+            "search_wrap": lambda: build_search_wrap(random.Random(71), count),
+        })
     for name, builder in builders.items():
         if arguments.only is None or name in arguments.only:
             builder()

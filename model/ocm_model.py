@@ -17,6 +17,11 @@ G2_PREVIOUS = 0x34D
 FLAG = 0x7E
 FRAME_BITS = 40
 
+# register set: 0 for releases 1.0 to 1.3, 1 adds the lock-loss interrupt and LOCK_LOST
+REVISION = 0
+ID_BASE = 0x0C4D0100
+COUNT_LIMIT = 255
+
 
 def mask(value, bits):
     return value & ((1 << bits) - 1)
@@ -296,6 +301,7 @@ class EpochResult:
         self.frame_complete = False
         self.frame_good = False
         self.identifier = None
+        self.lost = False
 
 
 def loop_update(context, advanced_phase, gains, tone_enable, tone_offset):
@@ -321,6 +327,8 @@ def loop_update(context, advanced_phase, gains, tone_enable, tone_offset):
     detect = magnitude_sum(context.prompt) > (magnitude_sum(context.noise) << gains.lock_shift)
     new_lock = min(context.lock_count + 1, 3) if detect else 0
     result.locked = 1 if new_lock == 3 else 0
+    if REVISION >= 1:
+        result.lost = context.lock_count == 3 and new_lock < 3
 
     # tone loop
     if tone_enable and result.locked:
@@ -397,6 +405,38 @@ def advance(context):
     return False
 
 
+def chip_id():
+    return ID_BASE + REVISION
+
+
+class LockLost:
+    """LOCK_LOST: first lost channel, saturating count and valid, cleared by a read."""
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.valid = 0
+        self.count = 0
+        self.channel = 0
+
+    def loss(self, channel):
+        if self.valid:
+            self.count = min(self.count + 1, COUNT_LIMIT)
+        else:
+            self.valid = 1
+            self.count = 1
+            self.channel = channel
+
+    def word(self):
+        return (self.valid << 31) | (self.count << 8) | self.channel
+
+    def read(self):
+        word = self.word()
+        self.clear()
+        return word
+
+
 class Port:
     def __init__(self, index):
         self.index = index
@@ -416,6 +456,9 @@ class Chip:
         self.results = [0] * 256
         self.gains = LoopGains()
         self.epochs = []
+        self.lock_lost = LockLost()
+        self.lock_lost_flag = 0
+        self.losses = []
 
     def channel(self, port, channel):
         return 64 * port + channel
@@ -426,6 +469,14 @@ class Chip:
         for channel in range(64):
             self.visit(port, channel, sample)
         port.sample_index = (port.sample_index + 1) % HALF_CHIPS
+
+    def frame(self, samples=((0, 0), (0, 0))):
+        """One frame of both lanes in time order: lane A visits channel k at cycle 4k and lane B at 4k + 2."""
+        for channel in range(64):
+            for port_index in range(2):
+                self.visit(self.ports[port_index], channel, samples[port_index])
+        for port in self.ports:
+            port.sample_index = (port.sample_index + 1) % HALF_CHIPS
 
     def idle_sweep(self, port_index):
         """One frame without a sample: only a pending stop acts."""
@@ -462,6 +513,10 @@ class Chip:
                                                    port.tone_enable, port.tone_offset)
             self.results[2 * number + result.results_address] = result.results_word
             self.epochs.append((port.index, channel, result))
+            if result.lost:
+                self.lock_lost.loss(number)
+                self.lock_lost_flag = 1
+                self.losses.append(number)
 
 
 # acquisition
