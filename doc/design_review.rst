@@ -3,7 +3,7 @@ Design review
 =============
 
 Each row is a fault found in the plan before design work, with the case that shows it, its severity, the fix taken in the specification, and the test or run that covers it.
-Rows 13 to 16 come from a second pass over the specification, and rows 17 to 24 from a review of the clock gating plan of release 1.3 (specification, Clock gating).
+Rows 13 to 16 come from a second pass over the specification, rows 17 to 24 from a review of the clock gating plan of release 1.3 (specification, Clock gating), and rows 25 to 31 from a review of the revision 1 ECO plan (specification, Revision 1) against the requirements, the new interface text and the routed database of release 1.3.
 Tests marked planned do not exist yet, and a figure names the run that produced it.
 The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+test=``.
 
@@ -136,3 +136,38 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - minor
      - The range is stated as 3.8 to 6.3 uW.
      - ``scripts/power_groups.py`` on the release run
+   * - 25
+     - The new flops were to join the chain whose nearest flop lies closest. Every chain flop near the register file is on chain 2 or 3, so the chains would end at about 2,038, 2,037, 2,039 and 2,055 flops, where the chain check allows a spread of one.
+     - moderate
+     - Each chain takes its share of the 21 new flops (6, 5, 5 and 5), nearest pairs first, so the chains hold 2,042, 2,042, 2,043 and 2,042 flops.
+     - ``make check-chains`` and the scan shift simulation on the ECO layout
+   * - 26
+     - Every free-running leaf that drives flops near the register file already drives eight pins (the leaf of ``irq_status[2:0]`` included), and the only nets with room there feed clock gates and arrive 0.73 to 0.80 ns before the registers that the new flops feed.
+     - moderate
+     - A new clock pin joins only a leaf that drives flops and has room within 100 um, else a new leaf buffer, a copy of the nearest leaf's, on the nearest net of the tree with room. Sign-off times every path of the layout, the subtrees that gain a load included.
+     - the ECO's clock report of each new flop's arrival against its neighbours, and sign-off's setup and hold in both modes at every corner
+   * - 27
+     - A loss that arrives after the host reads LOCK_LOST and before it writes 1 to IRQ_STATUS.lock_lost leaves LOCK_LOST valid with no interrupt pending until the next loss.
+     - moderate
+     - The interface gives the order: write 1 to bit 3 first, then read LOCK_LOST. A loss between them is counted in the read and sets the flag again. Bit 3 stays W1C, as revision 1 defines it.
+     - ``+test=lock_loss`` of the revision 1 bench (planned: a loss between the two accesses in each order)
+   * - 28
+     - The interface said that the host finds every channel that lost lock from LOCK_LOST and the status words, but a second lost channel can relock within three code periods, and a status word is not written at an epoch that ends a good frame.
+     - moderate
+     - The interface states that LOCK_LOST names the first lost channel only and what the status words can show after a loss.
+     - none; a statement of the interface, no logic changed
+   * - 29
+     - The event path was given as 0.9 mm. ``decision_valid`` is ``valid[4]``, which stands beside the loop unit's pipeline gate, 1.22 mm from the register file's IRQ registers.
+     - minor
+     - The figure is corrected. One cycle still holds with no station (about 1.4 ns of repeated wire).
+     - sign-off setup at the slow corner on the ECO layout
+   * - 30
+     - The rows near the register file are full of filler cells, so the new cells had no free site with every cell of release 1.3 locked.
+     - minor
+     - The ECO removes the fillers before it places the new cells and places them again after routing.
+     - the ECO's placement check and sign-off's placement and DRC checks
+   * - 31
+     - A read of LOCK_LOST aborted after its 16th edge, or repeated after a bus error, clears the register and the losses are gone.
+     - minor
+     - The interface names LOCK_LOST beside RESULTn_SCORE among the reads that an abort does not undo, and the host rereads its channels' status words after such an error.
+     - none; a statement of the interface, no logic changed
