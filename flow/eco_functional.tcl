@@ -54,6 +54,12 @@ proc load_count {net} {
 
 set cells_before [cell_state]
 set pins_before [net_pins]
+set wired_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
 
 # routing capacity as in the frozen flow's global route: only Metal5 crosses an SRAM
 foreach inst [$block getInsts] {
@@ -126,6 +132,7 @@ proc register_loads {net} {
 
 set tree_cache [dict create]
 set new_leaves {}
+set eco_leaf_buffer sg13g2_buf_2
 proc join_leaf {iterm reach} {
   set inst [$iterm getInst]
   set net [$iterm getNet]
@@ -159,12 +166,21 @@ proc join_leaf {iterm reach} {
     return
   }
 
-  # a new leaf beside the flop, a copy of the nearest leaf's buffer, on the nearest net of the tree with room
-  set leaf [expr {$best ne "NULL" ? $best : $net}]
-  set driver [driver_of $leaf]
+  # A new leaf beside the flop, on the nearest net of the tree with room that feeds leaves of registers, so
+  # that the new flop sits one level below it as its neighbours do. The parents there are small buffers, so
+  # the new leaf is a small one too: it drives only the new pins.
   set parent NULL
   foreach candidate [dict get $::tree_cache $key] {
-    if {[load_count $candidate] >= 8} continue
+    if {[load_count $candidate] >= 8 || [register_loads $candidate] > 0} continue
+    set feeds_leaf 0
+    foreach load [$candidate getITerms] {
+      set buffer [$load getInst]
+      if {![$load isOutputSignal] && [is_buffer $buffer] && [register_loads [[$buffer findITerm X] getNet]] > 0} {
+        set feeds_leaf 1
+        break
+      }
+    }
+    if {!$feeds_leaf} continue
     set source [driver_of $candidate]
     if {$source eq "NULL"} continue
     lassign [center $source] dx dy
@@ -178,7 +194,7 @@ proc join_leaf {iterm reach} {
     error "no net of the tree of [$root getName] has room for a new leaf"
   }
   set name eco_leaf_[llength $::new_leaves]
-  set buffer [odb::dbInst_create $::block [$driver getMaster] $name]
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::eco_leaf_buffer] $name]
   set output [odb::dbNet_create $::block ${name}_net]
   [$buffer findITerm A] connect $parent
   [$buffer findITerm X] connect $output
@@ -419,18 +435,10 @@ foreach net [$block getNets] {
 }
 set removed [llength [lmap name [dict keys $cells_before] { expr {[dict exists $cells_after $name] ? [continue] : $name} }]]
 puts "eco: [dict size $touched_cells] cells new, resized or moved, $removed removed, $rerouted nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-check_antennas -report_file $::env(ECO_OUTPUT)_antennas.rpt
-
 foreach inst [$block getInsts] {
   if {[dict exists $status_before [$inst getName]]} {
     $inst setPlacementStatus [dict get $status_before [$inst getName]]
   }
 }
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-write_db $::env(ECO_OUTPUT).odb
-write_def $::env(ECO_OUTPUT).def
+set start_cells $cells_before
+source flow/eco_handoff.tcl

@@ -47,6 +47,12 @@ proc net_pins {} {
 
 set cells_before [cell_state]
 set pins_before [net_pins]
+set wired_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
+}
 
 # cells of release 1.3
 # They keep their places and sizes, so the repair works with new buffers and with the cells of the change.
@@ -111,13 +117,5 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [dict size $changed] cells new, resized or moved, $rerouted nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $::env(ECO_OUTPUT)_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-check_antennas -report_file $::env(ECO_OUTPUT)_antennas.rpt
-
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
-write_db $::env(ECO_OUTPUT).odb
-write_def $::env(ECO_OUTPUT).def
+set start_cells $frozen
+source flow/eco_handoff.tcl

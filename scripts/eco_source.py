@@ -8,7 +8,7 @@ import shutil
 import subprocess
 import sys
 
-COPIED = ["rtl", "tb", "tests/cases"]
+COPIED = ["rtl", "tb", "tests"]
 
 
 def main():
