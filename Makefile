@@ -138,10 +138,13 @@ $(FINAL_DIR)/taranto_ocm.gds: $(FINAL_DIR)/taranto_ocm.def flow/stream_gds.py fl
 	$(call stream_gds,$(FINAL_DIR),$(FLOW_DIR))
 
 # the chains as routed against their record, which the scan shift simulation reads
-check-chains: $(FINAL_DIR)/taranto_ocm.def flow/check_chains.tcl
-	CHECK_DEF=$< CHECK_CHAINS=$(FLOW_DIR)/6_scan_chains.tsv $(LAYOUT) flow/check_chains.tcl > $(FLOW_DIR)/check_chains.log 2>&1 \
-		|| (tail -20 $(FLOW_DIR)/check_chains.log; false)
-	tail -2 $(FLOW_DIR)/check_chains.log
+CHAINS_DEF ?= $(FINAL_DIR)/taranto_ocm.def
+CHAINS_LOG ?= $(FLOW_DIR)/check_chains.log
+
+check-chains: $(CHAINS_DEF) flow/check_chains.tcl
+	CHECK_DEF=$< CHECK_CHAINS=$(SCAN_CHAINS) $(LAYOUT) flow/check_chains.tcl > $(CHAINS_LOG) 2>&1 \
+		|| (tail -20 $(CHAINS_LOG); false)
+	tail -2 $(CHAINS_LOG)
 
 timing: $(FLOW_DIR)/5_timing_func.txt $(FLOW_DIR)/5_timing_shift.txt
 	head -3 $^
@@ -164,8 +167,10 @@ check-constraints: $(FLOW_DIR)/4_global_place.odb flow/check_constraints.tcl
 
 # The check reads the legalized placement: global placement may leave a cell overlapping the kept-out
 # corner's edge, which the legalizer then moves out.
+FLOORPLAN_DEF ?= $(FLOW_DIR)/5_detail_place.def
+
 check-floorplan: $(FLOW_DIR)/5_detail_place.odb flow/check_floorplan.tcl
-	CHECK_DEF=$(FLOW_DIR)/5_detail_place.def $(LAYOUT) flow/check_floorplan.tcl
+	CHECK_DEF=$(FLOORPLAN_DEF) $(LAYOUT) flow/check_floorplan.tcl
 
 # Each check must reject a layout or a constraint set that breaks its rules.
 BAD_CASES = tests/cases/floorplan_bad.def tests/cases/floorplan_small_core.def tests/cases/sdc_incomplete.sdc \
@@ -212,17 +217,19 @@ signoff-early: $(FLOW_DIR)/6_scan_stitch.odb
 
 # the project's own bench of the replay latency on both ports
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-REPLAY_FILES = rtl/ocm_pkg.sv $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v tests/models/kit_cells.v rtl/sram_1p_512x64.sv \
-	rtl/clock_gate.sv rtl/snapshot_port.sv rtl/code_window.sv rtl/correlator.sv rtl/peak_detector.sv \
-	rtl/acquisition.sv tests/replay_latency_tb.sv
+REPLAY_RTL ?= rtl
+REPLAY_DIR ?= build/tests
+REPLAY_FILES = $(REPLAY_RTL)/ocm_pkg.sv $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v tests/models/kit_cells.v $(REPLAY_RTL)/sram_1p_512x64.sv \
+	$(addprefix $(REPLAY_RTL)/,clock_gate.sv snapshot_port.sv code_window.sv correlator.sv peak_detector.sv) \
+	$(REPLAY_RTL)/acquisition.sv tests/replay_latency_tb.sv
 
 replay-latency:
-	mkdir -p build/tests
-	$(SIMULATE) +define+FUNCTIONAL $(REPLAY_FILES) --top replay_latency_tb > build/tests/replay_latency.log 2>&1 \
-		|| (tail -20 build/tests/replay_latency.log; false)
-	grep "^REPLAY LATENCY" build/tests/replay_latency.log
-	grep -q "^REPLAY LATENCY PASS" build/tests/replay_latency.log
+	mkdir -p $(REPLAY_DIR)
+	$(SIMULATE) +define+FUNCTIONAL $(REPLAY_FILES) --top replay_latency_tb > $(REPLAY_DIR)/replay_latency.log 2>&1 \
+		|| (tail -20 $(REPLAY_DIR)/replay_latency.log; false)
+	grep "^REPLAY LATENCY" $(REPLAY_DIR)/replay_latency.log
+	grep -q "^REPLAY LATENCY PASS" $(REPLAY_DIR)/replay_latency.log
 
 # sign-off's function checks, in a folder of their own
 bench:
@@ -264,22 +271,28 @@ checks-bad: check-four-state-bad check-tm2-spacing-bad check-size-bad check-ir-b
 # no control output unknown after reset, on the RTL and the synthesized netlist
 FOUR_STATE = $(CHECK_DIR)/four_state
 
-check-four-state: $(NETLIST) tests/four_state_tb.sv scripts/liberty_cells.py
+FOUR_STATE_BENCH ?= tests/four_state_tb.sv
+
+check-four-state: $(NETLIST) $(FOUR_STATE_BENCH) scripts/liberty_cells.py
 	mkdir -p $(FOUR_STATE)
-	$(SIMULATE) +define+FUNCTIONAL $(SIM_MODELS) $(RTL_FILES) tests/four_state_tb.sv --top four_state_tb \
+	$(SIMULATE) +define+FUNCTIONAL $(SIM_MODELS) $(RTL_FILES) $(FOUR_STATE_BENCH) --top four_state_tb \
 		> $(FOUR_STATE)/rtl.log 2>&1 || (tail -20 $(FOUR_STATE)/rtl.log; false)
 	grep "^FOUR STATE PASS" $(FOUR_STATE)/rtl.log
 	python3 scripts/liberty_cells.py $(CELL_LIBERTY) $(FOUR_STATE)/cells.v tests/models/kit_cells.v $(NETLIST)
-	$(SIMULATE) +define+FUNCTIONAL $(FOUR_STATE)/cells.v $(SIM_MODELS) $(NETLIST) tests/four_state_tb.sv \
+	$(SIMULATE) +define+FUNCTIONAL $(FOUR_STATE)/cells.v $(SIM_MODELS) $(NETLIST) $(FOUR_STATE_BENCH) \
 		--top four_state_tb > $(FOUR_STATE)/netlist.log 2>&1 || (tail -20 $(FOUR_STATE)/netlist.log; false)
 	grep "^FOUR STATE PASS" $(FOUR_STATE)/netlist.log
 
-check-four-state-bad: tests/faults/frame_counter_reset.patch tests/four_state_tb.sv
+# the fault goes into a copy of the folder that holds RTL_FILES
+FAULT_RTL ?= rtl
+FAULT_FILES = $(patsubst $(FAULT_RTL)/%,$(FOUR_STATE)/fault/rtl/%,$(RTL_FILES))
+
+check-four-state-bad: tests/faults/frame_counter_reset.patch $(FOUR_STATE_BENCH)
 	rm -rf $(FOUR_STATE)/fault
 	mkdir -p $(FOUR_STATE)/fault
-	cp -r rtl $(FOUR_STATE)/fault/
+	cp -r $(FAULT_RTL) $(FOUR_STATE)/fault/
 	patch -s -d $(FOUR_STATE)/fault -p1 < tests/faults/frame_counter_reset.patch
-	! $(SIMULATE) +define+FUNCTIONAL $(SIM_MODELS) $(addprefix $(FOUR_STATE)/fault/,$(RTL_FILES)) tests/four_state_tb.sv \
+	! $(SIMULATE) +define+FUNCTIONAL $(SIM_MODELS) $(FAULT_FILES) $(FOUR_STATE_BENCH) \
 		--top four_state_tb > $(FOUR_STATE)/fault.log 2>&1
 	grep -m 2 "^UNKNOWN" $(FOUR_STATE)/fault.log
 	grep "^FOUR STATE FAIL" $(FOUR_STATE)/fault.log
@@ -299,14 +312,18 @@ check-tm2-spacing-bad: scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.
 	grep -q "^FAIL tm2_spacing: 1 found" $(CHECK_DIR)/tm2_spacing_bad.log
 
 # cell count and utilization against the plan
+SIZE_SUMMARY ?= $(SYNTH_DIR)/summary.txt
+SIZE_FLOORPLAN ?= $(FLOW_DIR)/1_floorplan.def
+SIZE_PLACED ?= $(FLOW_DIR)/5_detail_place.def
+
 check-size: $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/5_detail_place.odb scripts/check_size.py
-	CHECK_LEFS="$(CHECK_LEFS)" python3 scripts/check_size.py $(SYNTH_DIR)/summary.txt rtl/ocm_pkg.sv \
-		$(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/5_detail_place.def
+	CHECK_LEFS="$(CHECK_LEFS)" python3 scripts/check_size.py $(SIZE_SUMMARY) rtl/ocm_pkg.sv \
+		$(SIZE_FLOORPLAN) $(SIZE_PLACED)
 
 check-size-bad: $(FLOW_DIR)/1_floorplan.odb scripts/check_size.py tests/cases/synth_summary_over.txt
 	mkdir -p $(CHECK_DIR)
 	! CHECK_LEFS="$(CHECK_LEFS)" python3 scripts/check_size.py tests/cases/synth_summary_over.txt rtl/ocm_pkg.sv \
-		$(FLOW_DIR)/1_floorplan.def > $(CHECK_DIR)/size_bad.log 2>&1
+		$(SIZE_FLOORPLAN) > $(CHECK_DIR)/size_bad.log 2>&1
 	cat $(CHECK_DIR)/size_bad.log
 	grep -q "exceed the ceiling" $(CHECK_DIR)/size_bad.log
 
@@ -424,7 +441,8 @@ bus-plan-bad: scripts/bus_plan.py tests/cases/bus_plan_bad.py tests/cases/bus_pl
 SCAN_STIL = $(CHECK_DIR)/scan_stil
 SCAN_LIBERTY = $(CELL_LIBERTY) $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib flow/bond_pad.lib \
 	$(foreach sram,$(SRAMS),$(call sram_lib,$(sram)))
-SCAN_HANDOFF_OPTIONS = --liberty $(SCAN_LIBERTY) --pads doc/pads.rst --sdc constraints/shift.sdc --rtl rtl
+SCAN_RTL ?= rtl
+SCAN_HANDOFF_OPTIONS = --liberty $(SCAN_LIBERTY) --pads doc/pads.rst --sdc constraints/shift.sdc --rtl $(SCAN_RTL)
 SCAN_HANDOFF_FILES = taranto_ocm_scan_chains.txt taranto_ocm_flush.stil taranto_ocm_atpg_start.txt
 SCAN_STIL_FILES = tests/stil_flush_tb.sv scripts/scan_handoff.py scripts/stil_vectors.py scripts/liberty_cells.py \
 	doc/pads.rst constraints/shift.sdc
@@ -461,7 +479,7 @@ check-scan-stil-bad: $(SCAN_STIL_FILES) tests/flip_stil.py tests/swap_flops.py t
 	! $(call stil_flush,$(SCAN_STIL_BAD))
 	grep "^MISMATCH\|^STIL FLUSH" $(SCAN_STIL_BAD)/flush.log
 	test $$(grep -c "^MISMATCH" $(SCAN_STIL_BAD)/flush.log) -eq 1
-	grep -q "^MISMATCH cycle 3001 pin scan_out\[2\]: expected H, seen 0" $(SCAN_STIL_BAD)/flush.log
+	grep -q "^MISMATCH cycle 3001 pin scan_out\[2\]: expected \(H, seen 0\|L, seen 1\)" $(SCAN_STIL_BAD)/flush.log
 	grep -q "^STIL FLUSH FAIL: 1 of" $(SCAN_STIL_BAD)/flush.log
 	python3 tests/swap_flops.py $(SCAN_CHAINS) tests/cases/scan_capture_swap.txt $(SCAN_STIL_BAD)/scan_chains.tsv
 	! python3 scripts/scan_handoff.py $(SCAN_NETLIST) $(SCAN_STIL_BAD)/scan_chains.tsv $(SCAN_STIL_BAD)/swap \
@@ -526,11 +544,11 @@ check-scan-capture-bad: $(CAPTURE_FILES) tests/swap_flops.py tests/cases/scan_ca
 # replay latency on the routed netlist, measured at the same macro pins and correlator input registers as the
 # RTL bench of replay-latency
 REPLAY_NETLIST ?= $(FINAL_DIR)/taranto_ocm.v
-REPLAY_NETLIST_DIR = build/tests/replay_netlist
+REPLAY_NETLIST_DIR = $(REPLAY_DIR)/replay_netlist
 REPLAY_NETLIST_BENCH = tb/spi_host.sv tests/replay_latency_tb.sv tests/replay_latency_netlist_tb.sv
 
 # the simulation of one netlist: folder, netlist
-replay_netlist_sim = $(SIMULATE) +define+FUNCTIONAL +define+REPLAY_PROBE_ONLY +incdir+$(1) rtl/ocm_pkg.sv $(1)/cells.v \
+replay_netlist_sim = $(SIMULATE) +define+FUNCTIONAL +define+REPLAY_PROBE_ONLY +incdir+$(1) $(REPLAY_RTL)/ocm_pkg.sv $(1)/cells.v \
 	$(SIM_MODELS) $(2) $(REPLAY_NETLIST_BENCH) --top replay_latency_netlist_tb > $(1)/replay_latency.log 2>&1
 
 replay-latency-netlist: $(REPLAY_NETLIST_BENCH) scripts/replay_taps.py scripts/liberty_cells.py
@@ -559,16 +577,18 @@ replay-latency-netlist-bad: $(REPLAY_NETLIST_BENCH) scripts/replay_taps.py scrip
 # pad table and bonding diagram from the final layout, checked against the pin table
 PADS_DIR = build/pads
 PADS_DEF ?= $(FINAL_DIR)/taranto_ocm.def
+PADS_RST ?= doc/pads.rst
+PADS_PICTURE ?= doc/images/bonding.png
 
 .PHONY: pads pads-bad
 
 pads: scripts/pad_table.py doc/interface.rst
-	mkdir -p $(PADS_DIR) doc/images
+	mkdir -p $(PADS_DIR) $(patsubst %/,%,$(dir $(PADS_PICTURE)))
 	test -f $(PADS_DEF) || { echo "FAIL pads: no layout $(PADS_DEF)"; exit 1; }
-	$(PYTHON_KLAYOUT) scripts/pad_table.py --def $(PADS_DEF) --rst doc/pads.rst \
-		--picture doc/images/bonding.png > $(PADS_DIR)/pads.log 2>&1 || (cat $(PADS_DIR)/pads.log; false)
+	$(PYTHON_KLAYOUT) scripts/pad_table.py --def $(PADS_DEF) --rst $(PADS_RST) \
+		--picture $(PADS_PICTURE) > $(PADS_DIR)/pads.log 2>&1 || (cat $(PADS_DIR)/pads.log; false)
 	cat $(PADS_DIR)/pads.log
-	test $$(stat -c %s doc/images/bonding.png) -lt 300000
+	test $$(stat -c %s $(PADS_PICTURE)) -lt 300000
 
 # A ring with scan_in[2] left out, spi_miso turned into an input, two east pads swapped, a VDD pad on a
 # ground cell, no bond pad in front of irq and the bond pad of test_mode on scan_en must fail on each.

@@ -82,6 +82,7 @@ if {abs($synthesis_utilization - $target_utilization) > 0.015 && !($core_side <=
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   if {[$master isBlock] || [$master isCore]} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
@@ -196,6 +197,7 @@ foreach layer $low_layers {
   set covered 0
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq "NULL"} continue
     if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $corner_x0 && [$box yMin] <= $corner_y0
         && [$box xMax] >= $core_x1 && [$box yMax] >= $core_y1} {
       set covered 1
