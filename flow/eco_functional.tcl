@@ -390,7 +390,20 @@ foreach inst [$block getInsts] {
 global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
+# Only the nets that the change touched are repaired. Global routes misjudge the routed nets of the start
+# database, which met their limits on sign-off's extraction, and buffers on them would serve no change.
+set pins_now [net_pins]
+set held_nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_now $name]} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
 repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]]} {
     $inst setPlacementStatus PLACED
