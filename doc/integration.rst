@@ -938,6 +938,33 @@ The nominal SPEF at the slow corner is not a bad input for it: its func setup of
 
 The chain record is ``build/flow/6_scan_chains.tsv``.
 
+Revision 1
+==========
+
+Revision 1 is made as a functional ECO on the routed database of release 1.3 and is the revision that ships.
+It adds a lock-loss interrupt and a register that names the lost channel, and reads ``0x0C4D0101`` in ID (interface, Registers and Lock loss).
+The pins, pad ring, bond pads, outline, floorplan, power grid and every cell position of release 1.3 are unchanged, and the pad table and bonding diagram of ``doc/pads.rst`` hold for it as they are (``make eco-checks`` compares them).
+
+Interrupt service
+-----------------
+
+``irq`` is a level, as before, and now also rises for IRQ_STATUS.lock_lost when bit 3 of IRQ_ENABLE is set.
+Firmware that serves it writes 1 to bit 3 first and reads LOCK_LOST after it, so that a loss between the two accesses is counted by the read.
+LOCK_LOST gives the first lost channel and the number of losses since its last read, up to 255, and a read clears it.
+With a count above 1 the firmware reads the status words of its tracking channels, which show their present lock state.
+Firmware written for revision 0 sees no change while it leaves bit 3 of IRQ_ENABLE at 0, and can tell the revisions apart by ID bits 7:0.
+
+Layout
+------
+
+The netlist update of the layout tool took the revision 1 netlist into the routed database: 123 new gates and 21 new flip-flops, 6 cells of release 1.3 removed, and 27 pins of cells that stay reconnected.
+The new flip-flops are scan flip-flops on the four chains, which now hold 2,042, 2,043, 2,042 and 2,042 flip-flops (8,169 in all), and join the clock trees at leaves with room or at six new leaf buffers.
+Repair added 52 buffers for the new loads and 58 hold buffers, most of them on the new scan links.
+No cell of release 1.3 moved or changed size.
+The figures of the ECO layout are in the README and in ``runs/r33_revision1_eco.rst``.
+
+The hand-off views of revision 1 are built by ``make eco-views`` into ``build/eco/views`` from the ECO's final database, with its chain description, STIL flush test and ScanStructures lengths, and are timed against sign-off's report of the ECO layout as described under Hand-off views.
+
 Not signed off
 ==============
 

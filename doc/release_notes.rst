@@ -2,6 +2,53 @@
 Release notes
 =============
 
+Release 1.4
+===========
+
+Release 1.4 ships revision 1 of the chip, made as a functional ECO on the routed database of release 1.3.
+Revision 1 adds a lock-loss interrupt (IRQ_STATUS bit 3, ``lock_lost``, with its enable), the register
+LOCK_LOST at ``0x0014`` with the first lost channel and the loss count, and the revision number 1 in ID
+(``0x0C4D0101``). Pins, pad ring, outline, floorplan, grid and the place of every cell of release 1.3 are
+unchanged, and release 1.3 itself still builds and signs off from the same sources.
+The figures, the sign-off verdicts of both configurations and the release run are in the README and in
+``runs/r33_revision1_eco.rst``.
+
+Changes
+-------
+
+* RTL patch ``eco/rtl.patch``. The loop unit flags a loss beside ``return_lock`` (old ``lock_count`` 3 and
+  no detect) and carries it with the decision; the ID decoder names its channel from the slot; the register
+  file adds the new bit, enable, register and ID. 21 new flip-flops.
+* Bench patch ``eco/bench.patch``. Three runs (lock_loss, lock_races, search_gating), the nine frozen runs on
+  the revision 1 registers, and their data from the model's revision switch; ``eco/own_benches.patch``
+  brings the four-state bench to the new ID.
+* ECO flow (``eco/eco.mk``). Synthesis of the patched copy with the frozen script, the layout tool's netlist
+  update on release 1.3's final database with every cell locked, new tree leaves, chain insertion in equal
+  shares, routing of the changed nets with every other net held as fixed shapes, one timing round on
+  sign-off's extraction, and the frozen final stage and GDS.
+* Sign-off configuration ``signoff/taranto_ocm_eco.toml`` with the locked limits, release 1.3's goals, the
+  goals of the change and the frozen table.
+* Own checks on the ECO layout (``make eco-checks``), with a clock report of the new flip-flops and the slew
+  at every tree pin; the floorplan check now reads a routed DEF.
+* Review of the ECO plan: rows 25 to 31 of ``doc/design_review.rst``.
+
+Listed misses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - mutant 12 of the gating logic
+     - Survives in release 1.3's draw and in revision 1's: it changes nothing in function, only scan shift,
+       which the RTL does not hold (``doc/verification.rst``). Release 1.3's row in ``signoff/pending``
+       stays. Mutant 101 is caught by the revision 1 bench.
+   * - bench time
+     - The twelve runs take 35 seconds alone and up to 51 seconds with the machine loaded, where the bench
+       check asks for 40; the check passes and notes it.
+
 Release 1.3
 ===========
 

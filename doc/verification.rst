@@ -296,11 +296,12 @@ them, so both are listed in ``signoff/pending``.
      - behaviour changed
      - run that would catch it
    * - 12: ``scan_en`` inverted at the SCE pin of snapshot port A's station gate
-     - None while ``scan_en`` is 0, since the gate is then held open and ``station_word`` loads on every edge
-       as it did in release 1.2. With ``scan_en`` at 1 the station words of port A never load.
-     - A search of port A with ``scan_en`` held at 1 and ``test_mode`` at 0, where every new gate is open
-       and the results must equal those with ``scan_en`` at 0. On the routed netlist,
-       ``make check-scan-shift`` shifts through every chain, station words included.
+     - None in function. With ``scan_en`` at 0 the gate is held open and ``station_word`` loads on every
+       edge, and its input changes only at the edge after an SRAM access, when the gate's enable is true
+       anyway. With ``scan_en`` at 1 the gate follows that enable and loads the same values. Only scan shift,
+       which the RTL does not hold, needs the gate open in every cycle.
+     - No run of the RTL bench can catch it, a search with ``scan_en`` at 1 included (Revision 1). On the
+       routed netlist, ``make check-scan-shift`` shifts through every chain, station words included.
    * - 101: the enable of correlator 9's wrap gate held at 0
      - The sums before the wrap of correlator 9 never load and keep their power-up value, so the scores of
        its hypotheses are wrong. Every search of the bench still reports the same best hypothesis, so no run
@@ -319,6 +320,45 @@ them, so both are listed in ``signoff/pending``.
 
 Four coverage exclusions in the sign-off configuration leave out code that no input reaches: the upper clamp of the code loop, the default state of the search sequencer, the odd-half-chip window expansion, which needs an odd ``NUM_CORRELATORS``, and a host results request while the decoder initializes, which the register file never sends.
 The one branch left is the scan-mode side of ``reset_sync``.
+
+Revision 1
+==========
+
+The revision 1 bench is the frozen bench with the patch of ``eco/bench.patch``, run on the patched copy of the sources in ``build/eco/src`` by sign-off's configuration ``signoff/taranto_ocm_eco.toml`` (``make eco-bench``).
+Its data lie in the copy's ``tests/cases``, written by ``model/gen_cases.py --revision 1``, which with ``--revision 0`` still writes the frozen files unchanged.
+The nine frozen runs take the revision 1 register set: ID ``0x0C4D0101``, IRQ_ENABLE reading back 4 bits, LOCK_LOST read as 0 after reset and left unchanged by writes, and the losses of the channels that the workload and epoch_all runs preload with ``lock_count`` 3 (6 and 19 losses, checked in IRQ_STATUS and LOCK_LOST against the model).
+Sign-off's bench check allows twelve runs, so the new cases are grouped in three.
+
+.. list-table:: Runs of revision 1
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - run
+     - checks
+     - rule
+   * - lock_loss
+     - Losses of preloaded channels of both ports with ``lock_count`` 3 and silent inputs at chosen visits, beside channels that stay locked, drop from ``lock_count`` 2 or have ``mode`` 0. ``irq`` within 17 cycles of the lost channel's E read with bit 3 enabled (15 on the RTL) and never with it disabled, IRQ_STATUS.lock_lost, LOCK_LOST's first channel, count and valid, its clear by a read, W1C of bits 2:0 leaving bit 3 and of bit 3 clearing it, no loss from a stopped or restarted channel, every results word against the model, and three rounds of 128 preloaded losses that take the count to 255 with the first channel kept. ID is ``0x0C4D0101``. After a reset, both ADC models give 32 conversions at +8191, 64 at -8192 and 32 at +8191, which takes the front ends' DC removal past both of its clamps, and SAMPLE_INDEX must go on advancing on both ports with STATUS and IRQ_STATUS clear.
+     - Interface, Lock loss, LOCK_LOST and IRQ_STATUS; specification, Front end
+   * - lock_races
+     - The SPI command of each race is moved in steps across the loss until the outcome changes, and the steps that fall in the loss cycle are counted and required: a LOCK_LOST read (the loss is reported by exactly one of two reads), a W1C of bit 3 (the flag stays set), an IRQ_ENABLE write, losses of lane A and lane B in neighbouring dumps (count 2, first channel kept), and CHAN_STOP and CHAN_START written while the lost channel's dump is in flight (the loss is reported, the request acts at the next visit). Resets of 100 ns at ten points around two losses, with the first transaction after each release reading LOCK_LOST, IRQ_STATUS and IRQ_ENABLE as 0.
+     - Interface, Concurrent requests and Resets
+   * - search_gating
+     - A search of two codes on a preloaded snapshot A, one at a hypothesis of correlator 9 with a data bit change at its epoch and one without, both at the model's phase and score.
+     - Specification, Search and Clock gating
+
+A search with ``scan_en`` at 1 and ``test_mode`` at 0, which was meant to catch mutant 12, was tried in search_gating and left out.
+It cannot catch the mutant (above), and on the routed netlist ``scan_en`` at 1 puts every flop on its scan input, so gate simulation of the final netlist failed on it in candidate run r34 while the RTL and the synthesized netlist passed.
+On the RTL it also showed that every gate whose SCE is ``scan_en`` is then open, the wrap gates included, so a code with a bit change was found at a wrong phase with about an eighth of its score, as specified for a pin used in scan shift alone.
+The races are judged from the pins: the cycle in which the core takes a command is inferred from the step at which the outcome changes, and the stop and start writes are assumed to take as long to reach the core as the W1C writes.
+A loss in the same cycle as an IRQ_ENABLE write that clears bit 3 is not run, and every loss comes from preloaded sums with silent inputs rather than from a fading signal.
+
+The clamps of the DC removal were reached in release 1.3 only by chance, by the ADC noise that the resets run met after its resets; the revision 1 bench reads LOCK_LOST after each reset, which moves that run's later steps by one SPI read, and the clamps were then not reached (lines 1,579 of 1,583 covered in candidate run r34), so lock_loss now drives them on purpose.
+Sign-off's function checks of revision 1 (``make eco-bench``) then cover every line (1,583) and every branch (800).
+The twelve runs took 43 seconds in all with the machine loaded and 35 seconds alone, against the 40 seconds that the check asks for, so the note of the bench check stands in the run's report.
+The mutant check drew from the patched RTL and caught 28 of 30 over all modules and 17 of 20 in control logic.
+Mutant 101 of release 1.3 (correlator 9's wrap gate enable held at 0) is in the draw and is caught by search_gating, which fails with the message ``code 0 at h 1017, correlator 9 POS: read 800ea406, expected 800ea405``.
+Mutant 12 is in the draw and survives, as explained above, and so do 19, 98, 100 (``pass_begins`` held at 0 in the code window, release 1.2's mutant 103) and 107, none of which changes a result.
+Both survivors of release 1.3 stay in ``signoff/pending`` for release 1.3's draw.
 
 Layout rules beyond sign-off
 ============================

@@ -16,3 +16,20 @@ taranto_ocm,setup_slack_ns,0.552744
 taranto_ocm,synth_cells,34396
 taranto_ocm,timed_endpoints,51757
 taranto_ocm,wire_length_um,3.04556e+06
+taranto_ocm_eco,bench_search_cycles,87552
+taranto_ocm_eco,bench_workload_end_ns,7.08695e+06
+taranto_ocm_eco,bench_workload_start_ns,4.15912e+06
+taranto_ocm_eco,cell_area_um2,866548
+taranto_ocm_eco,core_area_um2,2.66656e+06
+taranto_ocm_eco,die_area_um2,5.56488e+06
+taranto_ocm_eco,excepted_endpoints,10380
+taranto_ocm_eco,exceptions,12
+taranto_ocm_eco,hold_slack_ns,0.102104
+taranto_ocm_eco,max_delays_ns,8.68
+taranto_ocm_eco,multicycles,3
+taranto_ocm_eco,period_ns,8.68
+taranto_ocm_eco,power_mw,38.9055
+taranto_ocm_eco,setup_slack_ns,0.424445
+taranto_ocm_eco,synth_cells,34619
+taranto_ocm_eco,timed_endpoints,51904
+taranto_ocm_eco,wire_length_um,3.07626e+06
