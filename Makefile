@@ -243,7 +243,7 @@ signoff: gds
 		pads pads-bad io-supply io-supply-bad
 	$(MAKE) views views-bad unit-picture
 	$(MAKE) eco-signoff
-	$(MAKE) eco-checks
+	$(MAKE) eco-checks eco-picture
 
 ci:
 	bash scripts/run_ci.sh bench eco-bench replay-latency ci-flow equiv signoff-early
