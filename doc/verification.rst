@@ -353,8 +353,8 @@ The races are judged from the pins: the cycle in which the core takes a command 
 A loss in the same cycle as an IRQ_ENABLE write that clears bit 3 is not run, and every loss comes from preloaded sums with silent inputs rather than from a fading signal.
 
 The clamps of the DC removal were reached in release 1.3 only by chance, by the ADC noise that the resets run met after its resets; the revision 1 bench reads LOCK_LOST after each reset, which moves that run's later steps by one SPI read, and the clamps were then not reached (lines 1,579 of 1,583 covered in candidate run r34), so lock_loss now drives them on purpose.
-Sign-off's function checks of revision 1 (``make eco-bench``) then cover every line (1,583) and every branch (800).
-The twelve runs took 43 seconds in all with the machine loaded and 35 seconds alone, against the 40 seconds that the check asks for, so the note of the bench check stands in the run's report.
+Sign-off's function checks of revision 1 (``make eco-bench``) then cover every line (1,583) and 798 of 800 branches, the two left being the ones that release 1.3 leaves too (an ``else`` in the acquisition engine and one in the code window).
+The twelve runs took 35 seconds alone and 43 to 51 seconds with the machine loaded, against the 40 seconds that the check asks for, so the note of the bench check stands in the run's report.
 The mutant check drew from the patched RTL and caught 28 of 30 over all modules and 17 of 20 in control logic.
 Mutant 101 of release 1.3 (correlator 9's wrap gate enable held at 0) is in the draw and is caught by search_gating, which fails with the message ``code 0 at h 1017, correlator 9 POS: read 800ea406, expected 800ea405``.
 Mutant 12 is in the draw and survives, as explained above, and so do 19, 98, 100 (``pass_begins`` held at 0 in the code window, release 1.2's mutant 103) and 107, none of which changes a result.

@@ -57,6 +57,8 @@ proc wire_shapes {net} {
   set shape [odb::dbShape]
   $iterator begin $wire
   while {[$iterator next $shape]} {
+    # a via's enclosures meet the segments that it joins, so the segments alone tell where the wire runs
+    if {[$shape isVia]} continue
     lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
   }
   return $shapes
@@ -521,7 +523,8 @@ foreach net [$block getNets] {
 }
 verdict routing_layers $problems
 
-# scan: every flop is a scan flop on the scan enable, which may come through buffers and pairs of inverters
+# scan: every flop is a scan flop on the scan enable, which may come through buffers, delay cells and pairs of
+# inverters
 proc driving_net {net} {
   set inverted 0
   while {$net ne "NULL"} {
@@ -531,7 +534,7 @@ proc driving_net {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv|dlygate4sd[0-9])_} [[$driver getMaster] getName] -> kind]} {
       break
     }
     set inverted [expr {$inverted ^ ($kind eq "inv")}]
