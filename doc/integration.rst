@@ -959,7 +959,7 @@ Layout
 
 The netlist update of the layout tool took the revision 1 netlist into the routed database: 123 new gates and 21 new flip-flops, 6 cells of release 1.3 removed, and 27 pins of cells that stay reconnected.
 The new flip-flops are scan flip-flops on the four chains, which now hold 2,042, 2,043, 2,042 and 2,042 flip-flops (8,169 in all), and join the clock trees at leaves with room or at six new leaf buffers.
-Repair added 52 buffers for the new loads and 58 hold buffers, most of them on the new scan links.
+Repair added 36 buffers for the new loads and 64 hold buffers and delay cells, most of them on the new scan links (250 cells in all).
 No cell of release 1.3 moved or changed size.
 The figures of the ECO layout are in the README and in ``runs/r33_revision1_eco.rst``.
 

@@ -10,8 +10,13 @@ Revision 1 adds a lock-loss interrupt (IRQ_STATUS bit 3, ``lock_lost``, with its
 LOCK_LOST at ``0x0014`` with the first lost channel and the loss count, and the revision number 1 in ID
 (``0x0C4D0101``). Pins, pad ring, outline, floorplan, grid and the place of every cell of release 1.3 are
 unchanged, and release 1.3 itself still builds and signs off from the same sources.
-The figures, the sign-off verdicts of both configurations and the release run are in the README and in
-``runs/r33_revision1_eco.rst``.
+``make signoff`` from a clean checkout of commit ``5495e91`` (run r35, 88 minutes on 8 threads) rebuilt
+release 1.3's final database exactly (checksum ``82bd807a…``) and ended with SIGNOFF PASS on it (30 checks),
+then made the ECO from it and ended with SIGNOFF PASS on ``signoff/taranto_ocm_eco.toml`` (31 checks, the
+record compared, all eight goals met: no cell moved, 250 added, 6 removed, 762 nets rerouted, 43,705 placed
+cells, 38.91 mW), and every own check and bad case passed on both layouts. Setup at the slow corner is
++0.478 ns and hold at the fast corner +0.102 ns. The ECO's final DEF has the checksum ``38eb625f…``.
+The figures are in the README and in ``runs/r33_revision1_eco.rst``.
 
 Changes
 -------

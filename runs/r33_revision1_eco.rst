@@ -46,10 +46,13 @@ netlist with release 1.3's chains first.
        takes its scan input; the grid check found the fillers' supply pins on no net, since the session
        that reads the spliced DEF had no connection rules.
    * - r35
-     - see the README
-     - Release run, ``make signoff`` from a clean checkout: release 1.3 rebuilt and signed off, then the
-       ECO from its final database and its sign-off, with the search at ``scan_en`` 1 taken out of the
-       bench and the fillers joined to the grid in the last routing session.
+     - ``5495e91``
+     - Release run, ``make signoff`` from a clean checkout on 8 threads: release 1.3 rebuilt (final DEF
+       ``82bd807a…``) and signed off again, then the ECO from its final database, with the repair of the
+       functional stage held to the nets that the change touched, the fillers joined to the grid in the
+       last routing session and the search at ``scan_en`` 1 taken out of the bench; its whole sign-off and
+       every own check on both layouts (README). The ECO's final DEF is ``38eb625f…``, the same as that of
+       the local build that preceded the run.
 
 Rerouted nets
 -------------
@@ -64,50 +67,73 @@ movable neighbours back into the placed DEF (``scripts/eco_splice_routes.py``). 
 sites where fillers had stood; nets whose Metal1 or Metal2 wires cross a new cell within 0.5 um stay
 movable (535 in the functional stage), and the router moved 275 of them.
 
+In r34 the slew repair of the functional stage, on global routes over the whole layout, also buffered
+nets of release 1.3 that no change had reached, among them the reset tree's net between ``load_slew59``
+and ``load_slew6719`` on release 1.3's worst path, which cost that path 0.13 ns. From r35 on the stage
+repairs only the nets whose pins the change touched (28 buffers in 22 nets where r34 put 45 in 39).
+
 .. list-table:: Nets against release 1.3's final DEF
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 15 15 15
 
    * - nets
      - r33
      - r34
+     - r35
    * - new
      - 237
      - 258
+     - 248
+   * - removed
+     - 4
+     - 4
+     - 4
    * - pins changed
      - 176
      - 206
+     - 192
    * - wires changed alone
      - 687
      - 339
+     - 318
    * - rerouted, as sign-off counts them
      - 1,084
      - 807
+     - 762
 
 Cells
 -----
 
-.. list-table:: Cells of r34 against release 1.3
+.. list-table:: Cells against release 1.3
    :header-rows: 1
-   :widths: 50 20
+   :widths: 50 15 15
 
    * - kind
-     - cells
+     - r34
+     - r35
    * - gates of the netlist update
+     - 123
      - 123
    * - new flip-flops (scan)
      - 21
+     - 21
    * - new tree leaves (``sg13g2_buf_2``; five on clocks, one on the reset)
+     - 6
      - 6
    * - repair buffers for the new loads (``load_slew``, ``fanout``)
      - 52
+     - 36
    * - hold buffers and delay cells, most of them on the new scan links
      - 58
+     - 64
    * - added in all
      - 260
+     - 250
    * - removed (3 ``nand2_1``, 2 ``a22oi_1``, 1 ``buf_1``)
      - 6
+     - 6
    * - resized or moved
+     - 0
      - 0
 
 .. image:: ../doc/images/eco_cells.png
@@ -122,32 +148,65 @@ Timing and power
 
 .. list-table:: Sign-off figures
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 20 20
 
    * - figure
-     - release 1.3 (r31)
+     - release 1.3 (r31, r35)
      - revision 1 (r34)
-   * - func setup, slow corner
+     - revision 1 (r35)
+   * - worst setup or recovery slack, slow corner
      - +0.553 ns
      - +0.424 ns
+     - +0.478 ns
    * - hold, fast corner
      - +0.102 ns
      - +0.102 ns
+     - +0.102 ns
+   * - scan shift setup, slow corner
+     - +1.096 ns
+     - +1.082 ns
+     - +1.078 ns
    * - power at the workload, typical corner
      - 38.74 mW
+     - 38.91 mW
      - 38.91 mW
    * - placed cells
      - 43,461
      - 43,715
+     - 43,705
    * - wire
      - 3.05 m
      - 3.08 m
+     - 3.08 m
 
-The timing round on sign-off's extraction of the functional stage found hold misses of -0.015 ns (shift)
-and +0.023 ns (func) at the fast corner, on new scan links and on the reset pin of ``irq_enable[3]``, and
-brought hold to +0.102 ns with the cells of release 1.3 held at their sizes. The worst slack at the slow corner fell
-from +0.553 to +0.424 ns. It is still the recovery of front end B's ADC word registers from ``rst_n``, the
-worst path of release 1.3, which now passes one more buffer: the slew repair of the functional stage put
-``load_slew7935`` (``sg13g2_buf_4``) between ``load_slew59`` and ``load_slew6719`` of the reset tree, whose
-net took the reset pin of a new flip-flop, and that costs the path 0.13 ns. The worst data path, +0.545 ns, runs from the register file's ``request_address[13]`` to the new
-``lock_lost_count[3]``.
+The timing round on sign-off's extraction of the functional stage found hold misses at the fast corner on
+new scan links and on the reset pin of ``irq_enable[3]`` (-0.015 ns in shift in r34) and brought hold to
++0.102 ns with the cells of release 1.3 held at their sizes.
+In r34 the worst slack at the slow corner fell from +0.553 to +0.424 ns. It was the recovery of front end B's
+ADC word registers from ``rst_n``, the worst path of release 1.3, which then passed one more buffer: the
+slew repair of the functional stage had put ``load_slew7935`` (``sg13g2_buf_4``) between ``load_slew59``
+and ``load_slew6719`` of the reset tree, a net whose pins the change had not touched, at a cost of 0.13 ns.
+With the repair held to the touched nets, that path has +0.492 ns in r35, and the worst slack, +0.478 ns,
+is now a data path from the register
+file's ``request_address[13]`` to the new ``lock_lost_count[3]``.
+
+Sign-off in r35 (``signoff/taranto_ocm_eco.toml``): SIGNOFF PASS, 31 checks passed, rebuilt, levels and
+faults not applicable, the record compared; the frozen check allowed the 6 removed cells and 26 clock-tree
+changes that the configuration names. The bench note: the runs took 47 s in all against the check's aim of
+40 s. The mutant draw of the patched RTL caught 28 of 30 and 17 of 20, 101 among them.
+
+::
+
+   SIGNOFF PASS taranto_ocm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS taranto_ocm_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Own checks of r35 on the ECO layout (``make eco-checks``): every check and bad case passed, with the chains
+at 2,042, 2,043, 2,042 and 2,042 flops shifting at 25 MHz, one capture cycle agreeing on 31,874 flop bits,
+the STIL flush test on 8,180 strobed bits, replay latency 4 and 4 cycles on the RTL and the routed netlist,
+every bus plan leg matching the plan, the pad table and bonding diagram equal to release 1.3's, the drop
+estimate 0.57% on each rail, the grid's worst via at 36% of its limit on sign-off's currents, the views'
+twelve slacks within 0.017 ns of sign-off's, and the clock report's worst tree pin at 145.0 ps at the
+typical corner (limit 150 ps; release 1.3 133.2 ps), at ``clkbuf_leaf_277``, a sibling of a new leaf under a
+``buf_1`` parent. The loop unit's three new flops arrive 0.069 ns after the mean of the other registers behind the
+loop unit's gate (slow corner), and every other new flop lies within 0.046 ns of its leaf, its neighbouring
+leaves and its gate.

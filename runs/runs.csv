@@ -31,3 +31,6 @@ r29,9742a7a,gated RTL with leaf clusters within 200 um to the final stage (flow 
 r30,9742a7a,whole sign-off run with --record on r29's layout (SIGNOFF PASS; the bus plan then failed on two SRAM tie jogs),12,43228,863529,59.9,0.849,0.0,0.103,,0,r25_power_and_cells.rst
 r31,9a3fd5f,whole sign-off run with --record on the layout with SRAM ties on every other pin (SIGNOFF PASS; every own check passed),12,43461,863154,59.9,0.553,0.0,0.102,1,0,r25_power_and_cells.rst
 r32,e4f6d0c,release run from a clean checkout (make signoff; layout equal to r31),12,43461,863154,59.9,0.553,0.0,0.102,1,0,r25_power_and_cells.rst
+r33,b6b4b9c,revision 1 ECO on r31's final database: netlist update and a timing round routed in the main session; sign-off without the function checks (nets_rerouted 1084 over its goal of 1000; frozen exceptions and record row missing),12,43694,866450,60.0,0.462,0.0,0.100,,0,r33_revision1_eco.rst
+r34,5beef12,revision 1 ECO with the changed nets routed beside fixed neighbours; whole sign-off with --record (gatesim failed the search at scan_en 1 on the final netlist and grid the fillers' supply pins; every goal met),12,43715,866548,60.0,0.424,0.0,0.102,,0,r33_revision1_eco.rst
+r35,5495e91,release run from a clean checkout (make signoff on 8 threads in 88 minutes): release 1.3 rebuilt with r31's final DEF and SIGNOFF PASS; revision 1 ECO from it with SIGNOFF PASS on its own configuration and every own check passed,12,43705,866447,60.0,0.478,0.0,0.102,,0,r33_revision1_eco.rst
