@@ -352,6 +352,19 @@ On the RTL it also showed that every gate whose SCE is ``scan_en`` is then open,
 The races are judged from the pins: the cycle in which the core takes a command is inferred from the step at which the outcome changes, and the stop and start writes are assumed to take as long to reach the core as the W1C writes.
 A loss in the same cycle as an IRQ_ENABLE write that clears bit 3 is not run, and every loss comes from preloaded sums with silent inputs rather than from a fading signal.
 
+Between its first two phases, lock_loss serves two more pairs of losses in the two orders of serving the interrupt (interface, Lock loss).
+The first loss of each pair raises ``irq``, and the host's two accesses are then timed around the second loss.
+In the recommended order the W1C of bit 3 is taken 36 cycles before the loss and the LOCK_LOST read's 16th edge comes 45 cycles after it.
+The read must return a count of 2 with the first channel of the pair, bit 3 must be set again with ``irq`` high, and the read for that extra interrupt must return 0.
+In the other order the read's 24th edge comes 187 cycles before the loss and the W1C is taken 196 cycles after it.
+The read must return the first loss alone, and after the W1C IRQ_STATUS must read 0, ``irq`` must stay low and LOCK_LOST must hold the second loss with a count of 1.
+The run fails if a loss is not between the two accesses.
+In the recommended order this is seen at ``irq``, which falls for the W1C and rises for the loss before the read's 16th edge.
+In the other order the flag is already set, so the loss is taken to come at its E read plus the latency measured on the run's first loss, which the three earlier losses of the part repeat on both lanes.
+A loss outside that window would change the first read's count, raise ``irq`` after the W1C or leave LOCK_LOST at 0, and all three are checked.
+A copy of the RTL whose W1C of bit 3 also clears LOCK_LOST fails the run in both orders.
+The part adds only the 12 context writes of its preload to the run (24 us of 3.43 ms), because its losses fall in the wait for the second phase.
+
 The clamps of the DC removal were reached in release 1.3 only by chance, by the ADC noise that the resets run met after its resets; the revision 1 bench reads LOCK_LOST after each reset, which moves that run's later steps by one SPI read, and the clamps were then not reached (lines 1,579 of 1,583 covered in candidate run r34), so lock_loss now drives them on purpose.
 Sign-off's function checks of revision 1 (``make eco-bench``) then cover every line (1,583) and 798 of 800 branches, the two left being the ones that release 1.3 leaves too (an ``else`` in the acquisition engine and one in the code window).
 The twelve runs took 35 seconds alone and 43 to 51 seconds with the machine loaded, against the 40 seconds that the check asks for, so the note of the bench check stands in the run's report.

@@ -606,6 +606,21 @@ def build_workload_lock(rng):
 LOSS_PHASES = (1, 40, 80)
 STOP_CHANNEL = 20
 RESTART_CHANNEL = 64 + 30
+# (visit, channel) of the read-order losses between the first two phases: the second of each pair falls between
+# the host's W1C of lock_lost and its LOCK_LOST read, first in the recommended order and then in the other
+ORDER_LOSSES = ((18, 64 + 16), (19, 45), (26, 2), (27, 64 + 60))
+
+
+def lock_order_reads(chip, visit):
+    """LOCK_LOST as the bench reads it: after the second loss and once more, after the third and the fourth."""
+    second, third, fourth = (loss_visit for loss_visit, _ in ORDER_LOSSES[1:])
+    frames_until(chip, second, visit + 1)
+    words = [chip.lock_lost.read(), chip.lock_lost.read()]
+    frames_until(chip, third, second + 1)
+    words.append(chip.lock_lost.read())
+    frames_until(chip, fourth, third + 1)
+    words.append(chip.lock_lost.read())
+    return fourth, words
 
 
 def build_lock_loss(rng):
@@ -618,6 +633,7 @@ def build_lock_loss(rng):
         # third phase: a stopped and a restarted channel, one that stays locked, and one loss
         STOP_CHANNEL: ("lose", 80), RESTART_CHANNEL: ("lose", 80), 21: ("keep", 80), 22: ("lose", 80),
     }
+    plan.update({number: ("lose", visit) for visit, number in ORDER_LOSSES})
     channels = {number: lock_context(rng, kind, visit) for number, (kind, visit) in plan.items()}
     restart_seed = 0x2B3
 
@@ -636,16 +652,25 @@ def build_lock_loss(rng):
             frames_until(chip, phase + 1, visit + 1)
             visit = phase + 1
             phase_words.append(chip.lock_lost.read())
+            if phase == LOSS_PHASES[0]:
+                visit, order_words = lock_order_reads(chip, visit)
         words.append(phase_words)
     if words[0][2] == words[1][2]:
         raise SystemExit("lock_loss: the stop and the restart change nothing")
     if words[1] != [(1 << 31) | (3 << 8) | 67, (1 << 31) | (1 << 8) | 12, (1 << 31) | (1 << 8) | 22]:
         raise SystemExit(f"lock_loss: LOCK_LOST {[hex(word) for word in words[1]]}")
 
+    order = [number for _, number in ORDER_LOSSES]
+    expected = [(1 << 31) | (2 << 8) | order[0], 0, (1 << 31) | (1 << 8) | order[2], (1 << 31) | (1 << 8) | order[3]]
+    if order_words != expected:
+        raise SystemExit(f"lock_loss: LOCK_LOST of the read order {[hex(word) for word in order_words]}")
+
     header = list(LOSS_PHASES) + words[1] + [STOP_CHANNEL, RESTART_CHANNEL, restart_seed]
     write_hex("lock_loss.hex", header + chip.results + pair_words(context_writes(channels)), 32,
               "phase visits, LOCK_LOST after each phase, stopped and restarted channels, restart seed, "
               "results, then the count and (address, data) of the context preload")
+    write_hex("lock_order.hex", [value for loss in ORDER_LOSSES for value in loss], 32,
+              "visit and channel of each read-order loss of the lock_loss run, preloaded by lock_loss.hex")
 
 
 # event kinds of lock_races
