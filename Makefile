@@ -855,3 +855,4 @@ antenna-deck: scripts/deck_markers.py tests/cases/deck_no_rules.lyrdb
 	cat $(ANTENNA_DIR)/markers.txt
 
 include eco/eco.mk
+include base/base.mk

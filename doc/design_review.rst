@@ -3,8 +3,8 @@ Design review
 =============
 
 Each row is a fault found in the plan before design work, with the case that shows it, its severity, the fix taken in the specification, and the test or run that covers it.
-Rows 13 to 16 come from a second pass over the specification, rows 17 to 24 from a review of the clock gating plan of release 1.3 (specification, Clock gating), and rows 25 to 31 from a review of the revision 1 ECO plan (specification, Revision 1) against the requirements, the new interface text and the routed database of release 1.3.
-Tests marked planned do not exist yet, and a figure names the run that produced it.
+Rows 13 to 16 come from a second pass over the specification, rows 17 to 24 from a review of the clock gating plan of release 1.3 (specification, Clock gating), rows 25 to 31 from a review of the revision 1 ECO plan (specification, Revision 1) against the requirements, the new interface text and the routed database of release 1.3, and rows 32 to 39 from a review of the tape-out base plan (specification, Tape-out base) against the requirements, the kit's cell data and the routed database of revision 1.
+A figure names the run that produced it.
 The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+test=``.
 
 .. list-table::
@@ -150,7 +150,7 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - A loss that arrives after the host reads LOCK_LOST and before it writes 1 to IRQ_STATUS.lock_lost leaves LOCK_LOST valid with no interrupt pending until the next loss.
      - moderate
      - The interface gives the order: write 1 to bit 3 first, then read LOCK_LOST. A loss between them is counted in the read and sets the flag again. Bit 3 stays W1C, as revision 1 defines it.
-     - ``+test=lock_loss`` of the revision 1 bench (planned: a loss between the two accesses in each order)
+     - ``+test=lock_loss`` of the revision 1 bench. A loss between the W1C and the read is returned by the read and sets bit 3 again, and one between the read and the W1C stays in LOCK_LOST with bit 3 clear and ``irq`` low.
    * - 28
      - The interface said that the host finds every channel that lost lock from LOCK_LOST and the status words, but a second lost channel can relock within three code periods, and a status word is not written at an epoch that ends a good frame.
      - moderate
@@ -171,3 +171,43 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - minor
      - The interface names LOCK_LOST beside RESULTn_SCORE among the reads that an abort does not undo, and the host rereads its channels' status words after such an error.
      - none; a statement of the interface, no logic changed
+   * - 32
+     - A spare flop whose clock pin is tied low is a register with no clock. The timer's setup check reports it as an unclocked register pin (one flop, tie cell on ``CLK``, tried in the timer), so sign-off's constrained check fails in both modes for the 62 spare flops.
+     - serious
+     - Each island's two flops take their clock from the island's spare clock gate, whose clock pin joins the leaf of the core clock tree with room nearest to the island, among the leaves that clock registers alone. The gate's enable and test enable are tied low, so the flops see no edge.
+     - sign-off's constrained and clocks checks on the base (run r36)
+   * - 33
+     - ``clkbuf_11_39__f__00463_`` cannot take the ``sg13g2_buf_2`` footprint in place: ``_29534_`` abuts its right side, and the free site on its left would move its origin, so the frozen placement fails.
+     - serious
+     - No cell is resized. ``eco_leaf_3`` takes its clock from ``clknet_11_41__f__00463_``, whose ``sg13g2_buf_2`` drove three loads, and the ``sg13g2_buf_1`` keeps the three leaves it drove in release 1.3.
+     - sign-off's frozen check (no cell moved or resized) and the clock report before and after, at every corner (run r36)
+   * - 34
+     - A change to the clock tree moves the clock at the registers below it (26 registers, 59 ps earlier at the slow corner for the planned resize), and no stage of the base times the result. Revision 1's hold slack at the fast corner is 0.10 ns.
+     - moderate
+     - The base's timing is read on sign-off's extraction and compared with revision 1 at every corner in the run record. A spare clock gate joins only a leaf that clocks registers alone, beside that leaf's pin, so no gate or buffer below a leaf moves.
+     - sign-off's slack check on the base, setup and hold in both modes at every corner (run r36)
+   * - 35
+     - The island's cells have 35 inputs, not 30, so four tie cells at eight pins each leave three inputs floating.
+     - moderate
+     - The clock pins of the gate and the flops are not tied, which leaves 32 tied inputs and four ties per island (124 in all).
+     - the report of spares and decap: every spare input driven by a tie or a clock, at most eight loads per tie (``make base-report`` and its bad case)
+   * - 36
+     - The reach of an island was given as 200 um, with 0.35 ns for a ``_1`` gate into 70 fF. The slow-corner Liberty gives 0.41 ns (``inv_1``) to 0.89 ns (``o21ai_1``) for that load.
+     - moderate
+     - The reach of a ``_1`` gate is 100 um (about 40 fF, 0.25 to 0.5 ns), and the island's ``sg13g2_buf_2`` drives any longer leg.
+     - none; a figure of the metal-only procedure, which the next revision's timing checks
+   * - 37
+     - The metal-only procedure reconnected only the clock and scan data of a spare flop put to use, so its ``RESET_B`` would stay low and its ``SCE`` would stay low in shift, which breaks its chain.
+     - moderate
+     - The procedure joins a used flop's ``RESET_B`` to the core reset tree, its ``SCE`` to the ``scan_en`` tree and its ``SCD`` into a chain, and a used clock gate's ``SCE`` to the ``scan_en`` tree.
+     - none; the procedure, which the next revision follows
+   * - 38
+     - The frozen table keeps the clock trees, and the spare flops and clock gates join them, so the frozen check fails on 93 new tree cells.
+     - moderate
+     - The frozen table names ``spare_*`` and ``eco_leaf_3`` under its exceptions, with the reason.
+     - sign-off's frozen check on the base (run r36)
+   * - 39
+     - A decap ratio of 5 lets the edge's charge move the rail by V / 6 (200 mV), over the 10% that the slow corner's 1.08 V allows.
+     - minor
+     - The aim is a ratio of 9, which keeps that step within 10% of 1.2 V from the decap alone. The intrinsic capacitance is left as margin.
+     - the report of spares and decap, ratio in total and by region (``make base-report``)

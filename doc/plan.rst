@@ -1407,3 +1407,248 @@ The ECO starts from the routed database of release 1.3, and no cell of it moves.
 6. Global and detailed routing run incrementally, keeping the wires of untouched nets, and slew, load and fanout are repaired on the new nets with the cells of release 1.3 held at their sizes.
 7. Setup and hold are repaired in one round on sign-off's extraction of that layout, again with the cells of release 1.3 held, and only the nets whose pins change are routed again.
 8. Extraction, fill, seal ring and GDS are those of the frozen flow.
+
+Tape-out base
+=============
+
+The tape-out base is revision 1 with decoupling cells and spare cells in the sites that hold filler.
+It changes no logic: function, ID (``0x0C4D0101``), pins, pad ring, outline, floorplan, grid and clock trees stay as revision 1 built them, and no cell of revision 1 moves.
+The stages run on revision 1's final database and find every object by query.
+One leaf buffer of revision 1 takes its clock from another net of its tree (Clock tree margin, below), and that is the only change to an existing cell's connections.
+
+Switched capacitance
+--------------------
+
+At the workload, sign-off reads 38.91 mW at the typical corner (run r35).
+At 1.2 V and 115.2 MHz the capacitance switched in each cycle is P / (V\ :sup:`2` f) = 38.91 mW / (1.44 V\ :sup:`2` x 115.2 MHz) = 234.6 pF, and the charge drawn from the core rail in each cycle is 281 pC.
+Most of it is drawn within a few hundred picoseconds of the rising edge of ``clk``, when the registers and the clock trees switch.
+
+Decoupling cells
+----------------
+
+The kit has two decoupling cells, ``sg13g2_decap_4`` and ``sg13g2_decap_8``.
+In the kit's cell netlists (sg13g2_stdcell, schematic views) each is one NMOS and one PMOS transistor of the low-voltage device, with gate length 1 um, whose gate is tied to the opposite rail.
+
+.. list-table:: Decoupling cells
+   :header-rows: 1
+   :widths: 18 12 24 12 11 11 12
+
+   * - cell
+     - width
+     - devices (W x L)
+     - gate area
+     - C slow
+     - C typical
+     - C per area, slow
+   * - ``sg13g2_decap_4``
+     - 1.92 um
+     - NMOS 0.42 x 1.0, PMOS 1.0 x 1.0 um
+     - 1.42 um\ :sup:`2`
+     - 17.3 fF
+     - 17.9 fF
+     - 2.39 fF/um\ :sup:`2`
+   * - ``sg13g2_decap_8``
+     - 3.36 um
+     - NMOS 0.84 x 1.0, PMOS 2.0 x 1.0 um (two fingers each)
+     - 2.84 um\ :sup:`2`
+     - 34.3 fF
+     - 35.5 fF
+     - 2.70 fF/um\ :sup:`2`
+
+The capacitance is the small-signal capacitance between the rails at 115.2 MHz, simulated on the cell netlist with the kit's MOS models (SG13G2 device library, PSP 103.6 low-voltage MOS models) at the slow corner (1.08 V) and the typical corner (1.2 V) by ``scripts/decap_capacitance.py``.
+The oxide capacitance alone gives an upper bound: the models' electrical oxide thickness is 2.24 nm (NMOS) and 1.97 nm (PMOS), so C\ :sub:`ox` is 15.4 and 17.5 fF/um\ :sup:`2`, and ``sg13g2_decap_4`` holds at most 24 fF.
+The simulated value is lower because of the depletion of the gate and the channel's shortening at its ends.
+The plan uses the slow-corner values.
+
+The plan counts no intrinsic capacitance: neither the cells that do not switch in a cycle, nor the wells' junctions, nor the SRAMs' own.
+They add to the decap's charge store and are left as margin.
+
+Of revision 1's core, 856,112 um\ :sup:`2` (32.1%) hold filler.
+The wider cell has more capacitance per area, so each free gap takes ``sg13g2_decap_8`` cells first and ``sg13g2_decap_4`` in what remains, and filler only in gaps below four sites.
+A trial that filled every gap of revision 1 so, without the site rule below, placed 60,021 ``sg13g2_decap_8`` and 6,685 ``sg13g2_decap_4`` cells, 2,174 pF at the slow corner, 9.3 times the switched capacitance.
+The base reaches somewhat less, since the spares take about 8,000 um\ :sup:`2` and some gaps are refused.
+If the grid gave no charge during the edge, the switched charge would move the rail by V / (1 + C\ :sub:`decap` / C\ :sub:`switched`).
+The plan aims at a ratio of at least 9, which keeps that step within 10% of 1.2 V from the decap alone, before any intrinsic capacitance.
+
+The current steps where many registers switch together and where logic starts at once, so these regions matter most:
+
+* the clock-gated banks, within 20 um of a register whose clock passes a clock gate (the 55 gates open and close whole banks from one cycle to the next),
+* the correlator row and the acquisition engine, whose gates open when a search starts,
+* the rows beside each SRAM, within 30 um of its outline, where its supply pins join the grid through the Metal5 straps.
+
+Every free site that passes the site rule takes decap, in these regions and in the rest of the core.
+The report of the spares and decap gives the capacitance in each region against the switched capacitance of the cells in it, from sign-off's power of each instance.
+
+Metal1 rule M1.b
+----------------
+
+The flow has placed plain filler since release 1.0, because decap placed as filler was taken to break the kit's Metal1 space and notch rule M1.b (0.18 um).
+No run of the project ever placed decap, so no marker showed the cause.
+A trial on revision 1's routed database put decap into every free gap (60,021 ``sg13g2_decap_8`` and 6,685 ``sg13g2_decap_4``) after routing, streamed the GDS and ran the kit's Metal1 rules on it: M1.a, M1.b, M1.e, M1.f, M1.g and M1.i gave no marker.
+Signal routing starts on Metal2 in this flow, so the only signal shapes on Metal1 are the Metal1 pads of the Via1 stacks that land on cell pins, and they stay inside the cells whose pins they reach.
+The decap's own Metal1 fingers (0.25 to 0.94 um wide) are legal against every neighbour that the library lets abut.
+M1.b can therefore only break where a signal shape on Metal1 lies within 0.18 um of a decap finger, which is the case the stock flow meets when it routes Metal1 first and places decap afterwards.
+The base keeps the decap, and guards against that case with the site rule below instead of leaving it to the router.
+
+Site rule
+---------
+
+A new cell may go where the sites of a row hold only filler, and where every Metal1 shape of the cell, grown by 0.22 um, touches no Metal1 shape of a signal net.
+0.22 um is the kit's Metal1 space for a line over 0.3 um wide, the widest case that a decap finger meets, so it covers M1.b (0.18 um) as well.
+The signal shapes are the wires, the router's patches and the Metal1 pads of every via, including those that reach a neighbour's pin.
+A spare or tie cell also needs its pins reached from Metal2.
+Of the free places within reach of an island, the stage takes the one nearest to the island's centre, where each net whose Metal2 lies within 0.22 um of one of the cell's pins counts as 40 um of distance.
+Those nets alone make way in the routing session, and every other net is held.
+The rows already stop 10 um short of each SRAM (the halo) and at the west side of the kept-out corner, and the pad ring lies outside the core, so no site there exists.
+The stage checks all three again, and refuses a cell that would enter any of them.
+Sites that hold a cell of revision 1 are never used.
+
+Spare cells
+-----------
+
+The base holds 434 spare cells, 1% of revision 1's 43,705 placed cells, in 31 islands of 14, each within 150 um of its island's centre.
+The islands are shared out by the units' cell counts in revision 1, and each unit's islands stand at the centres of its cells (k-means over the cells' positions), so a unit that is denser in one part gets its islands there.
+
+.. list-table:: Spare islands by unit
+   :header-rows: 1
+   :widths: 46 18 12
+
+   * - unit
+     - cells in revision 1
+     - islands
+   * - correlator row and acquisition engine
+     - 17,620
+     - 16
+   * - register file and loop unit
+     - 4,291
+     - 4
+   * - tracking lane A
+     - 3,071
+     - 3
+   * - tracking lane B
+     - 3,159
+     - 3
+   * - front end A
+     - 2,383
+     - 2
+   * - front end B
+     - 2,415
+     - 2
+   * - ID decoder
+     - 450
+     - 1
+
+Each island holds what a metal-only fix usually needs.
+
+.. list-table:: Cells of one island
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - cell
+     - count
+     - inputs tied
+     - use
+   * - ``sg13g2_inv_1``
+     - 2
+     - 2
+     - polarity, small delay
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 4
+     - gating, next-state terms
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 4
+     - gating, next-state terms
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 3
+     - set or clear term of a register
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 3
+     - set or clear term of a register
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 3
+     - select, load enable
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 2
+     - inversion under control, parity
+   * - ``sg13g2_buf_2``
+     - 1
+     - 1
+     - a long connection, a new clock leaf
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 8 (``CLK`` from the island's clock gate)
+     - a new register bit (the chains' own flop)
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - 2 (``CLK`` on a leaf)
+     - a new clock gate
+
+Each island's 32 tied inputs take four ``sg13g2_tielo`` cells, at most eight pins each, the library's fanout limit, so the base adds 124 tie cells and 124 tie nets.
+Every output is left open, except the clock gate's, which clocks the island's two flops.
+With every input low, each spare output is a constant, the flops are held in reset and the clock gate's output stays low, so no spare switches.
+A spare is named ``spare_I_KIND_K`` and its tie cell ``spare_I_tie_K``, with the island ``I`` from 00 to 30, ``KIND`` one of ``inv``, ``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``mux2``, ``xor2``, ``buf``, ``flop`` and ``clock_gate``, and ``K`` counting from 0.
+Their nets are ``spare_I_low_K`` from the tie cells and ``spare_I_clock`` from the island's clock gate.
+Every spare and tie cell is marked dont_touch.
+
+A spare flop is clocked through its island's clock gate and is not on a chain.
+Sign-off requires a clock at every register's clock pin, so the flop cannot be tied off.
+The gate's clock pin joins a leaf of a tree of the core clock (``clk``, behind a unit's clock gate or not) that clocks registers alone and has fewer than eight loads, the one with a pin nearest to the island's centre, and the gate and its flops stand beside that pin.
+A leaf that drives a clock gate or a buffer is never used, because its extra load would move the clock of every register below it (a trial that allowed them cost 34 ps of hold at the fast corner behind the register file's start gate).
+The gate's enable and test enable are tied low, so the flops receive no edge and take no clock power.
+The 31 gates join 31 different leaves, and the clock report measures the slew at every tree pin.
+The flops are kept off the chains so that the chains of revision 1 stay as they are.
+A fix that uses a flop links it into the nearest chain and joins it to the reset and scan enable trees, as the metal-only procedure says.
+The chain check therefore counts 8,169 flops on four chains and lists the 62 spare flops apart, as flops tied off and not scanned.
+The scan shift, capture and STIL figures count the chain flops alone and do not change.
+The ATPG starting figures count the spare flops under flip-flops not on a chain, and the spare cells as cells whose faults are untestable because every input is tied and no output is read.
+
+Metal-only change procedure
+---------------------------
+
+A later revision of the base changes metal and via layers only, so that the masks of the base layers are kept.
+
+* The base layers stay fixed: NWell, the wells and implants, Activ, the thick gate oxide, GatPoly, Cont and every layer below Metal1.
+  So do TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry only the grid and the pad ring.
+* Metal1 to Metal5 and Via1 to Via4 may change.
+  Sign-off's frozen table then keeps ``base_layers`` as well as placement, so that no cell is added, moved or resized.
+* A spare is reached by cutting its input's tie branch on Metal1 or Metal2 and routing the new connection in its place.
+  An input that the fix does not use stays on its tie net.
+* A spare flop put to use gets ``RESET_B`` from the core reset tree and ``SCE`` from the ``scan_en`` tree, and joins a chain through ``SCD`` by cutting the link nearest to it, so that the chain description and the STIL file are written again.
+  Its clock stays on the island's gate, whose enable then comes from the fix's logic, or moves to a leaf of its own clock tree with fewer than eight loads.
+  A spare clock gate put to use gets ``SCE`` from the ``scan_en`` tree.
+* The spares are routed like any other net, with the rest held as fixed shapes, in a session of their own.
+
+At 115.2 MHz an island's ``_1`` gates serve logic within 100 um (Manhattan) of it.
+A connection there and back is at most 200 um of Metal2 or Metal3, about 40 fF with the input it drives at the layers' 0.17 fF/um.
+From the slow-corner Liberty, a ``_1`` gate drives that in 0.25 ns (``inv_1``) to 0.5 ns (``o21ai_1``) at an input slew of 0.15 ns, so paths with 0.6 ns of slack take such a fix without more.
+Beyond 100 um the island's ``sg13g2_buf_2`` drives the long leg, and a path with less slack needs a spare of the next island or a faster route.
+The islands are sized for the changes that the plan foresees:
+
+* the revision field of ID (bits 7:0), for which each changed bit needs one or two gates in the register file's read data, so the register file's islands hold enough for every bit,
+* a few gates in a register's next state, such as a changed clear or set term, which an AOI or OAI gate with an inverter gives,
+* a new register bit, with its clock gate if it needs one.
+
+The next revision proves the procedure with its own change.
+The base makes no trial change.
+
+Clock tree margin
+-----------------
+
+Revision 1 hung its new leaf ``eco_leaf_3`` on the net of ``clkbuf_11_39__f__00463_``, an ``sg13g2_buf_1`` that already drove three leaves, so the input of its sibling ``clkbuf_leaf_277__00463_`` reads 145.0 ps at the typical corner (limit 150 ps; 133.2 ps in release 1.3) and 228.3 ps at the slow corner.
+That buffer cannot take the ``sg13g2_buf_2`` footprint in place, because a cell of revision 1 (``_29534_``) abuts its right side and the free site on its left would move its origin.
+The base therefore moves the leaf's input instead: ``eco_leaf_3`` takes its clock from ``clknet_11_41__f__00463_``, 85 um away at the same level of the tree, whose ``sg13g2_buf_2`` drove three loads.
+The ``sg13g2_buf_1`` is left with the three leaves that it drove in release 1.3.
+Both nets are routed again, no cell is resized, and ``eco_leaf_3`` is named under the frozen table's exceptions.
+
+Base stages
+-----------
+
+1. From revision 1's final database, place the spare islands, their ties and the decap in free sites by the site rule with every cell of revision 1 locked, remove filler only under them, move the leaf's input, and join the new cells to the grid.
+2. Route the tie nets, the spare clock nets and the changed leaf nets in a session of their own, with every other net held as fixed shapes except those that make way for pin access.
+3. Put filler back in what remains, and write the final database, the extraction and the GDS with the shared recipe.
