@@ -53,4 +53,16 @@ $(BASE_FINAL)/taranto_ocm.gds: $(BASE_FINAL)/taranto_ocm.def flow/stream_gds.py 
 base-signoff: $(BASE_FINAL)/taranto_ocm.gds $(ECO_SRC)/design.json $(ECO_NETLIST)
 	signoff run $(BASE_CONFIG)
 
+# the decap and spare cells over the cells of revision 1, drawn anew each time
+BASE_PICTURE = doc/images/base_cells.png
+
+.PHONY: base-picture
+
+base-picture: flow/base_picture.py flow/unit_picture.py
+	mkdir -p $(dir $(BASE_PICTURE))
+	$(PYTHON_KLAYOUT) flow/base_picture.py --start $(ECO_FINAL)/taranto_ocm.def --final $(BASE_FINAL)/taranto_ocm.def \
+		--lef $(UNIT_PICTURE_LEFS) --keepout $$(awk '$$1 == "set" && $$2 == "keepout_side" { print $$3 }' flow/settings.tcl) \
+		--output $(BASE_PICTURE)
+	test $$(stat -c %s $(BASE_PICTURE)) -lt 300000
+
 include base/report.mk
