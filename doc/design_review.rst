@@ -172,9 +172,9 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - The interface names LOCK_LOST beside RESULTn_SCORE among the reads that an abort does not undo, and the host rereads its channels' status words after such an error.
      - none; a statement of the interface, no logic changed
    * - 32
-     - A spare flop whose clock pin is tied low is a register with no clock. The timer's setup check reports it as an unclocked register pin (one flop, tie cell on ``CLK``, tried in the timer), so sign-off's constrained check fails in both modes for the 62 spare flops.
+     - A spare flop whose clock pin is tied low is a register with no clock. The timer's setup check reports it as an unclocked register pin (one flop, tie cell on ``CLK``, tried in the timer), so sign-off's constrained check fails in both modes for the planned 62 spare flops.
      - serious
-     - Each island's two flops take their clock from the island's spare clock gate, whose clock pin joins the leaf of the core clock tree with room nearest to the island, among the leaves that clock registers alone. The gate's enable and test enable are tied low, so the flops see no edge.
+     - Each island's flop takes its clock from the island's spare clock gate, whose clock pin joins the leaf of the core clock with room nearest to the island, among the leaves that clock registers alone. The gate's enable and test enable are tied low, so the flop sees no edge.
      - sign-off's constrained and clocks checks on the base (run r36)
    * - 33
      - ``clkbuf_11_39__f__00463_`` cannot take the ``sg13g2_buf_2`` footprint in place: ``_29534_`` abuts its right side, and the free site on its left would move its origin, so the frozen placement fails.
@@ -189,7 +189,7 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
    * - 35
      - The island's cells have 35 inputs, not 30, so four tie cells at eight pins each leave three inputs floating.
      - moderate
-     - The clock pins of the gate and the flops are not tied, which leaves 32 tied inputs and four ties per island (124 in all).
+     - The clock pins of the gate and the flop are not tied, and an island holds one flop, which leaves 28 tied inputs and four ties per island (132 in all).
      - the report of spares and decap: every spare input driven by a tie or a clock, at most eight loads per tie (``make base-report`` and its bad case)
    * - 36
      - The reach of an island was given as 200 um, with 0.35 ns for a ``_1`` gate into 70 fF. The slow-corner Liberty gives 0.41 ns (``inv_1``) to 0.89 ns (``o21ai_1``) for that load.
@@ -202,7 +202,7 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - The procedure joins a used flop's ``RESET_B`` to the core reset tree, its ``SCE`` to the ``scan_en`` tree and its ``SCD`` into a chain, and a used clock gate's ``SCE`` to the ``scan_en`` tree.
      - none; the procedure, which the next revision follows
    * - 38
-     - The frozen table keeps the clock trees, and the spare flops and clock gates join them, so the frozen check fails on 93 new tree cells.
+     - The frozen table keeps the clock trees, and the spare flops and clock gates join them, so the frozen check fails on every new tree cell.
      - moderate
      - The frozen table names ``spare_*`` and ``eco_leaf_3`` under its exceptions, with the reason.
      - sign-off's frozen check on the base (run r36)

@@ -1466,7 +1466,7 @@ They add to the decap's charge store and are left as margin.
 Of revision 1's core, 856,112 um\ :sup:`2` (32.1%) hold filler.
 The wider cell has more capacitance per area, so each free gap takes ``sg13g2_decap_8`` cells first and ``sg13g2_decap_4`` in what remains, and filler only in gaps below four sites.
 A trial that filled every gap of revision 1 so, without the site rule below, placed 60,021 ``sg13g2_decap_8`` and 6,685 ``sg13g2_decap_4`` cells, 2,174 pF at the slow corner, 9.3 times the switched capacitance.
-The base reaches somewhat less, since the spares take about 8,000 um\ :sup:`2` and some gaps are refused.
+The base reaches somewhat less, since the spares and the free sites beside them take about 12,000 um\ :sup:`2`.
 If the grid gave no charge during the edge, the switched charge would move the rail by V / (1 + C\ :sub:`decap` / C\ :sub:`switched`).
 The plan aims at a ratio of at least 9, which keeps that step within 10% of 1.2 V from the decap alone, before any intrinsic capacitance.
 
@@ -1506,7 +1506,8 @@ Sites that hold a cell of revision 1 are never used.
 Spare cells
 -----------
 
-The base holds 434 spare cells, 1% of revision 1's 43,705 placed cells, in 31 islands of 14, each within 150 um of its island's centre.
+The base holds 429 spare cells, 1% of revision 1's 43,705 placed cells, in 33 islands of 13, each within 150 um of its island's centre.
+Each spare and tie cell keeps two free sites on either side, which take filler, so that an island's pins are not packed into one pocket: a trial that packed them left the router unable to lead two tie nets out of one island with every other net held.
 The islands are shared out by the units' cell counts in revision 1, and each unit's islands stand at the centres of its cells (k-means over the cells' positions), so a unit that is denser in one part gets its islands there.
 
 .. list-table:: Spare islands by unit
@@ -1518,7 +1519,7 @@ The islands are shared out by the units' cell counts in revision 1, and each uni
      - islands
    * - correlator row and acquisition engine
      - 17,620
-     - 16
+     - 18
    * - register file and loop unit
      - 4,291
      - 4
@@ -1581,30 +1582,31 @@ Each island holds what a metal-only fix usually needs.
      - 1
      - a long connection, a new clock leaf
    * - ``sg13g2_sdfrbpq_1``
-     - 2
-     - 8 (``CLK`` from the island's clock gate)
+     - 1
+     - 4 (``CLK`` from the island's clock gate)
      - a new register bit (the chains' own flop)
    * - ``sg13g2_slgcp_1``
      - 1
      - 2 (``CLK`` on a leaf)
      - a new clock gate
 
-Each island's 32 tied inputs take four ``sg13g2_tielo`` cells, at most eight pins each, the library's fanout limit, so the base adds 124 tie cells and 124 tie nets.
-Every output is left open, except the clock gate's, which clocks the island's two flops.
-With every input low, each spare output is a constant, the flops are held in reset and the clock gate's output stays low, so no spare switches.
-A spare is named ``spare_I_KIND_K`` and its tie cell ``spare_I_tie_K``, with the island ``I`` from 00 to 30, ``KIND`` one of ``inv``, ``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``mux2``, ``xor2``, ``buf``, ``flop`` and ``clock_gate``, and ``K`` counting from 0.
+Each island's 28 tied inputs take four ``sg13g2_tielo`` cells, at most eight pins each, the library's fanout limit, so the base adds 132 tie cells and 132 tie nets.
+Every output is left open, except the clock gate's, which clocks the island's flop.
+With every input low, each spare output is a constant, the flop is held in reset and the clock gate's output stays low, so no spare switches.
+One flop to an island keeps the gate's own net short: with two, the second flop often found its gap of 35 free sites 50 um or more from the gate, and the ``sg13g2_slgcp_1`` output then reached 163 ps of slew at the typical corner.
+A spare is named ``spare_I_KIND_K`` and its tie cell ``spare_I_tie_K``, with the island ``I`` from 00 to 32, ``KIND`` one of ``inv``, ``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``mux2``, ``xor2``, ``buf``, ``flop`` and ``clock_gate``, and ``K`` counting from 0.
 Their nets are ``spare_I_low_K`` from the tie cells and ``spare_I_clock`` from the island's clock gate.
 Every spare and tie cell is marked dont_touch.
 
-A spare flop is clocked through its island's clock gate and is not on a chain.
+The spare flop is clocked through its island's clock gate and is not on a chain.
 Sign-off requires a clock at every register's clock pin, so the flop cannot be tied off.
-The gate's clock pin joins a leaf of a tree of the core clock (``clk``, behind a unit's clock gate or not) that clocks registers alone and has fewer than eight loads, the one with a pin nearest to the island's centre, and the gate and its flops stand beside that pin.
+The gate's clock pin joins a leaf of a tree of the core clock (``clk``, behind a unit's clock gate or not) that clocks registers alone and has fewer than eight loads, the one with a pin nearest to the island's centre, and the flop stands beside that pin and the gate beside the flop.
 A leaf that drives a clock gate or a buffer is never used, because its extra load would move the clock of every register below it (a trial that allowed them cost 34 ps of hold at the fast corner behind the register file's start gate).
-The gate's enable and test enable are tied low, so the flops receive no edge and take no clock power.
-The 31 gates join 31 different leaves, and the clock report measures the slew at every tree pin.
+The gate's enable and test enable are tied low, so the flop receives no edge and takes no clock power.
+The 33 gates join 33 different leaves, and the clock report measures the slew at every tree pin.
 The flops are kept off the chains so that the chains of revision 1 stay as they are.
 A fix that uses a flop links it into the nearest chain and joins it to the reset and scan enable trees, as the metal-only procedure says.
-The chain check therefore counts 8,169 flops on four chains and lists the 62 spare flops apart, as flops tied off and not scanned.
+The chain check therefore counts 8,169 flops on four chains and lists the 33 spare flops apart, as flops not scanned.
 The scan shift, capture and STIL figures count the chain flops alone and do not change.
 The ATPG starting figures count the spare flops under flip-flops not on a chain, and the spare cells as cells whose faults are untestable because every input is tied and no output is read.
 

@@ -252,7 +252,7 @@ proc pin_blockers {master x y orient near_metal2} {
 }
 
 # takes sites x0 to x1 of row y out of its gaps
-proc take_sites {y x0 x1} {
+proc take_sites {y x0 x1 {margin 0}} {
   set kept {}
   foreach gap [dict get $::gaps $y] {
     lassign $gap start end
@@ -263,11 +263,11 @@ proc take_sites {y x0 x1} {
     if {$x0 < $start || $x1 > $end} {
       error "sites [um $x0] to [um $x1] of row [um $y] are not free"
     }
-    if {$x0 > $start} {
-      lappend kept [list $start $x0]
+    if {$x0 - $margin > $start} {
+      lappend kept [list $start [expr {$x0 - $margin}]]
     }
-    if {$end > $x1} {
-      lappend kept [list $x1 $end]
+    if {$end > $x1 + $margin} {
+      lappend kept [list [expr {$x1 + $margin}] $end]
     }
   }
   dict set ::gaps $y $kept
@@ -297,6 +297,8 @@ proc remove_fillers_under {y x0 x1} {
   }
 }
 
+# Spares and ties keep free sites on either side, which take filler, so that the pins of an island are not
+# packed into one pocket; with every other net held, the router could not always lead their nets out of one.
 proc place_cell {name master x y orient {keep_gaps 1}} {
   set inst [odb::dbInst_create $::block $master $name]
   if {$inst eq "NULL"} {
@@ -304,7 +306,7 @@ proc place_cell {name master x y orient {keep_gaps 1}} {
   }
   remove_fillers_under $y $x [expr {$x + [$master getWidth]}]
   if {$keep_gaps} {
-    take_sites $y $x [expr {$x + [$master getWidth]}]
+    take_sites $y $x [expr {$x + [$master getWidth]}] [expr {$::spare_spacing_sites * $::site_width}]
   }
   $inst setOrient $orient
   $inst setLocation $x $y
@@ -468,38 +470,51 @@ while {[gets $listing line] >= 0} {
   set cy [expr {round($centre_y * $dbu)}]
   set loads {}
 
-  # The clock gate stands beside the pin of the leaf that clocks it, the nearest with room to the island's
-  # centre, and the flops beside the gate, so that the leaf gains a short branch. A leaf of a gated tree puts
-  # the spare gate behind the unit's own gate, which a spare left closed does not mind.
+  # The flops, which need the widest gaps, stand beside the pin of the leaf that clocks the island's gate, the
+  # nearest with room to the island's centre, and the gate between them, so that both the leaf's new branch
+  # and the gate's own net are short. A leaf of a gated tree puts the spare gate behind the unit's own gate,
+  # which a spare left closed does not mind.
   set leaf [nearest_leaf $cx $cy]
   if {$leaf eq "NULL"} {
     error "no leaf with room for island $island"
   }
-  set targets [dict create clock_gate $leaf_point]
+  # placing order: the flop, the gate beside it, then the rest
+  set order {}
   foreach {kind cell count} $spare_mix {
-    set master [$db findMaster $cell]
     for {set index 0} {$index < $count} {incr index} {
-      set name spare_${island}_${kind}_$index
-      lassign [expr {[dict exists $targets $kind] ? [dict get $targets $kind] : [list $cx $cy]}] tx ty
-      set site [best_site $master $tx $ty [list $cx $cy]]
-      if {$site eq ""} {
-        error "no site for $name within $island_reach um of ([um $cx], [um $cy])"
-      }
-      lassign $site x y orient blockers
-      foreach blocker $blockers {
-        dict set access_nets $blocker 1
-      }
-      set inst [place_cell $name $master $x $y $orient]
-      if {$kind eq "clock_gate"} {
-        dict set targets flop [list [expr {$x + [$master getWidth] / 2}] [expr {$y + $row_height / 2}]]
-      }
-      incr spare_count
-      puts $island_report [join [list $island $group [um $cx] [um $cy] $name $cell [um $x] [um $y] \
-        [um [expr {abs($x + [$master getWidth] / 2 - $tx) + abs($y + $row_height / 2 - $ty)}]]] \t]
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
-        }
+      lappend order [list $kind $cell $index]
+    }
+  }
+  set gate_entry [lsearch -inline -index 0 $order clock_gate]
+  set order [lsearch -all -inline -not -index 0 $order clock_gate]
+  set order [linsert $order 1 $gate_entry]
+  set targets [dict create flop $leaf_point]
+  foreach entry $order {
+    lassign $entry kind cell index
+    set master [$db findMaster $cell]
+    set name spare_${island}_${kind}_$index
+    lassign [expr {[dict exists $targets $kind] ? [dict get $targets $kind] : [list $cx $cy]}] tx ty
+    set site [best_site $master $tx $ty [list $cx $cy]]
+    if {$site eq ""} {
+      error "no site for $name within $island_reach um of ([um $cx], [um $cy])"
+    }
+    lassign $site x y orient blockers
+    foreach blocker $blockers {
+      dict set access_nets $blocker 1
+    }
+    set inst [place_cell $name $master $x $y $orient]
+    set centre_here [list [expr {$x + [$master getWidth] / 2}] [expr {$y + $row_height / 2}]]
+    if {$kind eq "flop"} {
+      dict set targets clock_gate $centre_here
+    } elseif {$kind eq "clock_gate"} {
+      dict set targets flop $centre_here
+    }
+    incr spare_count
+    puts $island_report [join [list $island $group [um $cx] [um $cy] $name $cell [um $x] [um $y] \
+      [um [expr {abs($x + [$master getWidth] / 2 - $tx) + abs($y + $row_height / 2 - $ty)}]]] \t]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
       }
     }
   }

@@ -57,6 +57,25 @@ close $movable_list
 puts "held nets: $held with $shapes shapes, [dict size $access] nets make way for pin access, [dict size $routed] nets to route"
 
 detailed_route -output_drc $::env(ROUTE_INPUT)_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+
+# The router can end with a marker between two of the new nets, which it cannot mend with their wires in
+# place. Those nets lose their wires and are routed again, up to three times.
+for {set round 1} {$round <= 3} {incr round} {
+  set report [open $::env(ROUTE_INPUT)_drc.rpt]
+  set marked [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+  close $report
+  if {![llength $marked]} break
+  set again {}
+  foreach entry $marked {
+    set net [$block findNet [string range $entry 4 end]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend again [$net getName]
+  }
+  if {![llength $again]} break
+  puts "route again, round $round: $again"
+  detailed_route -output_drc $::env(ROUTE_INPUT)_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+}
 # Only the routed and movable nets are taken from this session, and the held shapes, some of which DEF
 # cannot hold as special wires, are dropped ahead of writing.
 foreach special $held_wires {

@@ -1,9 +1,9 @@
 # spare islands
-set spare_islands 31
-# cells of one island, placed in this order: the clock gate and its flops, then the largest first
+set spare_islands 33
+# cells of one island, placed in this order: the flops and their clock gate, then the largest first
 set spare_mix {
+  flop sg13g2_sdfrbpq_1 1
   clock_gate sg13g2_slgcp_1 1
-  flop sg13g2_sdfrbpq_1 2
   mux2 sg13g2_mux2_1 1
   xor2 sg13g2_xor2_1 1
   a21oi sg13g2_a21oi_1 1
@@ -24,6 +24,8 @@ set clock_pad u_pad_clk
 set tie_fanout 8
 # an island's cells stay within this distance of its centre
 set island_reach 150.0
+# free sites kept on either side of a spare or tie cell
+set spare_spacing_sites 2
 # a neighbour's net that must make way for pin access counts as this much distance
 set access_cost 40.0
 
