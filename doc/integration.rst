@@ -965,6 +965,250 @@ The figures of the ECO layout are in the README and in ``runs/r33_revision1_eco.
 
 The hand-off views of revision 1 are built by ``make eco-views`` into ``build/eco/views`` from the ECO's final database, with its chain description, STIL flush test and ScanStructures lengths, and are timed against sign-off's report of the ECO layout as described under Hand-off views.
 
+Tape-out base
+=============
+
+The tape-out base is revision 1 with decoupling cells and spare cells in the sites that held filler, and is the database that goes to the mask set (release 1.5).
+It reads ``0x0C4D0101`` in ID and changes no function, pin, pad, outline, floorplan, grid or cell position of revision 1, and the pad table and bonding diagram of ``doc/pads.rst`` hold for it as they are (``make base-checks`` compares them).
+The only change to a cell of revision 1 is a connection: the clock leaf ``eco_leaf_3`` takes its clock from ``clknet_11_41__f__00463_`` instead of ``clknet_11_39__f__00463_`` (specification, Tape-out base).
+The hand-off views of the base are built by ``make base-views`` into ``build/base/views`` from the base's final database.
+
+Decoupling
+----------
+
+The base holds 59,286 ``sg13g2_decap_8`` and 6,611 ``sg13g2_decap_4`` cells between the core rails, 2,149 pF at the slow corner and 2,221 pF at the typical corner, in every gap of four sites or more that held filler and lies apart from the spares (run r37).
+Against the 235.1 pF that the chip switches in each cycle at the workload (38.99 mW at 1.2 V and 115.2 MHz, pads and SRAMs included), that is a ratio of 9.14.
+The figures by region are those of ``make base-report``.
+
+.. list-table:: Decap by region, run r37
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - region
+     - switched (pF)
+     - decap, slow corner (pF)
+     - ratio
+   * - rows within 30 um of an SRAM
+     - 33.2
+     - 266.2
+     - 8.01
+   * - within 20 um of a register behind a clock gate
+     - 101.7
+     - 925.5
+     - 9.10
+   * - correlator row and acquisition engine, the rest of it
+     - 2.9
+     - 23.9
+     - 8.14
+   * - rest of the core
+     - 58.0
+     - 933.8
+     - 16.09
+   * - whole chip, SRAMs and pads included
+     - 235.1
+     - 2,149.3
+     - 9.14
+
+Decap is a plain capacitor between VDD and VSS with no signal pin, so it needs no connection at the chip level.
+Its leakage adds 0.05 mW at the typical corner.
+
+Spare cells
+-----------
+
+The base holds 429 spare cells in 33 islands of 13, each cell within 150 um of its island's centre, and 132 ``sg13g2_tielo`` cells that tie their inputs.
+An island holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, and one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_2``, ``sg13g2_sdfrbpq_1`` and ``sg13g2_slgcp_1``.
+A spare is named ``spare_I_KIND_K``, its tie cell ``spare_I_tie_K`` on the net ``spare_I_low_K``, and the island's gated clock ``spare_I_clock``.
+Every spare and tie cell is marked dont_touch in the database, which a DEF does not carry, so a later flow must mark them again by name.
+Every input of a spare is tied low, and every output is open but the clock gate's, which clocks the island's flop.
+The clock gate's clock pin is on the leaf named below, a leaf of the core clock's trees that clocks registers alone, and its enable is tied low, so the flop is held in reset and receives no edge.
+The spare flops are on no scan chain.
+
+.. list-table:: Spare islands (um), run r37
+   :header-rows: 1
+   :widths: 8 30 16 24 22
+
+   * - island
+     - unit
+     - centre
+     - cells, x and y
+     - clock leaf of the gate
+   * - 00
+     - correlators and acquisition
+     - 587, 1171
+     - 586 to 606, 1157 to 1206
+     - ``clknet_leaf_115__00524_``
+   * - 01
+     - correlators and acquisition
+     - 1536, 1177
+     - 1502 to 1539, 1160 to 1191
+     - ``clknet_leaf_37__00458_``
+   * - 02
+     - correlators and acquisition
+     - 1739, 1177
+     - 1726 to 1777, 1168 to 1191
+     - ``clknet_leaf_57__00524_``
+   * - 03
+     - correlators and acquisition
+     - 1353, 1179
+     - 1339 to 1403, 1160 to 1206
+     - ``clknet_leaf_5__00524_``
+   * - 04
+     - correlators and acquisition
+     - 1922, 1183
+     - 1898 to 1934, 1168 to 1191
+     - ``clknet_leaf_87__00524_``
+   * - 05
+     - correlators and acquisition
+     - 921, 1183
+     - 902 to 931, 1164 to 1202
+     - ``clknet_leaf_173__00524_``
+   * - 06
+     - correlators and acquisition
+     - 768, 1188
+     - 736 to 788, 1164 to 1194
+     - ``clknet_leaf_140__00524_``
+   * - 07
+     - correlators and acquisition
+     - 411, 1190
+     - 400 to 438, 1176 to 1251
+     - ``clknet_leaf_0__00537_``
+   * - 08
+     - correlators and acquisition
+     - 1055, 1196
+     - 989 to 1068, 1168 to 1217
+     - ``clknet_leaf_182__00524_``
+   * - 09
+     - correlators and acquisition
+     - 1191, 1275
+     - 1170 to 1275, 1263 to 1293
+     - ``clknet_leaf_218__00463_``
+   * - 10
+     - correlators and acquisition
+     - 1404, 1346
+     - 1387 to 1420, 1327 to 1361
+     - ``clknet_leaf_77__00543_``
+   * - 11
+     - correlators and acquisition
+     - 1885, 1350
+     - 1875 to 1909, 1331 to 1365
+     - ``clknet_leaf_125__00543_``
+   * - 12
+     - correlators and acquisition
+     - 882, 1352
+     - 857 to 898, 1342 to 1372
+     - ``clknet_leaf_46__00543_``
+   * - 13
+     - correlators and acquisition
+     - 1646, 1352
+     - 1628 to 1664, 1342 to 1368
+     - ``clknet_leaf_105__00543_``
+   * - 14
+     - correlators and acquisition
+     - 481, 1371
+     - 470 to 501, 1357 to 1387
+     - ``clknet_leaf_12__00543_``
+   * - 15
+     - correlators and acquisition
+     - 684, 1384
+     - 662 to 695, 1368 to 1418
+     - ``clknet_leaf_130__00524_``
+   * - 16
+     - correlators and acquisition
+     - 1053, 1465
+     - 1016 to 1068, 1448 to 1603
+     - ``clknet_leaf_5__00517_``
+   * - 17
+     - correlators and acquisition
+     - 790, 1638
+     - 781 to 809, 1622 to 1678
+     - ``clknet_leaf_2__00538_``
+   * - 18
+     - register file and loop unit
+     - 1185, 879
+     - 1164 to 1293, 843 to 911
+     - ``clknet_leaf_11__00464_``
+   * - 19
+     - register file and loop unit
+     - 1497, 1008
+     - 1486 to 1513, 968 to 1021
+     - ``clknet_leaf_9__00467_``
+   * - 20
+     - register file and loop unit
+     - 1574, 1398
+     - 1533 to 1589, 1387 to 1402
+     - ``clknet_leaf_51__00524_``
+   * - 21
+     - register file and loop unit
+     - 1146, 1673
+     - 1126 to 1176, 1659 to 1701
+     - ``clknet_leaf_9__00458_``
+   * - 22
+     - tracking lane A
+     - 1165, 703
+     - 1139 to 1193, 669 to 726
+     - ``clknet_leaf_2__00478_``
+   * - 23
+     - tracking lane A
+     - 794, 821
+     - 717 to 826, 809 to 828
+     - ``clknet_leaf_1__00475_``
+   * - 24
+     - tracking lane A
+     - 1005, 1730
+     - 992 to 1030, 1724 to 1765
+     - ``clknet_leaf_4__00544_``
+   * - 25
+     - tracking lane B
+     - 1426, 606
+     - 1413 to 1439, 593 to 616
+     - ``clknet_leaf_300__00463_``
+   * - 26
+     - tracking lane B
+     - 1431, 923
+     - 1402 to 1448, 911 to 941
+     - ``clknet_leaf_106__00463_``
+   * - 27
+     - tracking lane B
+     - 1113, 1699
+     - 1095 to 1138, 1682 to 1761
+     - ``clknet_leaf_8__00458_``
+   * - 28
+     - front end A
+     - 625, 1582
+     - 601 to 647, 1561 to 1610
+     - ``clknet_leaf_3__00468_``
+   * - 29
+     - front end A
+     - 448, 1610
+     - 401 to 463, 1557 to 1625
+     - ``clknet_leaf_9__00474_``
+   * - 30
+     - front end B
+     - 1747, 943
+     - 1717 to 1779, 915 to 983
+     - ``clknet_leaf_145__00463_``
+   * - 31
+     - front end B
+     - 1905, 959
+     - 1891 to 1920, 945 to 1002
+     - ``clknet_leaf_17__00477_``
+   * - 32
+     - ID decoder
+     - 1284, 1833
+     - 1270 to 1355, 1818 to 1841
+     - ``clknet_leaf_180__00463_``
+
+Metal-only changes
+------------------
+
+A later revision of the base changes Metal1 to Metal5 and Via1 to Via4 only, and keeps every base layer (the wells, implants, Activ, thick gate oxide, GatPoly and Cont) and the top metals with their vias, which carry only the grid and the pad ring.
+A spare is used by cutting its input's branch off the tie net and routing the new connection, with every other net held as fixed shapes in a routing session of its own, as the base's own stage does.
+A used flop's ``RESET_B`` joins the core reset tree, its ``SCE`` the ``scan_en`` tree and its ``SCD`` the nearest chain, whose description and STIL flush test are then written again.
+Its clock stays on the island's gate, whose enable then comes from the fix, or moves to a leaf with fewer than eight loads.
+A ``_1`` gate of an island serves logic within about 100 um at 115.2 MHz (0.25 to 0.5 ns into 40 fF at the slow corner), and the island's ``sg13g2_buf_2`` drives a longer leg.
+Half of the logic cells of the units (16,638 of 33,389) stand more than 100 um from the nearest island of their own unit, so a fix there takes the buffer, a spare of a neighbouring island or a path with more slack (``make base-report``, part 4).
+The sign-off configuration of such a revision keeps ``base_layers`` in its frozen table.
+
 Not signed off
 ==============
 

@@ -16,6 +16,23 @@ taranto_ocm,setup_slack_ns,0.552744
 taranto_ocm,synth_cells,34396
 taranto_ocm,timed_endpoints,51757
 taranto_ocm,wire_length_um,3.04556e+06
+taranto_ocm_base,bench_search_cycles,87552
+taranto_ocm_base,bench_workload_end_ns,7.08695e+06
+taranto_ocm_base,bench_workload_start_ns,4.15912e+06
+taranto_ocm_base,cell_area_um2,873811
+taranto_ocm_base,core_area_um2,2.66656e+06
+taranto_ocm_base,die_area_um2,5.56488e+06
+taranto_ocm_base,excepted_endpoints,10380
+taranto_ocm_base,exceptions,12
+taranto_ocm_base,hold_slack_ns,0.102059
+taranto_ocm_base,max_delays_ns,8.68
+taranto_ocm_base,multicycles,3
+taranto_ocm_base,period_ns,8.68
+taranto_ocm_base,power_mw,38.9936
+taranto_ocm_base,setup_slack_ns,0.476335
+taranto_ocm_base,synth_cells,34619
+taranto_ocm_base,timed_endpoints,51904
+taranto_ocm_base,wire_length_um,3.08304e+06
 taranto_ocm_eco,bench_search_cycles,87552
 taranto_ocm_eco,bench_workload_end_ns,7.08695e+06
 taranto_ocm_eco,bench_workload_start_ns,4.15912e+06
