@@ -244,6 +244,8 @@ signoff: gds
 	$(MAKE) views views-bad unit-picture
 	$(MAKE) eco-signoff
 	$(MAKE) eco-checks eco-picture
+	$(MAKE) base-signoff
+	$(MAKE) base-checks base-report base-report-bad base-picture
 
 ci:
 	bash scripts/run_ci.sh bench eco-bench replay-latency ci-flow equiv signoff-early

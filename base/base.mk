@@ -66,3 +66,4 @@ base-picture: flow/base_picture.py flow/unit_picture.py
 	test $$(stat -c %s $(BASE_PICTURE)) -lt 300000
 
 include base/report.mk
+include base/checks.mk

@@ -9,6 +9,24 @@ proc fail {text} {
   lappend ::failures $text
 }
 
+# Spare flops of the base (spare_I_flop_K) are kept off the chains, with their scan input and enable tied low.
+proc spare_flop {name} {
+  regexp {^spare_[0-9]+_flop_[0-9]+$} $name
+}
+
+proc tie_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tielo* [[[$other getInst] getMaster] getName]]} {
+      return [[$other getInst] getName]
+    }
+  }
+  return ""
+}
+
 # scan loads of a net, through the buffers and inverter pairs that repair put on it; an inverted one fails
 proc next_load {net {inverted 0}} {
   set found {}
@@ -81,6 +99,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
     }
     dict set seen $name $chain
     lappend order $name
+    if {[spare_flop $name]} {
+      fail "$name is a spare flop on chain $chain"
+    }
     set net [[$inst findITerm Q] getNet]
   }
   lappend lengths [llength $order]
@@ -92,21 +113,38 @@ for {set chain 0} {$chain < 4} {incr chain} {
   }
 }
 
-# every flop on a chain, and the chains balanced
+# every flop on a chain but the spares, which must be tied off, and the chains balanced
 set flops 0
+set spares {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict exists $seen $name]} {
     incr flops
-    if {![dict exists $seen [string map {\\ {}} [$inst getName]]]} {
-      fail "[$inst getName] is on no chain"
+  } elseif {![spare_flop $name]} {
+    fail "[$inst getName] is on no chain"
+  } else {
+    set scan_in [tie_driver [$inst findITerm SCD]]
+    set enable [tie_driver [$inst findITerm SCE]]
+    if {$scan_in eq "" || $enable eq ""} {
+      fail "$name is a spare flop off the chains, but its scan input or enable is not tied low"
     }
+    lappend spares [list $name $scan_in $enable]
   }
 }
 if {$flops == 0 || [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "chain lengths [join $lengths { }] for $flops scan flops"
 }
 
-puts "chains [join $lengths { }], $flops scan flops"
+if {[llength $spares]} {
+  puts "spare flops not scanned, tied off from the chains:"
+  foreach spare [lsort -index 0 $spares] {
+    lassign $spare name scan_in enable
+    puts "  $name: scan input from [expr {$scan_in eq "" ? "no tie cell" : $scan_in}],\
+      scan enable from [expr {$enable eq "" ? "no tie cell" : $enable}]"
+  }
+}
+puts "chains [join $lengths { }], $flops scan flops[expr {[llength $spares] ? ", [llength $spares] spare flops not scanned" : ""}]"
 if {[llength $failures]} {
   puts [join [lrange $failures 0 19] \n]
   puts "FAIL chains: [llength $failures] found"

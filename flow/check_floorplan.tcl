@@ -549,10 +549,26 @@ if {$scan_enable eq "NULL"} {
   lappend problems "no scan enable net from u_pad_scan_en"
 }
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_df* $master]} {
     lappend problems "[$inst getName] is a plain $master"
+  } elseif {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} {
+    # a spare flop is kept off the chains, so a tie cell holds its scan enable low
+    incr spare_flops
+    set tied 0
+    set net [[$inst findITerm SCE] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tielo* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      lappend problems "spare flop [$inst getName] has its scan enable not tied low"
+    }
   } elseif {[string match sg13g2_sdf* $master]} {
     incr scan_flops
     lassign [driving_net [[$inst findITerm SCE] getNet]] enable inverted
@@ -564,7 +580,7 @@ foreach inst [$block getInsts] {
 if {$scan_flops == 0} {
   lappend problems "no scan flop"
 }
-puts "scan flops: $scan_flops"
+puts "scan flops: $scan_flops[expr {$spare_flops ? ", $spare_flops spare flops with the scan enable tied low" : ""}]"
 verdict scan $problems
 
 # TopMetal2 spacing: 5 um between lines where one is wider than 5 um and they run side by side over 50 um

@@ -8,6 +8,8 @@ from collections import defaultdict
 
 CHAINS = 4
 INPUT_BITS = 30
+# the base's spare flops are held in reset off the chains, so capture neither loads nor reads them
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+")
 
 
 def sequential_cells(models):
@@ -79,9 +81,14 @@ def main():
     listed = {flop[2] for flop in flops}
     if len(listed) != len(flops):
         problems.append(f"{len(flops) - len(listed)} flops listed twice")
-    unchained = sorted(name for name, cell in instances.items() if cell in state and name not in listed)
+    spares = sorted(name for name, cell in instances.items() if cell in state and SPARE_FLOP.fullmatch(name))
+    unchained = sorted(name for name, cell in instances.items()
+                       if cell in state and name not in listed and not SPARE_FLOP.fullmatch(name))
     if unchained:
         problems.append(f"{len(unchained)} state cells on no chain, such as {unchained[0]}")
+    scanned_spares = [name for name in spares if name in listed]
+    if scanned_spares:
+        problems.append(f"{len(scanned_spares)} spare flops on a chain, such as {scanned_spares[0]}")
     if problems:
         for problem in problems[:20]:
             print(f"  {problem}")
@@ -142,6 +149,8 @@ def main():
     for chain in range(CHAINS):
         print(f"chain {chain}: {len(positions[chain])} flops, {falling[chain]} on the falling edge")
     print(f"{len(flops)} flops, {len(macros)} macros, {options.patterns} patterns written to {options.folder}")
+    if spares:
+        print(f"{len(spares)} spare flops off the chains, left out")
 
 
 if __name__ == "__main__":

@@ -49,8 +49,32 @@ proc passes {inst} {
     ([string match sg13g2_mux2_* $master] && [string match *_mux.u_cell [$inst getName]])}]
 }
 
-proc walk {net} {
-  global tree_pins register_pins leaf_of seen
+# A spare flop's clock gate has its enable and test enable tied low, so the timer sees no edge past it.
+proc gated_off {inst} {
+  if {$inst eq "NULL" || ![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pin {GATE SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tielo* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Pins behind a gate that is held off carry no clock, and are kept apart as held pins.
+proc walk {net {held 0}} {
+  global tree_pins register_pins leaf_of seen held_pins
   if {[info exists seen([$net getName])]} return
   set seen([$net getName]) 1
   foreach iterm [$net getITerms] {
@@ -60,22 +84,30 @@ proc walk {net} {
       if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
         lappend tree_pins [pin_name $iterm]
       }
+      set below [expr {$held || [gated_off $inst]}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ni [list NULL $net]} {
           lappend tree_pins [pin_name $output]
-          walk [$output getNet]
+          if {$below} {
+            set held_pins([pin_name $output]) 1
+          }
+          walk [$output getNet] $below
         }
       }
     } elseif {[get_property [get_pins [pin_name $iterm]] is_register_clock]} {
       lappend tree_pins [pin_name $iterm]
       lappend register_pins [pin_name $iterm]
       set leaf_of([pin_name $iterm]) [$net getName]
+      if {$held} {
+        set held_pins([pin_name $iterm]) 1
+      }
     }
   }
 }
 
 set tree_pins {}
 set register_pins {}
+array set held_pins {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     if {[get_property $source is_port] && [get_property $source direction] eq "input"} {
@@ -199,9 +231,9 @@ close $channel
 set report [open $out/clock_report.txt w]
 puts $report "clock arrival of the new flops in mode func, ns, and its difference to the mean of the other registers on"
 puts $report "the same leaf, on the leaves of the same parent net and behind the same clock gate"
-puts $report ""
 set missing {}
 set groups {}
+set held {}
 foreach flop $flops {
   set inst [$block findInst $flop]
   if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
@@ -215,7 +247,27 @@ foreach flop $flops {
   }
   set leaf_net [$block findNet $leaf_of($pin)]
   set leaf [driver_of $leaf_net]
-  set own [lsearch -all -inline -not -exact [leaf_registers $leaf_of($pin)] $pin]
+
+  # A flop behind a gate that is held off is timed at the gate's clock pin, which is where the flop takes its clock
+  # once the gate is enabled. Its leaf is the one that the gate joins, where clock gates are compared as well as
+  # registers, because many such leaves clock gates alone.
+  set timed $pin
+  if {[gated_off $leaf]} {
+    lappend held $flop
+    set timed [pin_name [$leaf findITerm CLK]]
+    set leaf_net [[$leaf findITerm CLK] getNet]
+    set leaf [driver_of $leaf_net]
+    set own {}
+    foreach iterm [$leaf_net getITerms] {
+      set name [pin_name $iterm]
+      if {$name ne $timed && ([info exists leaf_of($name)] || ([$iterm isInputSignal] &&
+          [string match sg13g2_slgcp_* [[[$iterm getInst] getMaster] getName]]))} {
+        lappend own $name
+      }
+    }
+  } else {
+    set own [lsearch -all -inline -not -exact [leaf_registers [$leaf_net getName]] $pin]
+  }
 
   set neighbours {}
   set parent NULL
@@ -240,8 +292,15 @@ foreach flop $flops {
   if {$gate ne "NULL"} {
     set behind [lsearch -all -inline -not -exact [gate_registers $gate] $pin]
   }
-  dict set groups $flop [list $pin [$leaf getName] [[$leaf getMaster] getName] $own $neighbours $gate $behind]
+  dict set groups $flop [list $timed [$leaf getName] [[$leaf getMaster] getName] $own $neighbours $gate $behind]
 }
+
+if {[llength $held]} {
+  puts $report "[llength $held] of the flops are behind a clock gate whose enables are tied low, so no clock reaches them."
+  puts $report "Each is timed at the clock pin of its gate, against the other clock pins of the leaf that the gate joins"
+  puts $report "(registers and clock gates) and the registers beside it and behind the gate above it."
+}
+puts $report ""
 
 foreach corner {slow fast} {
   set scene func_$corner
@@ -250,10 +309,10 @@ foreach corner {slow fast} {
     lassign $group pin leaf master own neighbours gate behind
     set arrival [arrival $pin $scene]
     set gate_name [expr {$gate eq "NULL" ? "no gate" : [$gate getName]}]
-    puts $report [format "%-70s %7.3f %s %s %s  %s (%s), %d, %d, %d (%s)" $flop $arrival \
+    puts $report [format "%-70s %7.3f %s %s %s  %s (%s), %d, %d, %d (%s)%s" $flop $arrival \
       [difference $arrival [mean_arrival $own $scene]] [difference $arrival [mean_arrival $neighbours $scene]] \
       [difference $arrival [mean_arrival $behind $scene]] $leaf $master [llength $own] [llength $neighbours] \
-      [llength $behind] $gate_name]
+      [llength $behind] $gate_name [expr {$flop in $held ? ", at [string map {\\ ""} $pin]" : ""}]]
   }
   puts $report ""
 }
@@ -261,31 +320,39 @@ foreach flop $missing {
   puts $report "FAIL clock report: new flop $flop has no clock pin on a tree"
 }
 
-# slew at every tree pin, each scene on its own
+# Slew at every tree pin, each scene on its own. A pin behind a gate that is held off has a slew but no clock
+# yet. It is held to the same limit, because a fix that enables its gate clocks it as it stands, and its worst
+# slew is given apart from that of the clocked pins.
 set failures [llength $missing]
-puts $report "slew at the [llength $tree_pins] tree pins, limit $limit ps at the typical corner"
+set held_count [array size held_pins]
+puts $report "slew at the [llength $tree_pins] tree pins, limit $limit ps at the typical corner[expr {$held_count ?
+  ", $held_count of them behind gates held off" : ""}]"
 foreach corner $corners {
   foreach mode {func shift} {
-    set worst 0.0
-    set worst_pin ""
+    set worst_by_part {live {0.0 ""} held {0.0 ""}}
     set over {}
     foreach pin $tree_pins {
       set slew [slew $pin ${mode}_$corner]
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_pin $pin
+      set part [expr {[info exists held_pins($pin)] ? "held" : "live"}]
+      if {$slew > [lindex [dict get $worst_by_part $part] 0]} {
+        dict set worst_by_part $part [list $slew $pin]
       }
       if {$corner eq "typical" && $slew > $limit} {
         lappend over [list $pin $slew]
       }
     }
-    puts $report [format "slew %s_%s: worst %.1f ps at %s%s" $mode $corner $worst [string map {\\ ""} $worst_pin] \
+    lassign [dict get $worst_by_part live] worst worst_pin
+    lassign [dict get $worst_by_part held] held_worst held_pin
+    puts $report [format "slew %s_%s: worst %.1f ps at %s%s%s" $mode $corner $worst [string map {\\ ""} $worst_pin] \
+      [expr {$held_count ? [format ", behind gates held off %.1f ps at %s" $held_worst [string map {\\ ""} $held_pin]] : ""}] \
       [expr {$corner eq "typical" ? [format ", %d pins over %s ps" [llength $over] $limit] : ""}]]
     foreach item [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
       puts $report [format "  %.1f ps at %s" [lindex $item 1] [string map {\\ ""} [lindex $item 0]]]
     }
     if {[llength $over]} {
-      puts $report "FAIL clock report: [llength $over] clock pins over $limit ps in mode $mode at the typical corner"
+      set over_held [llength [lmap item $over { expr {[info exists held_pins([lindex $item 0])] ? 1 : [continue]} }]]
+      puts $report "FAIL clock report: [llength $over] clock pins over $limit ps in mode $mode at the typical\
+        corner[expr {$over_held ? ", $over_held of them behind gates held off" : ""}]"
       incr failures
     }
   }

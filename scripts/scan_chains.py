@@ -4,6 +4,8 @@ import sys
 from collections import defaultdict
 
 CHAINS = 4
+# the base's spare flops are kept off the chains
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+")
 
 
 def main():
@@ -26,9 +28,13 @@ def main():
     listed = [name for chain in positions.values() for name in chain.values()]
     if len(listed) != len(set(listed)):
         problems.append(f"{len(listed) - len(set(listed))} flops listed twice")
-    missing = netlist_flops - set(listed)
+    spares = {name for name in netlist_flops if SPARE_FLOP.fullmatch(name)}
+    missing = netlist_flops - spares - set(listed)
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    scanned_spares = spares & set(listed)
+    if scanned_spares:
+        problems.append(f"{len(scanned_spares)} spare flops on a chain, such as {sorted(scanned_spares)[0]}")
     unknown = set(listed) - netlist_flops
     if unknown:
         problems.append(f"{len(unknown)} listed flops not in the netlist, such as {sorted(unknown)[0]}")
@@ -53,7 +59,8 @@ def main():
         sys.exit(f"FAIL scan chains: {len(problems)} found")
     with open(plusargs, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print(f"{len(listed)} scan flops, every one on a chain")
+    print(f"{len(listed)} scan flops, every one on a chain"
+          + (f" but the {len(spares)} spare flops, which are not scanned" if spares else ""))
 
 
 if __name__ == "__main__":

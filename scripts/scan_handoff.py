@@ -2,12 +2,16 @@ import argparse
 import os
 import re
 import sys
-from collections import defaultdict, deque
+from collections import Counter, defaultdict, deque
 
 import liberty_cells
 
 CHAINS = 4
 FLUSH_BITS = "0011"
+# The base's spare cells are named spare_I_KIND_K and held by tie cells spare_I_tie_K. Their flops are kept off
+# the chains.
+SPARE_CELL = re.compile(r"spare_\d+_(\w+?)_\d+")
+SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+")
 
 
 def fail(problems, what):
@@ -584,6 +588,7 @@ def trace_chains(design, problems):
                   if design.cells.get(cell) and design.cells[cell].kind == "flop" and design.cells[cell].scan_in]
     links = {}
     following = defaultdict(list)
+    tied = []
     for flop in scan_flops:
         cell = design.cell(flop)
         net = design.pins(flop).get(cell.scan_in)
@@ -596,6 +601,11 @@ def trace_chains(design, problems):
         elif source[0] in netlist.instances and source[1] in design.cell(source[0]).state_outputs:
             key = source[0]
             inversions += design.cell(source[0]).state_outputs[source[1]]
+        elif SPARE_FLOP.fullmatch(flop) and design.value(net, ()) == 0:
+            if design.value(design.pins(flop).get(cell.scan_enable, "undriven"), ()) != 0:
+                problems.append(f"{flop}: spare flop with its scan input tied low, but not its scan enable")
+            tied.append(flop)
+            continue
         else:
             problems.append(f"{flop}: scan input traced to {source[0]}/{source[1]}, neither a flop nor a port")
             continue
@@ -674,7 +684,11 @@ def trace_chains(design, problems):
     for flop in scan_flops:
         if flop not in on_chains and flop in links:
             problems.append(f"{flop}: on no chain from a scan input")
-    return chains
+    for chain in chains:
+        for position, flop in enumerate(chain["order"]):
+            if SPARE_FLOP.fullmatch(flop):
+                problems.append(f"chain {chain['chain']} position {position}: {flop} is a spare flop")
+    return chains, tied
 
 
 def clock_edges(design, flops, clock_port):
@@ -809,9 +823,65 @@ def write_stil(path, netlist, timing, vectors, held, lengths):
 
 # capture: what an ATPG tool starts from
 
-def atpg_figures(design, chains, gates, rtl):
+# Spare cells whose faults no pattern can reach: every input is tied, or is a clock that only a spare clock gate
+# with its enables tied low passes on, and no output is read but that gate's clock to the spare flops. Their tie
+# cells must hold spare inputs alone.
+def spare_cells(design):
+    netlist = design.netlist
+
+    def spare(name):
+        match = SPARE_CELL.fullmatch(name)
+        return match and match.group(1) != "tie"
+
+    def gated_off(net):
+        driver = netlist.driver.get(net)
+        if driver is None or driver[0] == "port" or not spare(driver[0]):
+            return False
+        cell = design.cell(driver[0])
+        enables = [design.pins(driver[0]).get(cell.gate_pins.get(role)) for role in ("enable", "test")]
+        return cell.kind == "clock gate" and driver[1] == cell.gate_pins.get("out") and \
+            all(net is not None and design.value(net, ()) == 0 for net in enables)
+
+    untestable = []
+    in_use = []
+    ties = []
+    for name, (cell_name, pins) in sorted(netlist.instances.items()):
+        match = SPARE_CELL.fullmatch(name)
+        if not match or not design.cells.get(cell_name):
+            continue
+        if match.group(1) == "tie":
+            loads = [load for net in pins.values() for load, _ in netlist.loads.get(net, [])]
+            (ties if all(load != "port" and spare(load) for load in loads) else in_use).append(name)
+            continue
+        cell = design.cell(name)
+        held = True
+        for pin in cell.inputs():
+            net = pins.get(pin)
+            if net is not None and design.value(net, ()) is not None:
+                continue
+            if cell.kind == "flop" and pin == cell.clock and net is not None and gated_off(net):
+                continue
+            if cell.kind == "clock gate" and pin == cell.gate_pins.get("clock") and net is not None:
+                continue
+            held = False
+        for pin in cell.outputs():
+            net = pins.get(pin)
+            for instance, load_pin in netlist.loads.get(net, []) if net else []:
+                if instance == "port" or not (SPARE_FLOP.fullmatch(instance) and load_pin == design.cell(instance).clock):
+                    held = False
+        (untestable if held else in_use).append(name)
+    return untestable, in_use, ties
+
+
+def atpg_figures(design, chains, gates, rtl, tied):
     netlist = design.netlist
     figures = {}
+    untestable, in_use, ties = spare_cells(design)
+    figures["spare_cells"] = untestable
+    figures["spare_in_use"] = in_use
+    figures["spare_ties"] = ties
+    figures["spare_kinds"] = [(name, design.cell(name).name) for name in untestable]
+    held = set(untestable)
     flops = [name for name, (cell, _) in netlist.instances.items()
              if design.cells.get(cell) and design.cells[cell].kind == "flop"]
     latches = [name for name, (cell, _) in netlist.instances.items()
@@ -821,7 +891,12 @@ def atpg_figures(design, chains, gates, rtl):
     for flop in flops:
         if flop in on_chains:
             continue
-        reason = "no scan input" if not design.cell(flop).scan_in else "its scan input is reached from no chain"
+        if flop in tied:
+            reason = "spare flop, tied off from the chains"
+        elif not design.cell(flop).scan_in:
+            reason = "no scan input"
+        else:
+            reason = "its scan input is reached from no chain"
         off.append((flop, design.cell(flop).name, reason))
     figures["flops"] = len(flops)
     figures["on_chains"] = len(on_chains)
@@ -899,9 +974,9 @@ def atpg_figures(design, chains, gates, rtl):
               and any(pins.get(pin) in feeding for pin in design.cells[cell].outputs())
               and not any(pins.get(pin) in observed for pin in design.cells[cell].outputs())]
     figures["shadow_cells"] = shadow
-    figures["logic_cells"] = sum(1 for cell, pins in netlist.instances.values()
+    figures["logic_cells"] = sum(1 for name, (cell, pins) in netlist.instances.items()
                                  if design.cells.get(cell) and design.cells[cell].kind == "comb"
-                                 and design.cells[cell].inputs() and pins)
+                                 and design.cells[cell].inputs() and pins and name not in held)
     figures["sram_inputs"] = len({net for macro in macros for pin, net in design.pins(macro).items()
                                   if design.cell(macro).directions.get(pin.split("[")[0]) == "input"
                                   and design.value(net, ()) is None})
@@ -947,7 +1022,7 @@ def atpg_figures(design, chains, gates, rtl):
     gate_rows = []
     for name, (cell_name, pins) in sorted(netlist.instances.items()):
         cell = design.cells.get(cell_name)
-        if not cell or cell.kind != "clock gate":
+        if not cell or cell.kind != "clock gate" or name in held:
             continue
         test_pin = cell.gate_pins.get("test")
         net = pins.get(test_pin)
@@ -1017,7 +1092,7 @@ def main():
     if problems:
         fail(problems, "pins missing")
 
-    chains = trace_chains(design, problems)
+    chains, tied = trace_chains(design, problems)
     record, record_edges, record_problems = read_chain_record(options.chains)
     problems += record_problems
     traced = [flop for chain in chains for flop in chain["order"]]
@@ -1085,10 +1160,10 @@ def main():
     write_stil(stil, netlist, timing, vectors, held, [chain["shift"] for chain in chains])
     compares = sum(character != "X" for _, _, expected in vectors for character in expected)
 
-    figures = atpg_figures(design, chains, gates, options.rtl)
+    figures = atpg_figures(design, chains, gates, options.rtl, set(tied))
     settings = {"pads": pads, "timing": timing, "edges": edges, "held": held, "vectors": len(vectors),
                 "compares": compares, "enable_buffers": len(enable_buffers), "enable_depth": depth,
-                "reset_by_pin": reset_by_pin, "without_reset": without_reset}
+                "reset_by_pin": reset_by_pin, "without_reset": without_reset, "tied": tied}
     write_description(os.path.join(options.folder, "taranto_ocm_scan_chains.txt"), options.netlist, design, chains,
                       settings)
     write_figures(os.path.join(options.folder, "taranto_ocm_atpg_start.txt"), options.netlist, figures, settings)
@@ -1102,6 +1177,9 @@ def main():
     print(f"ATPG figures: {figures['on_chains']} of {figures['flops']} flops on chains, {len(figures['sram_flops'])} "
           f"with an SRAM output in the D cone, {len(figures['clock_gates'])} clock gates, "
           f"{len(figures['bypass_cells'])} bypass gates")
+    if tied or figures["spare_cells"] or figures["spare_in_use"]:
+        print(f"spares: {len(tied)} spare flops tied off from the chains, {len(figures['spare_cells'])} spare cells with "
+              f"untestable faults, {len(figures['spare_in_use'])} in use, {len(figures['spare_ties'])} tie cells")
 
 
 def write_description(path, netlist, design, chains, settings):
@@ -1129,10 +1207,13 @@ def write_description(path, netlist, design, chains, settings):
              f"rst_n alone drives the reset of {settings['reset_by_pin']} flops, and the other "
              f"{settings['without_reset']} have their reset pin tied high.",
              f"scan_en reaches the scan enable of all {len(flops)} flops through a tree of "
-             f"{settings['enable_buffers']} buffers, at most {settings['enable_depth']} deep, with no inversion.",
-             "", "Chains", "",
-             f"  {'chain':6}{'scan-in':13}{'pad':>4}  {'scan-out':13}{'pad':>4}  {'flops':>6}{'shift':>7}"
-             f"{'inv':>5}  {'output gate':24}{'cell':16}"]
+             f"{settings['enable_buffers']} buffers, at most {settings['enable_depth']} deep, with no inversion."]
+    if settings["tied"]:
+        lines.append(f"The {len(settings['tied'])} spare flops are on no chain, and their scan input and scan enable are "
+                     f"tied low.")
+    lines += ["", "Chains", "",
+              f"  {'chain':6}{'scan-in':13}{'pad':>4}  {'scan-out':13}{'pad':>4}  {'flops':>6}{'shift':>7}"
+              f"{'inv':>5}  {'output gate':24}{'cell':16}"]
     for chain in chains:
         gate = chain["gate"]
         lines.append(f"  {chain['chain']:<6}{chain['scan_in']:13}{pads[chain['scan_in']][0]:>4}  "
@@ -1196,9 +1277,16 @@ def write_figures(path, netlist, figures, settings):
              f"  of them loaded straight from the SRAM pin  {len(figures['sram_direct']):>6}",
              f"  SRAM input nets that are not constant      {figures['sram_inputs']:>6}",
              f"  cells seen only by SRAM inputs             {len(figures['shadow_cells']):>6}",
-             f"  logic cells (gates and buffers)            {figures['logic_cells']:>6}", ""]
+             f"  logic cells (gates and buffers)            {figures['logic_cells']:>6}"]
+    if figures["spare_cells"] or figures["spare_in_use"] or figures["spare_ties"]:
+        lines += [f"  spare cells with untestable faults         {len(figures['spare_cells']):>6}",
+                  f"  spare cells in use                         {len(figures['spare_in_use']):>6}",
+                  f"  tie cells of the spares                    {len(figures['spare_ties']):>6}"]
+    lines.append("")
     for flop, cell, reason in figures["off_chains"]:
         lines.append(f"  off chain: {flop} ({cell}), {reason}")
+    if figures["off_chains"]:
+        lines.append("")
 
     lines += ["SRAM outputs in capture", "",
               "The SRAM outputs are not controlled in capture, so every flop whose D input cone reaches one "
@@ -1215,6 +1303,20 @@ def write_figures(path, netlist, figures, settings):
     lines += ["", "  by block: " + ", ".join(f"{count} in {block}" for block, count in sorted(by_block.items())),
               "", "The cells seen only by SRAM inputs (gates and buffers) drive addresses, data and controls of the SRAMs "
               "and reach no flop or pin, so capture cannot observe their faults."]
+
+    if figures["spare_cells"] or figures["spare_in_use"]:
+        kinds = Counter(design_cell for _, design_cell in figures["spare_kinds"])
+        lines += ["", "Spare cells", "",
+                  f"The {len(figures['spare_cells'])} spare cells have every input tied low, but for the clock of each "
+                  f"spare clock gate, which joins the core clock tree, and the clock of each spare flop, which comes "
+                  f"from a spare clock gate whose enable and test enable are tied low. No output is read but that "
+                  f"gate's clock to its flops, so no pattern can excite or observe a fault in them, and ATPG counts "
+                  f"those faults as untestable. The spare cells are counted apart from the logic cells and clock gates "
+                  f"above, and their {len(figures['spare_ties'])} tie cells hold spare inputs alone.",
+                  "", "  by cell: " + ", ".join(f"{count} {cell}" for cell, count in sorted(kinds.items()))]
+        if figures["spare_in_use"]:
+            lines.append(f"  in use, counted with the logic: {', '.join(figures['spare_in_use'][:8])}"
+                         f"{' and more' if len(figures['spare_in_use']) > 8 else ''}")
 
     lines += ["", "Clock gates", "",
               "The test enable is given for test_mode, scan_en = 00, 01, 10 and 11.", ""]
