@@ -1602,6 +1602,8 @@ The spare flop is clocked through its island's clock gate and is not on a chain.
 Sign-off requires a clock at every register's clock pin, so the flop cannot be tied off.
 The gate's clock pin joins a leaf of a tree of the core clock (``clk``, behind a unit's clock gate or not) that clocks registers alone and has fewer than eight loads, the one with a pin nearest to the island's centre, and the flop stands beside that pin and the gate beside the flop.
 A leaf that drives a clock gate or a buffer is never used, because its extra load would move the clock of every register below it (a trial that allowed them cost 34 ps of hold at the fast corner behind the register file's start gate).
+Most such leaves lie behind a unit's own clock gate (28 of the 33 in the base, 9 of them behind the correlator bank gate and 5 behind the acquisition engine's dump gate), so a spare flop there receives edges only while that gate is open as well.
+A fix that needs a free-running clock takes the flop of one of the five islands on the ungated tree, or moves the spare gate's clock pin to an ungated leaf with room.
 The gate's enable and test enable are tied low, so the flop receives no edge and takes no clock power.
 The 33 gates join 33 different leaves, and the clock report measures the slew at every tree pin.
 The flops are kept off the chains so that the chains of revision 1 stay as they are.

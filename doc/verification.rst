@@ -373,6 +373,20 @@ Mutant 101 of release 1.3 (correlator 9's wrap gate enable held at 0) is in the 
 Mutant 12 is in the draw and survives, as explained above, and so do 19, 98, 100 (``pass_begins`` held at 0 in the code window, release 1.2's mutant 103) and 107, none of which changes a result.
 Both survivors of release 1.3 stay in ``signoff/pending`` for release 1.3's draw.
 
+Tape-out base
+=============
+
+The tape-out base changes no logic, so its sign-off configuration runs revision 1's bench, gate-level runs, coverage and mutants on the patched copy of revision 1, with the base's routed netlist as the final netlist.
+Run r37 passed every run on both netlists (33 s of simulation for the twelve runs), covered every line and 798 of 800 branches, and caught 28 of 30 mutants and 18 of 20 control mutants.
+Equivalence of the base's netlist with revision 1's synthesized netlist and with the RTL holds with the spares present, since no spare output is read.
+
+The spares and decap are checked by ``make base-report`` on the final DEF against revision 1's: every cell of revision 1 in its place with its master and nets, the names and mix of each island, every spare input tied to a tie net of its island or clocked as the plan gives, every output open but the clock gate's, at most eight loads on a tie net, every new cell at most 150 um from its island's centre, inside the core and clear of the kept-out corner and the SRAM halos, and the decap's count, capacitance and ratio by region.
+``make base-report-bad`` runs it on two faulty copies of the DEF, one with a spare input taken off its tie net and one with a decap moved into the kept-out corner, and each must fail with its own line.
+
+``make base-checks`` runs every own check of revision 1 on the base's layout and views, with the chain check, the constraint check, the scan hand-off and the clock report listing the spare flops apart as flops off the chains behind tied-off gates.
+Its bad case ``base-spares-bad`` links a spare flop into chain 0, renames another as an ordinary flop and puts the scan enable of a third on ``scan_en`` in a copy of the base, and the shift, capture, STIL, chain, floorplan and constraint checks must each reject it.
+The clock report measures the spare flops at their gate's clock pin, since the timer gives no arrival behind a gate whose enable is a constant, and holds the pins behind the spare gates to the same slew limit, because a fix that opens such a gate clocks them as they are.
+
 Layout rules beyond sign-off
 ============================
 
@@ -390,6 +404,8 @@ rule clean:
 The front-end fill tile had its Activ square's upper and lower edges 0.1 um inside its outer GatPoly bars.
 They now stand 0.2 um inside, and the run on the release GDS with that fill passed with every extra rule
 clean, in 41 minutes (``runs/excerpts/r15_drc_extra_rules.txt``).
+The same run on the tape-out base's GDS of run r37, with its 65,897 decap cells, passed with every extra rule clean in 39 minutes, and the kit's antenna deck and its stricter copy found no marker on it (``runs/excerpts/r37_drc_extra_rules.txt``, ``runs/excerpts/r37_antenna_deck.txt``, run with ``RELEASE_GDS`` set to the base's GDS).
+Revision 1's GDS was not run against them; the base contains every shape of revision 1's.
 
 Limits
 ======
