@@ -1205,6 +1205,7 @@ A later revision of the base changes Metal1 to Metal5 and Via1 to Via4 only, and
 A spare is used by cutting its input's branch off the tie net and routing the new connection, with every other net held as fixed shapes in a routing session of its own, as the base's own stage does.
 A used flop's ``RESET_B`` joins the core reset tree, its ``SCE`` the ``scan_en`` tree and its ``SCD`` the nearest chain, whose description and STIL flush test are then written again.
 Its clock stays on the island's gate, whose enable then comes from the fix, or moves to a leaf with fewer than eight loads.
+The gates of 28 islands sit on leaves behind a unit's own clock gate, which the leaf names in the table show, so their flops receive edges only while that gate is open; islands 09, 25, 26, 30 and 32 are on the free-running tree of ``clk``.
 A ``_1`` gate of an island serves logic within about 100 um at 115.2 MHz (0.25 to 0.5 ns into 40 fF at the slow corner), and the island's ``sg13g2_buf_2`` drives a longer leg.
 Half of the logic cells of the units (16,638 of 33,389) stand more than 100 um from the nearest island of their own unit, so a fix there takes the buffer, a spare of a neighbouring island or a path with more slack (``make base-report``, part 4).
 The sign-off configuration of such a revision keeps ``base_layers`` in its frozen table.

@@ -405,7 +405,7 @@ The front-end fill tile had its Activ square's upper and lower edges 0.1 um insi
 They now stand 0.2 um inside, and the run on the release GDS with that fill passed with every extra rule
 clean, in 41 minutes (``runs/excerpts/r15_drc_extra_rules.txt``).
 The same run on the tape-out base's GDS of run r37, with its 65,897 decap cells, passed with every extra rule clean in 39 minutes, and the kit's antenna deck and its stricter copy found no marker on it (``runs/excerpts/r37_drc_extra_rules.txt``, ``runs/excerpts/r37_antenna_deck.txt``, run with ``RELEASE_GDS`` set to the base's GDS).
-Revision 1's GDS was not run against them; the base contains every shape of revision 1's.
+Revision 1's GDS was not run against them; the base differs from it only in its new cells and its 201 rerouted nets.
 
 Limits
 ======
