@@ -1497,7 +1497,7 @@ A new cell may go where the sites of a row hold only filler, and where every Met
 0.22 um is the kit's Metal1 space for a line over 0.3 um wide, the widest case that a decap finger meets, so it covers M1.b (0.18 um) as well.
 The signal shapes are the wires, the router's patches and the Metal1 pads of every via, including those that reach a neighbour's pin.
 A spare or tie cell also needs its pins reached from Metal2.
-Of the free places within reach of an island, the stage takes the one nearest to the island's centre, where each net whose Metal2 lies within 0.22 um of one of the cell's pins counts as 40 um of distance.
+Of the free places within 150 um of an island's centre, the stage takes the one nearest to the cell's target (the island's centre, for the flop the pin of its clock leaf and for the clock gate the flop), where each net whose Metal2 lies within 0.22 um of one of the cell's pins counts as 40 um of distance.
 Those nets alone make way in the routing session, and every other net is held.
 The rows already stop 10 um short of each SRAM (the halo) and at the west side of the kept-out corner, and the pad ring lies outside the core, so no site there exists.
 The stage checks all three again, and refuses a cell that would enter any of them.
