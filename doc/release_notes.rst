@@ -2,6 +2,62 @@
 Release notes
 =============
 
+Release 1.5
+===========
+
+Release 1.5 ships the tape-out base: revision 1 with decoupling cells in its free sites and spare cells for
+later metal-only changes, added to revision 1's final database by scripted make stages. Function, ID
+(``0x0C4D0101``), pins, pad ring, outline, floorplan, grid and the place and size of every cell of revision 1
+are unchanged, and release 1.3 and revision 1 still build exactly from the same sources.
+``make signoff`` from a clean checkout of commit ``750f9b9`` (run r38, 112 minutes on 8 threads) rebuilt
+release 1.3 (final DEF ``82bd807a…``) and revision 1 (``38eb625f…``) exactly and signed both off again, then
+made the base from revision 1's final database and ended with SIGNOFF PASS on
+``signoff/taranto_ocm_base.toml`` (31 checks, the record of run r37 compared, all ten goals met: no cell
+moved, resized or removed, 561 cells added, 201 nets rerouted, 44,266 placed cells, 38.99 mW, setup +0.476 ns
+at the slow corner), and every own check and bad case passed on the three layouts. Hold at the fast corner is
++0.102 ns and shift setup +1.078 ns, as in revision 1. The base's final DEF has the checksum ``9a7dbd98…``.
+The kit's extra DRC rules and antenna deck found nothing on the base's GDS. The figures are in the README and
+in ``runs/r36_tapeout_base.rst``.
+
+Changes
+-------
+
+* Specification, Tape-out base: the switched capacitance at the workload, the decap cells' capacitance from
+  the kit's cell netlists and MOS models (``scripts/decap_capacitance.py``), the Metal1 rule M1.b and the
+  site rule, the spare islands and their mix, how a spare flop is clocked and scanned, the metal-only
+  procedure and the clock leaf that revision 1 hung on an overloaded buffer. Its review is rows 32 to 39 of
+  ``doc/design_review.rst``.
+* Base stages (``base/base.mk``) on revision 1's final database: 65,897 decap cells (2,149 pF at the slow
+  corner, 9.1 times the switched capacitance), 429 spare cells in 33 islands with 132 tie cells, the clock
+  leaf ``eco_leaf_3`` moved to a net of its tree with room, the spares' nets routed in a session of their
+  own with every other net held, filler in what remains, and the frozen final stage and GDS.
+* Sign-off configuration ``signoff/taranto_ocm_base.toml`` with the locked limits, the patched copy of
+  revision 1 as design, the base's goals and the frozen table on revision 1's final DEF.
+* Own checks on the base's layout (``make base-checks``), the report of spares and decap with its bad cases
+  (``make base-report``, ``make base-report-bad``) and the picture of the new cells (``make base-picture``);
+  the chain check and the ATPG starting figures list the spare flops apart.
+* Revision 1 bench: ``lock_loss`` also serves a loss between the W1C of IRQ_STATUS bit 3 and the LOCK_LOST
+  read, in both orders (review row 27).
+
+Listed misses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - spare reach
+     - Half of the units' logic cells stand more than 100 um from the nearest island of their unit, where a
+       fix needs the island's buffer or a path with more slack (``doc/integration.rst``, Tape-out base).
+   * - mutant 12 of the gating logic
+     - Survives in every draw, since it changes no function; its row in ``signoff/pending`` now states that
+       cause.
+   * - bench time
+     - The twelve runs of revision 1 take 32 to 48 seconds, where the bench check asks for 40; the check
+       passes and notes it when they take longer.
+
 Release 1.4
 ===========
 

@@ -1,7 +1,7 @@
 Tape-out base
 =============
 
-Runs r36 and r37 put decap and spare cells into the free sites of revision 1's final database (run r35's
+Runs r36 to r38 put decap and spare cells into the free sites of revision 1's final database (run r35's
 layout, final DEF ``38eb625f…``) with every cell of revision 1 left in its place, and signed off the result
 with its own configuration, ``signoff/taranto_ocm_base.toml``. The plan is the specification's Tape-out base
 section and its review rows 32 to 39 of ``doc/design_review.rst``.
@@ -32,6 +32,13 @@ section and its review rows 32 to 39 of ``doc/design_review.rst``.
      - The base as it ships: 33 islands of 13 with one flop each, beside its leaf with the gate beside it,
        and two free sites beside every spare and tie cell. Whole sign-off with ``--record``: SIGNOFF PASS,
        30 checks passed and all ten goals met, 17 figures written to ``runs/signoff.csv``.
+   * - r38
+     - ``750f9b9``
+     - Release run, ``make signoff`` from a clean checkout on 8 threads in 112 minutes: release 1.3 (final DEF
+       ``82bd807a…``) and revision 1 (``38eb625f…``) rebuilt exactly and signed off again, then the base from
+       revision 1's final database with the final DEF of r37 (``9a7dbd98…``), SIGNOFF PASS on its own
+       configuration with r37's record compared (31 checks), and every own check and bad case passed
+       (``excerpts/r38_release_verdicts.txt``, ``excerpts/r38_release_own_checks.txt``).
 
 Cells
 -----
