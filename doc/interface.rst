@@ -323,7 +323,7 @@ When a W1C field is set by an event in the same cycle as a host write clears it,
      - CONTROL
      - RW
      - ``0x00000003``
-     - lane_run at the lane's next sweep start, tone_loop at the next dump, alarm_enable immediate
+     - lane_run at the lane's next sweep start, tone_loop at the next dump, alarm_enable and loss_alarm immediate
    * - ``0x0005``
      - TONE_WORD_A
      - RW
@@ -566,6 +566,12 @@ When a W1C field is set by an event in the same cycle as a host write clears it,
      - RW
      - 0
      - buffer flags drive ``alarm``
+   * -
+     - 5
+     - loss_alarm
+     - RW
+     - 0
+     - IRQ_STATUS.lock_lost drives ``alarm`` (revision 2)
    * - TONE_WORD_A, TONE_WORD_B
      - 31:0
      - tone_word
@@ -765,6 +771,7 @@ Register fields
 ID is ``0x0C4D0100 + r``, where bits 7:0 give the revision r.
 Releases 1.0 to 1.3 are revision 0 and read ``0x0C4D0100``.
 Revision 1 reads ``0x0C4D0101`` and adds IRQ_STATUS.lock_lost, IRQ_ENABLE bit 3 and LOCK_LOST, which revision 0 reads as 0.
+Revision 2 reads ``0x0C4D0102`` and adds CONTROL.loss_alarm, which revision 1 reads as 0 and ignores when written; CONTROL's reset value stays ``0x00000003``.
 
 A write to CHAN_START_A or CHAN_START_B while no start of that port is pending stores the fields, and go = 1 makes the request pending.
 A write while a start of that port is pending is ignored, so only one start per port is pending at a time.
@@ -809,6 +816,8 @@ Each later loss increments ``count`` up to 255 and leaves ``channel`` as it is.
 A read returns the register and clears it to 0.
 A channel stop or start (a restart, if the channel is tracking) is not a loss, because its visit makes no dump and leaves ``lock_count`` at 0.
 
+Only a read of LOCK_LOST clears LOCK_LOST. A write of 1 to IRQ_STATUS.lock_lost clears the flag alone and leaves LOCK_LOST as it is, and a read of LOCK_LOST leaves the flag as it is.
+From revision 2 the flag has two readers: ``irq`` through IRQ_ENABLE bit 3, and ``alarm`` through CONTROL.loss_alarm.
 The host serves the interrupt by writing 1 to IRQ_STATUS.lock_lost first and reading LOCK_LOST after it.
 A loss that arrives between the two accesses is then counted in the read and sets the flag again, which gives at most one more interrupt whose read returns ``valid`` = 0.
 The other order loses a loss that arrives between the read and the clear until the next loss.
@@ -907,7 +916,8 @@ Interrupt and alarm
 ===================
 
 ``irq`` is the OR of the IRQ_STATUS bits that are enabled in IRQ_ENABLE.
-``alarm`` is CONTROL.alarm_enable AND the OR of ovf_a, unf_a, ovf_b and unf_b.
+``alarm`` is (CONTROL.alarm_enable AND the OR of ovf_a, unf_a, ovf_b and unf_b) OR (CONTROL.loss_alarm AND IRQ_STATUS.lock_lost).
+Revision 0 and revision 1 have only the first term.
 Both are registered levels in the ``clk`` domain, follow their sources one cycle later, and are 0 during reset.
 They fall only when the host clears the flags or the enables.
 
@@ -956,6 +966,14 @@ Concurrent requests
      - The flag stays set. This holds for IRQ_STATUS.lock_lost as for the other flags.
    * - loss and a read of LOCK_LOST in the same cycle
      - The read returns the register as it was before the loss. The register is then ``valid`` = 1, ``count`` = 1 and the lost channel, so the loss is reported by the next read.
+   * - CONTROL write that sets loss_alarm in the cycle in which a loss sets IRQ_STATUS.lock_lost (revision 2)
+     - Both take effect at the same clock edge, and ``alarm`` rises one cycle later. A write that sets loss_alarm while the flag is already set raises ``alarm`` one cycle after CONTROL takes the write, and one that clears loss_alarm lowers it one cycle after CONTROL takes the write unless alarm_enable and a buffer flag hold it.
+   * - W1C of IRQ_STATUS.lock_lost while loss_alarm is 1 (revision 2)
+     - The flag clears at the write, and ``alarm`` falls one cycle later unless alarm_enable and a buffer flag hold it. LOCK_LOST is unchanged.
+   * - W1C of IRQ_STATUS.lock_lost in the cycle of a loss, with loss_alarm at 1 (revision 2)
+     - The flag stays set, as for every W1C flag, so ``alarm`` stays high or rises one cycle after the flag. LOCK_LOST counts the loss.
+   * - core reset while ``alarm`` is high from either source (revision 2)
+     - ``rst_n`` low clears ``alarm`` at once, with CONTROL (alarm_enable and loss_alarm to 0), IRQ_STATUS, LOCK_LOST and the buffer flags. ``alarm`` stays 0 after the release until the host sets an enable again and its source is set again.
    * - loss and a write of IRQ_ENABLE in the same cycle
      - IRQ_STATUS.lock_lost is set whatever the enable. ``irq`` takes the new enable one cycle after the write and the new flag one cycle after the loss, so it rises two cycles after the loss if the write sets bit 3.
    * - losses of lane A and lane B in neighbouring dumps
