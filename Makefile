@@ -118,7 +118,8 @@ $(FINAL_DIR)/taranto_ocm.def: $(FLOW_DIR)/11_eco_3.odb flow/final.tcl flow/extra
 SEAL_RING_FILL_MARGIN = $(shell awk '/^set seal_ring_fill_margin/ { print $$3 }' flow/settings.tcl)
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
-# $(call stream_gds,FINAL,LOGS): the GDS of FINAL/taranto_ocm.def
+# $(call stream_gds,FINAL,LOGS): the GDS of FINAL/taranto_ocm.def. Each step writes zero time stamps, so that one
+# DEF gives the same bytes every time. The kit's seal ring script stamps the time, so its output is written again.
 define stream_gds
 	test -n "$(SEAL_RING_FILL_MARGIN)"
 	STREAM_DEF=$(1)/taranto_ocm.def STREAM_GDS=$(1)/taranto_ocm_cells.gds klayout -zz -r flow/stream_gds.py \
@@ -128,6 +129,9 @@ define stream_gds
 		-rd width=$$side -rd height=$$side \
 		-rd input=$(abspath $(1))/taranto_ocm_cells.gds -rd output=$(abspath $(1))/taranto_ocm_sealed.gds \
 		>> $(2)/12_gds.log 2>&1
+	strm2gds --no-timestamps --no-context-info $(1)/taranto_ocm_sealed.gds $(1)/taranto_ocm_sealed_zero.gds \
+		>> $(2)/12_gds.log 2>&1
+	mv $(1)/taranto_ocm_sealed_zero.gds $(1)/taranto_ocm_sealed.gds
 	FILL_INPUT=$(1)/taranto_ocm_sealed.gds FILL_DEF=$(1)/taranto_ocm.def FILL_OUTPUT=$(1)/taranto_ocm.gds \
 		FILL_SEAL_RING_MARGIN=$(SEAL_RING_FILL_MARGIN) klayout -zz -r flow/fill_gds.py >> $(2)/12_gds.log 2>&1 \
 		|| (rm -f $(1)/taranto_ocm.gds; tail -20 $(2)/12_gds.log; false)

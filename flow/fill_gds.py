@@ -201,4 +201,6 @@ for number in sorted(totals):
     print("layer %3d: %.3f mm2 of fill, %.1f%% of the die" % (number, totals[number] * dbu * dbu / 1e6,
                                                               100.0 * totals[number] / top.bbox().area()), flush=True)
 
-layout.write(os.environ["FILL_OUTPUT"])
+saving = pya.SaveLayoutOptions()
+saving.gds2_write_timestamps = False
+layout.write(os.environ["FILL_OUTPUT"], saving)

@@ -47,4 +47,7 @@ if missing:
     sys.exit(1)
 
 print("top cell %s, %d cells, die %s" % (top.name, layout.cells(), top.dbbox()))
-layout.write(os.environ["STREAM_GDS"])
+# zero time stamps, so that one DEF always gives the same bytes
+saving = pya.SaveLayoutOptions()
+saving.gds2_write_timestamps = False
+layout.write(os.environ["STREAM_GDS"], saving)
