@@ -61,6 +61,11 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
   set gate [string map {\\ \\\\} [$inst getName]]
   set arrivals [lmap pin [clock_sinks [[$inst findITerm GCLK] getNet]] { get_property [get_pins $pin] arrival_max_rise }]
+  # a spare gate whose flop was taken for a change clocks nothing
+  if {![llength $arrivals]} {
+    puts $report [format "gate %s: clock %.3f ns, no registers" [$inst getName] [get_property [get_pins $gate/CLK] arrival_max_rise]]
+    continue
+  }
   puts $report [format "gate %s: clock %.3f ns, %d registers %.3f to %.3f ns" [$inst getName] \
     [get_property [get_pins $gate/CLK] arrival_max_rise] [llength $arrivals] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
