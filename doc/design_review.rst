@@ -3,7 +3,7 @@ Design review
 =============
 
 Each row is a fault found in the plan before design work, with the case that shows it, its severity, the fix taken in the specification, and the test or run that covers it.
-Rows 13 to 16 come from a second pass over the specification, rows 17 to 24 from a review of the clock gating plan of release 1.3 (specification, Clock gating), rows 25 to 31 from a review of the revision 1 ECO plan (specification, Revision 1) against the requirements, the new interface text and the routed database of release 1.3, and rows 32 to 39 from a review of the tape-out base plan (specification, Tape-out base) against the requirements, the kit's cell data and the routed database of revision 1.
+Rows 13 to 16 come from a second pass over the specification, rows 17 to 24 from a review of the clock gating plan of release 1.3 (specification, Clock gating), rows 25 to 31 from a review of the revision 1 ECO plan (specification, Revision 1) against the requirements, the new interface text and the routed database of release 1.3, rows 32 to 39 from a review of the tape-out base plan (specification, Tape-out base) against the requirements, the kit's cell data and the routed database of revision 1, and rows 40 to 50 from a review of the revision 2 plan (specification, Revision 2) against the requirements, the base's spare and island tables and the first routing of the change.
 A figure names the run that produced it.
 The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+test=``.
 
@@ -211,3 +211,58 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - minor
      - The aim is a ratio of 9, which keeps that step within 10% of 1.2 V from the decap alone. The intrinsic capacitance is left as margin.
      - the report of spares and decap, ratio in total and by region (``make base-report``)
+   * - 40
+     - The stage ripped up every net of the base whose pins changed and routed it again whole, so the settings clock leaf went from 72 um on Metal2 and Metal3 to 164 um on Metal4 and Metal5, its five sinks arrived 36 ps later, and 16 nets of the base changed where one branch each would do.
+     - moderate
+     - A net of the base that only gains pins keeps its wires, put back from the base's DEF ahead of the routing session, and gains one branch. Seven nets are kept so, and only the nine that lose a pin are routed again. The settings sinks now arrive 28 ps later, with a 96 um branch to the flop.
+     - the stage's log (``nets to route: 25, 7 of them with their wires kept``), the DEF of run r40 against the base's (every segment of the seven nets kept, one of them extended), ``make rev2-paths``
+   * - 41
+     - The fill recipe keeps Activ and GatPoly fill 1.1 um off every via, so a via moved outside the cell rows would change a base mask, and sign-off's frozen check compares DEFs, which hold no fill.
+     - moderate
+     - The mask list, which XORs the base's GDS and revision 2's layer by layer, is a prerequisite of revision 2's sign-off and fails on any difference on a base layer or a top metal. The recipe stays the shared one.
+     - ``make rev2-mask-list`` ahead of ``make rev2-signoff`` in ``make signoff``, and ``make rev2-mask-list-bad`` (one cell moved by a site)
+   * - 42
+     - Revision 2 was not in ``make signoff``, its only sign-off run was partial, and the kit's extra DRC rules and antenna decks had not run on its GDS although its metal fill changed.
+     - moderate
+     - ``make signoff`` builds revision 2 from the base and runs its sign-off and own checks, and the extra rules and antenna decks run on its GDS.
+     - whole sign-off runs r40 and r41, ``make drc-extra-rules`` and ``make antenna-deck`` on revision 2's GDS
+   * - 43
+     - Chain 3 holds 2,043 flops in revision 2, against 2,042 in the base's chain record, STIL flush test and hand-off, and the base's own checks reject a spare flop on a chain.
+     - moderate
+     - The chain record, scan hand-off and STIL flush test are written again from revision 2's chain record, and the own checks accept a spare flop on a chain only where revision 2's change lists it as used.
+     - ``make rev2-checks`` (scan shift, capture and STIL flush on the routed netlist, and their bad cases)
+   * - 44
+     - Scripts that also build release 1.3, revision 1 and the base changed: the final stage's gate report, the GDS recipe and the own checks' scan scripts.
+     - moderate
+     - The final stage reports a gate that clocks nothing as such, the GDS recipe writes zero time stamps, and the scan scripts take the list of used spares as an option. Each change leaves the earlier layouts' DEFs as they were.
+     - the release run r41 (final DEFs of release 1.3, revision 1 and the base equal to their records), and the XOR of the base's GDS before and after the recipe change
+   * - 45
+     - The slack table named seven endpoints only, and ``irq_status[3]`` and ``net881`` reach 0.40 and 0.46 ns of slew, beyond the 100 um that a ``_1`` driver was planned to serve.
+     - moderate
+     - ``flow/rev2_paths.tcl`` reports the worst setup and hold slack through every changed net and its slew, on the base and on revision 2. Both long legs start at their drivers, far from any island, so a spare buffer cannot shorten them, and both stay within the Liberty limits.
+     - ``make rev2-paths`` and ``make rev2-paths-bad``, sign-off's electrical check in run r40
+   * - 46
+     - The script that finds the change checks its wiring against revision 1's nets with a term added or removed, not against revision 2's RTL.
+     - minor
+     - The specification states that the proof is sign-off's equivalence with the resynthesised RTL and its comparison with the RTL.
+     - sign-off's equiv and rtl checks in run r40
+   * - 47
+     - The new flop stands 103 um from its clock leaf's buffer, against the base's rule that a flop stands beside its leaf, and its scan data arrives from another gate's tree.
+     - minor
+     - The specification gives the distance, the flop's clock arrival (2.931 ns) and the shift hold slack (0.120 ns).
+     - ``make rev2-paths``, the clock report of ``make rev2-checks``
+   * - 48
+     - The plan gave the tie net three loads, 25 rerouted nets of the base, 160 um to ``alarm``, island 17 as a register file island, and the register map kept ID ``0x0C4D0101``.
+     - minor
+     - The figures are corrected (two loads, 16 nets of the base and 9 new, 26 counted by sign-off, 200 um, an island of the correlators and acquisition), and the register map gives ``0x0C4D0102``.
+     - the specification and the interface description against the stage's log and run r40
+   * - 49
+     - The used spares keep their names and dont_touch, and a tie cell of the island now drives ``eco7862``, so a later search by name would take control logic for free spares.
+     - minor
+     - The integration notes list the used spares and what each island has left, and the script that finds a change takes only spares whose inputs are on tie nets and whose outputs are open.
+     - ``make rev2-report`` (spares used and left per island, and its bad case)
+   * - 50
+     - New files opened with summaries, the RTL patch turned a label into a sentence, and the plan strung facts with semicolons.
+     - minor
+     - The comment is the label again, and the text is split into plain sentences.
+     - none; a matter of reading

@@ -1656,3 +1656,252 @@ Base stages
 1. From revision 1's final database, place the spare islands, their ties and the decap in free sites by the site rule with every cell of revision 1 locked, remove filler only under them, move the leaf's input, and join the new cells to the grid.
 2. Route the tie nets, the spare clock nets and the changed leaf nets in a session of their own, with every other net held as fixed shapes except those that make way for pin access.
 3. Put filler back in what remains, and write the final database, the extraction and the GDS with the shared recipe.
+
+Revision 2
+==========
+
+Revision 2 adds CONTROL.loss_alarm, which lets the sticky lock-loss flag drive ``alarm``, and reads ID ``0x0C4D0102`` (interface description, registers CONTROL and ID, Interrupt and alarm, Concurrent requests).
+It is made as a metal-only change of the tape-out base: spare cells of one island and cells of the base are joined again in Metal1 to Metal5 and Via1 to Via4, and no cell is placed, moved, resized or removed.
+Every base layer and both top metals with their vias keep the base's masks.
+The RTL change is a second patch in ``eco/rev2/``, applied after revision 1's patches to a copy of its own, so revision 1's patched copy, release 1.3 and the base still build as they did.
+
+.. list-table:: Revision 2 against revision 1
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - revision 1 (tape-out base)
+     - revision 2
+   * - ID
+     - ``0x0C4D0101``
+     - ``0x0C4D0102``
+   * - CONTROL
+     - bits 4:0, reset ``0x00000003``
+     - bits 5:0, bit 5 ``loss_alarm``, reset ``0x00000003``
+   * - ``alarm``
+     - alarm_enable AND a buffer flag
+     - also loss_alarm AND IRQ_STATUS.lock_lost
+   * - flip-flops
+     - 8,169 and 33 spare flops
+     - 8,170 and 32 spare flops
+
+Next states
+-----------
+
+The change touches five next-state functions of the register file.
+Each is written as the base's own function with one term added or taken away, so the spares only combine nets that the base already has.
+
+.. list-table:: Next states of revision 2
+   :header-rows: 1
+   :widths: 22 78
+
+   * - register
+     - next state
+   * - ``control[5]``
+     - ``index == CONTROL ? request_data[5] : control[5]``, on the settings clock, which pulses at every register write, as for ``control[4:0]``
+   * - ``alarm``
+     - revision 1's next state OR (``control[5]`` AND ``irq_status[3]``)
+   * - ``read_data[5]``
+     - revision 1's next state OR (``control[5]`` AND the CONTROL read select)
+   * - ``read_data[1]``
+     - revision 1's next state OR the ID read select
+   * - ``read_data[0]``
+     - revision 1's next state without the ID read select
+
+Revision 1's next state of ``read_data[5]`` is 0 whenever CONTROL is read, since CONTROL had no bit 5, so an XOR gives the OR there.
+Revision 1's ECO built bit 0 of the ID read as a separate input of the last gate of ``read_data[0]`` (``eco7862``, an ``sg13g2_or3_1``, input B), so that input is cut from the select and tied low, and the select joins bit 1 instead.
+
+Nets found by query
+-------------------
+
+``scripts/rev2_change.py`` finds every net of the change in the base's routed netlist.
+The three select nets are found by their function: the nets in the fan-in of the registers concerned are simulated on 16,384 random states of the registers that feed them, with each cell's function from the kit's Liberty, and compared with the decode that the RTL gives (``request_address``, ``state``).
+The same simulation then checks that the five next states that the spares give are revision 1's nets with the term of revision 2 added or taken away, and the script stops on any difference.
+That is a check of the wiring. The proof that the layout is revision 2 is sign-off's equivalence of the final netlist with the resynthesised RTL, and its comparison with the RTL.
+
+.. list-table:: Nets of the base that the change joins
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - role
+     - net
+     - found as
+   * - CONTROL write select
+     - ``_22268_``
+     - ``index == 4``, in the fan-in of ``control[4:0]``, driven by ``_48408_``
+   * - CONTROL read select, inverted
+     - ``_25028_``
+     - NOT (``state != WAIT`` AND ``is_register`` AND ``index == 4``), in the fan-in of ``read_data[4:0]``
+   * - ID read select
+     - ``eco_net7596``
+     - ``state != WAIT`` AND ``is_register`` AND ``index == 0``, one input of ``read_data[0]``'s last gate
+   * - ``request_data[5]``
+     - ``net881``
+     - the copy of ``request_data[5]`` through the base's repeaters with room, nearest the island (6 loads)
+   * - alarm next state
+     - ``_26660_``
+     - the net on the ``D`` pin of ``alarm``
+   * - ``read_data[1]``, ``read_data[5]`` next states
+     - ``_25067_``, ``_25141_``
+     - the nets on the ``D`` pins
+   * - IRQ_STATUS.lock_lost
+     - ``irq_status[3]``
+     - the register's output
+   * - settings clock leaf
+     - ``clknet_leaf_0__00479_``
+     - the leaf of ``u_settings_gate``'s output with room nearest the flop (5 loads)
+   * - reset
+     - ``net1933``
+     - the leaf with room nearest the flop of the reset tree that resets ``control[4]`` (root ``_27878_``)
+   * - scan enable
+     - ``net6284``
+     - the leaf with room nearest the flop of the tree from the ``scan_en`` pad (5 loads)
+   * - chain link
+     - ``result1_pos[4]`` to ``result0_pos[4]``
+     - the direct link of the chain record nearest the flop, in chain 3
+
+Spares used
+-----------
+
+Island 17 (centre 790, 1638 um) was placed for the correlators and acquisition, but it lies among the register file's read and CONTROL logic, 90 um from ``read_data[1]`` and 200 um from ``alarm``, and has every kind that the change needs, so it alone is used.
+``scripts/rev2_change.py`` takes the island whose centre is nearest the cells that the change joins, among those whose spares of each kind are still free, with every input on a tie net and every output open.
+Nine of its thirteen spares are used. Its clock gate, ``sg13g2_o21ai_1``, ``sg13g2_buf_2`` and one ``sg13g2_nand2_1`` stay spare, and its four tie cells keep the unused inputs.
+
+.. list-table:: Spares of island 17 in revision 2
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - spare
+     - role
+     - connections
+   * - ``spare_17_flop_0``
+     - ``control[5]`` (loss_alarm)
+     - D from the mux, CLK ``clknet_leaf_0__00479_``, RESET_B ``net1933``, SCE ``net6284``, SCD ``result1_pos[4]``, Q on the net named ``u_core.u_host_interface.u_register_file.control[5]``
+   * - ``spare_17_mux2_0``
+     - next state of ``control[5]``
+     - A0 ``control[5]``, A1 ``net881``, S ``_22268_``
+   * - ``spare_17_a21oi_0``
+     - alarm next state, inverted
+     - A1 ``control[5]``, A2 ``irq_status[3]``, B1 ``_26660_``
+   * - ``spare_17_inv_0``
+     - alarm next state
+     - drives ``alarm``'s D
+   * - ``spare_17_inv_1``
+     - ``control[5]`` inverted
+     - A ``control[5]``
+   * - ``spare_17_nor2_0``
+     - CONTROL read of bit 5
+     - A from ``spare_17_inv_1``, B ``_25028_``
+   * - ``spare_17_xor2_0``
+     - ``read_data[5]`` next state
+     - A ``_25141_``, B from ``spare_17_nor2_0``, X to ``read_data[5]``'s D
+   * - ``spare_17_nor2_1``
+     - ``read_data[1]`` next state, inverted
+     - A ``_25067_``, B ``eco_net7596``
+   * - ``spare_17_nand2_0``
+     - ``read_data[1]`` next state
+     - both inputs from ``spare_17_nor2_1`` (an inverter), Y to ``read_data[1]``'s D
+
+``eco7862``'s input B leaves ``eco_net7596`` for the island's tie net ``spare_17_low_1``, which then holds two loads, ``eco7862/B`` and ``spare_17_buf_0/A``.
+The flop's output net takes the RTL's register name, so that a comparison by name meets it.
+
+Clock, reset and scan of the new flop
+-------------------------------------
+
+Island 17's spare clock gate sits on ``clknet_leaf_2__00538_``, behind the peak detector's result gate (``u_result_gate``), which opens only when a result is written, so a flop behind it would miss most host writes.
+The flop therefore leaves its spare gate for ``clknet_leaf_0__00479_``, a leaf of the settings clock that also clocks ``fe_shift[3:0]`` and ``irq_enable[1]``.
+The flop stands 103 um from the leaf's buffer, where the other five sinks are within 30 um, since no site near the buffer was kept for it.
+That clock is ``clk`` gated by ``register_write`` and opened by ``scan_en``, so the flop receives an edge at every register write and at every shift cycle, as ``control[4:0]`` do.
+The leaf buffer (``sg13g2_buf_4``) drives six sinks after the change.
+The spare gate keeps its place on its leaf with its enable tied low and its output open, and stays a spare.
+Both are listed under ``except`` of the clock tree in sign-off's frozen table.
+
+``RESET_B`` joins the reset tree of ``control[4]``, so the flop resets with the rest of CONTROL.
+``SCE`` joins the ``scan_en`` tree, and the flop is linked into chain 3 between ``result1_pos[4]`` and ``result0_pos[4]``, whose record then holds 2,043 flops (chains 0 and 2 hold 2,042, chain 1 2,043).
+
+Wires and slack
+---------------
+
+The change routes 25 nets, 16 of the base and 9 new, with every other net held as fixed shapes.
+``spare_17_clock`` loses its only load and its wire, so sign-off counts 26 rerouted nets.
+Seven nets of the base only gain a pin (``_22268_``, ``_25028_``, ``net881``, ``irq_status[3]``, the settings clock leaf, the reset leaf ``net1933`` and the scan enable leaf ``net6284``).
+Each keeps its wires, which the router loads as they are, and gains one branch.
+The nine others of the base lose a pin, so their wires would run onto a pin of another net, and they are routed again whole.
+With Metal2 and Metal3 held full around the island, the branches and the new nets run mostly on Metal4 and Metal5.
+
+The settings leaf's branch to the flop (96 um) moves the arrival of its five other sinks from 2.900 to 2.928 ns and their slew from 65 to 92 ps at the slow corner, and the flop's clock arrives at 2.931 ns.
+A new wire beside the reset tree adds 3 fF to ``load_slew49``'s net, which moves the chip's worst path (``rst_n`` to front end B's ADC word registers) from +0.451 to +0.437 ns at the slow corner in the final stage's timing.
+
+.. list-table:: Worst slack through the changed nets of the base, slow corner setup and fast corner hold (ns)
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - net
+     - setup, base
+     - setup
+     - hold, base
+     - hold
+     - slew, base
+     - slew
+   * - ``_22268_`` (CONTROL write select)
+     - 3.943
+     - 3.686
+     - 0.935
+     - 0.974
+     - 0.211
+     - 0.346
+   * - ``_25028_`` (CONTROL read select)
+     - 1.702
+     - 1.367
+     - 1.038
+     - 0.979
+     - 0.292
+     - 0.402
+   * - ``_25067_`` (``read_data[1]``)
+     - 1.443
+     - 1.024
+     - 0.257
+     - 0.305
+     - 0.134
+     - 0.111
+   * - ``_25141_`` (``read_data[5]``)
+     - 1.293
+     - 0.857
+     - 0.258
+     - 0.345
+     - 0.103
+     - 0.124
+   * - ``_26660_`` (alarm)
+     - 5.513
+     - 5.186
+     - 0.291
+     - 0.380
+     - 0.285
+     - 0.176
+   * - ``net881`` (``request_data[5]``)
+     - 5.197
+     - 5.128
+     - 0.721
+     - 0.740
+     - 0.381
+     - 0.455
+   * - ``irq_status[3]``
+     - 6.745
+     - 6.649
+     - 0.193
+     - 0.216
+     - 0.297
+     - 0.399
+   * - ``result1_pos[4]`` (chain link, shift)
+     - 37.536
+     - 37.550
+     - 0.201
+     - 0.120
+     - 0.148
+     - 0.138
+
+``make rev2-paths`` writes the table for all 25 nets with the final extraction of each corner, and fails if a changed net keeps less than 0.25 ns of setup slack or misses hold.
+The smallest new margins are 0.857 ns of setup into ``read_data[5]`` and 0.120 ns of shift hold from ``result1_pos[4]`` into the new flop, whose clock comes from another gate's tree.
+``irq_status[3]`` (an ``sg13g2_sdfrbpq_1`` output, 286 um) and ``net881`` (an ``sg13g2_buf_1``, 331 um) reach 0.40 and 0.46 ns of slew, beyond the 100 um that a ``_1`` driver was planned to serve.
+The island's ``sg13g2_buf_2`` cannot shorten either, since both long legs start at their drivers, far from the island, and both stay within the Liberty limits that sign-off checks.
+No path needs a repair, so no spare buffer is used.
