@@ -798,12 +798,108 @@ def build_search_wrap(rng, count):
               "correlators, first seed, code count, then placed h, best h and score per code")
 
 
+# revision 2: loss_alarm
+
+ALARM_CALIBRATE = 0
+ALARM_PLACED = 1
+ALARM_WINDOW_START = -16
+ALARM_WINDOW = 64
+ALARM_EVENT_WORDS = 15
+ALARM_OFFSETS = (-1, 0, 1)
+UNF_A = 0x20
+# visit of each event's loss: the calibration takes twelve sweeps and the buffer flag about twelve
+ALARM_VISITS = [4] + [16 + RACE_SPACING * index for index in range(9)] + [95, 102, 109]
+
+
+def alarm_events():
+    """kind, lost channel, channel lost earlier in the same sweep, CONTROL, IRQ_ENABLE and buffer flags ahead of
+    the loss, and the host write placed around it as (address, data, cycle from the loss)"""
+    lost = model.LOST_FLAG
+    events = [(ALARM_CALIBRATE, 5, None, 0x13, lost, 0, None)]
+    events += [(ALARM_PLACED, 10 + index, None, 0x03, lost, 0, (model.REG_CONTROL, 0x23, offset))
+               for index, offset in enumerate(ALARM_OFFSETS)]
+    events += [(ALARM_PLACED, 20 + index, 64 + 17 + index, 0x23, lost, 0, (model.REG_IRQ_STATUS, lost, offset))
+               for index, offset in enumerate(ALARM_OFFSETS)]
+    events += [(ALARM_PLACED, 30 + index, None, 0x23, lost, 0, (model.REG_IRQ_STATUS, lost, offset))
+               for index, offset in enumerate(ALARM_OFFSETS)]
+    events += [(ALARM_PLACED, 64 + 40, None, 0x33, lost, UNF_A, (model.REG_IRQ_STATUS, lost, 24)),
+               (ALARM_PLACED, 64 + 41, None, 0x33, lost, UNF_A, (model.REG_STATUS, UNF_A, 24)),
+               (ALARM_PLACED, 64 + 42, None, 0x23, 0, 0, None)]
+    return events
+
+
+def alarm_window(channel, earlier, control, irq_enable, buffer, write):
+    """LOCK_LOST after the window, and alarm and irq after each edge of it, bit i for the edge
+    ALARM_WINDOW_START + i cycles from the loss"""
+    pins = model.Pins()
+    pins.control = control
+    pins.irq_enable = irq_enable
+    pins.buffer = buffer
+    pins.edge()
+    earlier_cycle = None if earlier is None else t0_of(earlier) - t0_of(channel)
+    alarm = 0
+    irq = 0
+    for index in range(ALARM_WINDOW):
+        cycle = ALARM_WINDOW_START + index
+        lost = channel if cycle == 0 else earlier if cycle == earlier_cycle else None
+        landing = write[:2] if write is not None and cycle == write[2] else None
+        pins.edge(write=landing, loss=lost)
+        alarm |= pins.alarm << index
+        irq |= pins.irq << index
+    return pins, alarm, irq
+
+
+def build_loss_alarm(rng):
+    events = alarm_events()
+    channels = {}
+    words = []
+    for (kind, channel, earlier, control, irq_enable, buffer, write), visit in zip(events, ALARM_VISITS):
+        for number in (channel, earlier):
+            if number is not None:
+                channels[number] = lock_context(rng, "lose", visit)
+        pins, alarm, irq = alarm_window(channel, earlier, control, irq_enable, buffer, write)
+
+        # the calibration sets loss_alarm, clears and sets it again, then clears the flag by W1C
+        if kind == ALARM_CALIBRATE:
+            for landing in ((model.REG_CONTROL, 0x33), (model.REG_CONTROL, 0x13), (model.REG_CONTROL, 0x33),
+                            (model.REG_IRQ_STATUS, model.LOST_FLAG)):
+                pins.edge(write=landing)
+                pins.edge()
+                if pins.alarm != (landing[1] == 0x33):
+                    raise SystemExit(f"loss_alarm: alarm {pins.alarm} after writing {landing[1]:#x} to {landing[0]:#x}")
+        if write is None:
+            address, data, offset = NO_CHANNEL, 0, 0
+        else:
+            address, data, offset = write
+        words += [kind, visit, channel, NO_CHANNEL if earlier is None else earlier, control, irq_enable, buffer,
+                  address, data, offset, pins.lock_lost.read(), alarm & 0xFFFFFFFF, alarm >> 32,
+                  irq & 0xFFFFFFFF, irq >> 32]
+
+    # each event loses exactly its channels in its own sweep
+    chip = chip_with(channels)
+    visit = 0
+    for (_, channel, earlier, *_), event_visit, index in zip(events, ALARM_VISITS, range(len(events))):
+        frames_until(chip, event_visit, visit + 1)
+        visit = event_visit
+        lost = [channel] if earlier is None else sorted((channel, earlier), key=t0_of)
+        word = chip.lock_lost.read()
+        if word != (1 << 31) | (len(lost) << 8) | lost[0] or word != words[ALARM_EVENT_WORDS * index + 10]:
+            raise SystemExit(f"loss_alarm: event {index} does not lose {lost}")
+
+    header = [len(events), ALARM_EVENT_WORDS, ALARM_WINDOW_START, ALARM_WINDOW]
+    write_hex("loss_alarm.hex", header + words + pair_words(context_writes(channels)), 32,
+              "event count, words per event, first cycle and length of the window, then per event kind, visit, "
+              "lost and earlier channel, CONTROL, IRQ_ENABLE, buffer flags, written address, data and cycle, "
+              "LOCK_LOST, alarm and irq after each edge of the window, then the count and (address, data) of the "
+              "context preload")
+
+
 def main():
     global CASES
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--only", nargs="*", default=None)
-    parser.add_argument("--revision", type=int, choices=(0, 1), default=0,
-                        help="register set of the chip; 1 also writes the lock-loss runs")
+    parser.add_argument("--revision", type=int, choices=(0, 1, 2), default=0,
+                        help="register set of the chip; 1 also writes the lock-loss runs, 2 the loss_alarm run")
     parser.add_argument("--out", type=pathlib.Path, default=CASES, help="folder for the files")
     arguments = parser.parse_args()
     model.REVISION = arguments.revision
@@ -827,6 +923,8 @@ def main():
             "lock_resets": lambda: build_lock_resets(random.Random(67)),
             "search_wrap": lambda: build_search_wrap(random.Random(71), count),
         })
+    if arguments.revision >= 2:
+        builders["loss_alarm"] = lambda: build_loss_alarm(random.Random(73))
     for name, builder in builders.items():
         if arguments.only is None or name in arguments.only:
             builder()

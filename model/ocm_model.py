@@ -17,10 +17,22 @@ G2_PREVIOUS = 0x34D
 FLAG = 0x7E
 FRAME_BITS = 40
 
-# register set: 0 for releases 1.0 to 1.3, 1 adds the lock-loss interrupt and LOCK_LOST
+# register set: 0 for releases 1.0 to 1.3, 1 adds the lock-loss interrupt and LOCK_LOST, 2 adds
+# CONTROL.loss_alarm, which lets IRQ_STATUS.lock_lost drive the alarm pin
 REVISION = 0
 ID_BASE = 0x0C4D0100
 COUNT_LIMIT = 255
+
+# host registers that the pins follow
+REG_STATUS = 0x0001
+REG_IRQ_STATUS = 0x0002
+REG_IRQ_ENABLE = 0x0003
+REG_CONTROL = 0x0004
+CONTROL_RESET = 0x00000003
+ALARM_ENABLE = 1 << 4
+LOSS_ALARM = 1 << 5
+LOST_FLAG = 1 << 3
+BUFFER_FLAGS = 0xF0
 
 
 def mask(value, bits):
@@ -409,6 +421,14 @@ def chip_id():
     return ID_BASE + REVISION
 
 
+def control_fields():
+    return 0x3F if REVISION >= 2 else 0x1F
+
+
+def irq_fields():
+    return 0xF if REVISION >= 1 else 0x7
+
+
 class LockLost:
     """LOCK_LOST: first lost channel, saturating count and valid, cleared by a read."""
 
@@ -434,6 +454,56 @@ class LockLost:
     def read(self):
         word = self.word()
         self.clear()
+        return word
+
+
+class Pins:
+    """CONTROL, IRQ_ENABLE, IRQ_STATUS, the buffer flags of STATUS and LOCK_LOST, with the irq and alarm levels,
+    one rising clk edge at a time."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.control = CONTROL_RESET
+        self.irq_enable = 0
+        self.irq_status = 0
+        self.buffer = 0
+        self.lock_lost = LockLost()
+        self.irq = 0
+        self.alarm = 0
+
+    def alarm_source(self):
+        buffer_term = self.control & ALARM_ENABLE and self.buffer & BUFFER_FLAGS
+        loss_term = REVISION >= 2 and self.control & LOSS_ALARM and self.irq_status & LOST_FLAG
+        return 1 if buffer_term or loss_term else 0
+
+    def edge(self, write=None, loss=None, buffer=0, read_lock_lost=False):
+        """The pins take the levels that the last edge left, then the registers take this edge's events:
+        a host write (address, data) that lands, a lost channel, buffer flags that are set, a LOCK_LOST read.
+        Returns the word that the read gives."""
+        self.irq = 1 if self.irq_status & self.irq_enable else 0
+        self.alarm = self.alarm_source()
+
+        if write is not None:
+            address, data = write
+            if address == REG_CONTROL:
+                self.control = data & control_fields()
+            elif address == REG_IRQ_ENABLE:
+                self.irq_enable = data & irq_fields()
+            elif address == REG_IRQ_STATUS:
+                self.irq_status &= ~data
+            elif address == REG_STATUS:
+                self.buffer &= ~(data & BUFFER_FLAGS)
+
+        # an event in the cycle of a W1C keeps its flag set
+        if loss is not None and REVISION >= 1:
+            self.irq_status |= LOST_FLAG
+        self.buffer |= buffer & BUFFER_FLAGS
+
+        word = self.lock_lost.read() if read_lock_lost else None
+        if loss is not None and REVISION >= 1:
+            self.lock_lost.loss(loss)
         return word
 
 
@@ -628,6 +698,15 @@ def self_test():
     scores = search_scores(samples, 0x155)
     for hypothesis in (0, 1, 1023, 2045):
         assert scores[hypothesis] == search_code_direct(samples, 0x155, hypothesis)
+
+    pins = Pins()
+    pins.edge(write=(REG_CONTROL, 0xFFFFFFFF))
+    assert pins.control == control_fields()
+    pins.edge(loss=3, write=(REG_IRQ_STATUS, LOST_FLAG))
+    pins.edge(write=(REG_IRQ_STATUS, LOST_FLAG))
+    assert pins.alarm == (1 if REVISION >= 2 else 0)
+    pins.edge()
+    assert pins.alarm == 0 and pins.lock_lost.word() == ((1 << 31) | (1 << 8) | 3 if REVISION >= 1 else 0)
     return True
 
 
