@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--nets", required=True)
     parser.add_argument("--movable", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--wires-only", action="store_true",
+                        help="keep each net's pins from the placed DEF and take only its wires from the routed one")
     args = parser.parse_args()
 
     placed = open(args.placed).read()
@@ -68,7 +70,14 @@ def main():
     if cut:
         sys.exit(f"{len(cut)} movable nets lost their wires, such as {cut[0]}")
     for name in wanted + moved:
-        spans[name] = routed_spans[name]
+        if args.wires_only and name in wanted:
+            header = spans[name].rstrip()
+            if "+ ROUTED" in header or not header.endswith(";"):
+                sys.exit(f"{name} has wires in the placed DEF already")
+            wires = routed_spans[name][routed_spans[name].index("+ ROUTED"):]
+            spans[name] = header[:-1].rstrip() + "\n      " + wires
+        else:
+            spans[name] = routed_spans[name]
     body = "\n" + "".join(spans[name] for name in names).rstrip("\n") + "\n"
     open(args.out, "w").write(placed[:start.end()] + body + placed[end.start():])
     print(f"spliced the wires of {len(wanted)} routed nets and {len(moved)} moved neighbours into {len(names)} nets")
