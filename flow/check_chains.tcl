@@ -1,5 +1,7 @@
 source flow/libraries.tcl
 source flow/views.tcl
+source flow/used_spares.tcl
+set used [used_spares chains]
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
@@ -9,9 +11,10 @@ proc fail {text} {
   lappend ::failures $text
 }
 
-# Spare flops of the base (spare_I_flop_K) are kept off the chains, with their scan input and enable tied low.
+# Spare flops of the base (spare_I_flop_K) are kept off the chains, with their scan input and enable tied low, but
+# for those in use.
 proc spare_flop {name} {
-  regexp {^spare_[0-9]+_flop_[0-9]+$} $name
+  unused_spare_flop $name $::used
 }
 
 proc tie_driver {iterm} {
@@ -142,6 +145,11 @@ if {[llength $spares]} {
     lassign $spare name scan_in enable
     puts "  $name: scan input from [expr {$scan_in eq "" ? "no tie cell" : $scan_in}],\
       scan enable from [expr {$enable eq "" ? "no tie cell" : $enable}]"
+  }
+}
+foreach name [lsort $used] {
+  if {[dict exists $seen $name]} {
+    puts "used spare flop $name on chain [dict get $seen $name]"
   }
 }
 puts "chains [join $lengths { }], $flops scan flops[expr {[llength $spares] ? ", [llength $spares] spare flops not scanned" : ""}]"

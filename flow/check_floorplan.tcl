@@ -2,6 +2,8 @@ source flow/libraries.tcl
 source flow/views.tcl
 source flow/settings.tcl
 source flow/outline.tcl
+source flow/used_spares.tcl
+set used [used_spares floorplan]
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
@@ -554,7 +556,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_df* $master]} {
     lappend problems "[$inst getName] is a plain $master"
-  } elseif {[regexp {^spare_[0-9]+_flop_[0-9]+$} [$inst getName]]} {
+  } elseif {[unused_spare_flop [$inst getName] $used]} {
     # a spare flop is kept off the chains, so a tie cell holds its scan enable low
     incr spare_flops
     set tied 0

@@ -35,10 +35,17 @@ RATIO_AIM = 9.0
 
 SHOWN_FAILURES = 20
 
+# a revision made with the spares is reported as a change of the base
+REPORT = {"title": "base report"}
+
 
 def fail(message):
-    print(f"FAIL base report: {message}")
+    print(f"FAIL {REPORT['title']}: {message}")
     sys.exit(1)
+
+
+def plain(name):
+    return name.replace("\\", "")
 
 
 def read_settings(path):
@@ -128,6 +135,29 @@ def read_table(path, columns):
     return rows
 
 
+def read_change(path):
+    """Nets that a change creates, and the net of each pin that it connects, by plain names."""
+    if not os.path.isfile(path):
+        fail(f"no change listing {path}")
+    created = set()
+    connected = {}
+    with open(path) as listing:
+        for line in listing:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            words = fields[1].split() if len(fields) == 4 else []
+            if len(fields) == 4 and fields[0] == "create" and len(words) == 1:
+                created.add(plain(words[0]))
+            elif len(fields) == 4 and fields[0] == "connect" and len(words) == 2 and fields[2]:
+                connected[plain(words[0]), words[1]] = plain(fields[2])
+            else:
+                fail(f"unparsed line in {path}: {line.strip()}")
+    if not connected:
+        fail(f"no connections in {path}")
+    return created, connected
+
+
 def read_power(path):
     if not os.path.isfile(path):
         return None
@@ -206,8 +236,14 @@ def main():
     parser.add_argument("--power", required=True, help="sign-off's per-instance power table")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--base-settings", default="flow/base_settings.tcl")
+    parser.add_argument("--base", help="final DEF of the tape-out base, which --change changes")
+    parser.add_argument("--change", help="listing of a revision's change as pin connections")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
+    if bool(options.base) != bool(options.change):
+        fail("--base and --change go together")
+    if options.change:
+        REPORT["title"] = "change report"
 
     flow = read_settings(options.settings)
     base = read_settings(options.base_settings)
@@ -250,6 +286,12 @@ def main():
     nets = read_connections(options.layout)
     _, _, _, start_placed, _ = unit_picture.read_def(options.start)
     start_nets = read_connections(options.start)
+    created, changed = read_change(options.change) if options.change else (set(), {})
+    if options.change:
+        base_units, _, _, base_placed, _ = unit_picture.read_def(options.base)
+        base_nets = read_connections(options.base)
+        if base_units != units:
+            fail(f"{options.base} and {options.layout} have different units")
     unknown = sorted({master for _, master, _, _, _ in placed if master not in sizes})
     if unknown:
         fail(f"no LEF macro for {', '.join(unknown[:5])}")
@@ -341,10 +383,11 @@ def main():
             continue
         now = net_of.get(pair)
         expected = rehung.get(pair[0], net) if pins[master_of[pair[0]]].get(pair[1]) == "INPUT" else net
-        if now != expected:
+        expected = changed.get((plain(pair[0]), pair[1]), expected)
+        if now is None or plain(now) != plain(expected):
             problems.append(f"{pair[0]} {pair[1]} is on {now}, was on {net}")
     problems += [f"{instance} {pin} of revision 1 was open and is on {net}" for (instance, pin), net in net_of.items()
-                 if instance in start and (instance, pin) not in start_net_of]
+                 if instance in start and (instance, pin) not in start_net_of and (plain(instance), pin) not in changed]
     for name, net in rehung.items():
         if name not in index_of or net not in nets or not any(member[0] == name for member in nets[net]):
             problems.append(f"leaf {name} does not take its clock from {net}")
@@ -401,6 +444,9 @@ def main():
         for name, kind, _, master in spares[island]:
             for pin, direction in sorted(pins[master].items()):
                 net = net_of.get((name, pin))
+                # the change's own pins are checked against its listing
+                if (name, pin) in changed:
+                    continue
                 if direction == "INPUT":
                     pin_count += 1
                     if net is None:
@@ -421,8 +467,9 @@ def main():
                                       f"{island}")
                 elif kind == gate_kind and pin == gate_output:
                     loads = sorted(member for member in nets.get(net, []) if member != (name, pin))
-                    flops = sorted((spare[0], flop_clock) for spare in spares[island] if spare[1] == flop_kind)
-                    if net is None or loads != flops:
+                    flops = sorted((spare[0], flop_clock) for spare in spares[island]
+                                   if spare[1] == flop_kind and (spare[0], flop_clock) not in changed)
+                    if net is None and flops or net is not None and loads != flops:
                         found = " ".join(f"{instance} {load}" for instance, load in loads) or "nothing"
                         clock_problems.append(f"{name} {pin} drives {found}, not the island's flops")
                 elif net is not None:
@@ -437,10 +484,12 @@ def main():
             if len(loads) > tie_fanout:
                 tie_problems.append(f"{net} of {name} has {len(loads)} loads, more than {tie_fanout}")
             others = [f"{instance} {pin}" for instance, pin in loads
-                      if instance not in spare_cells or island_of[instance] != island]
+                      if (instance not in spare_cells or island_of[instance] != island)
+                      and changed.get((plain(instance), pin)) != plain(net)]
             if others:
                 tie_problems.append(f"{net} of {name} reaches {' '.join(others[:4])}, not spares of island {island}")
-            if not loads:
+            taken = [member for member in base_nets.get(net, []) if member != (name, "L_LO")] if changed else []
+            if not loads and not (taken and all((plain(instance), pin) in changed for instance, pin in taken)):
                 tie_problems.append(f"{net} of {name} has no load")
     leaf_loads = {}
     for island, net in leaves.items():
@@ -449,11 +498,12 @@ def main():
             clock_problems.append(f"leaf {net} of island {island} has {leaf_loads[net]} loads, more than {tie_fanout}")
     tie_loads = [len(nets[net_of[(name, "L_LO")]]) - 1 for members in ties.values() for name, _, _ in members
                  if (name, "L_LO") in net_of]
+    change_note = ", but the pins that the change connects" if changed else ""
     check("inputs", inputs, f"{pin_count} input pins of {len(spare_cells)} spares connected, each tied input to a tie "
-          f"net of its island")
-    check("outputs", outputs, f"every output of a spare open but the clock gates' {gate_output}")
+          f"net of its island" + change_note)
+    check("outputs", outputs, f"every output of a spare open but the clock gates' {gate_output}" + change_note)
     check("ties", tie_problems, f"{len(tie_cells)} tie nets with {min(tie_loads, default=0)} to "
-          f"{max(tie_loads, default=0)} loads, only spares of their island")
+          f"{max(tie_loads, default=0)} loads, only spares of their island" + change_note)
     check("clocks", clock_problems, f"{len(leaves)} clock gates on leaves of the core clock tree with at most "
           f"{max(leaf_loads.values(), default=0)} loads, each island's flops on its spare_II_clock")
 
@@ -512,6 +562,56 @@ def main():
     listed = {row["cell"] for row in listing}
     listing_problems += [f"{name} is not in the listing" for name in sorted(island_cells) if name not in listed]
     check("listing", listing_problems, f"the placement stage's listing agrees with the layout ({len(listing)} lines)")
+
+    # a change of the base
+    used = sorted({cell for cell, _ in changed if cell in spare_cells})
+    if changed:
+        now_net_of = {(plain(instance), pin): plain(net) for (instance, pin), net in net_of.items()}
+        base_net_of = {(plain(instance), pin): plain(net) for net, members in base_nets.items()
+                       for instance, pin in members}
+        base_cells = {plain(name): (master, x, y, orient) for name, master, x, y, orient in base_placed}
+        now_cells = {plain(name): (master, x, y, orient) for name, master, x, y, orient in placed}
+
+        def where(cell):
+            master, x, y, orient = cell
+            return f"{master} at ({x / units:.2f}, {y / units:.2f}) {orient}"
+
+        problems = [f"{name} of the base is missing" for name in base_cells if name not in now_cells]
+        problems += [f"{name} ({now_cells[name][0]}) is not in the base" for name in now_cells if name not in base_cells]
+        problems += [f"{name} is {where(now_cells[name])}, in the base {where(cell)}" for name, cell in base_cells.items()
+                     if name in now_cells and now_cells[name] != cell]
+        problems += [f"{instance} {pin} is on {now_net_of.get((instance, pin)) or 'no net'}, in the base on {net}"
+                     for (instance, pin), net in base_net_of.items()
+                     if (instance, pin) not in changed and now_net_of.get((instance, pin)) != net]
+        problems += [f"{instance} {pin} is on {net}, open in the base" for (instance, pin), net in now_net_of.items()
+                     if (instance, pin) not in changed and (instance, pin) not in base_net_of]
+        fillers = sum(master.startswith("sg13g2_fill") for master, _, _, _ in base_cells.values())
+        base_decaps = sum(master in decap_cells for master, _, _, _ in base_cells.values())
+        check("base", problems, f"{len(base_cells)} cells of the base in place with their masters, {base_decaps} decap "
+              f"and {fillers} filler among them, every pin on its net of the base but the {len(changed)} that the "
+              f"change connects")
+
+        problems = [f"net {net} of the change is not in the layout" for net in sorted(created)
+                    if net not in {plain(name) for name in nets}]
+        problems += [f"{cell} {pin} is on {now_net_of.get((cell, pin)) or 'no net'} in the layout, the change gives {net}"
+                     for (cell, pin), net in changed.items() if now_net_of.get((cell, pin)) != net]
+        problems += [f"{cell} of the change is not in the layout" for cell in sorted({cell for cell, _ in changed})
+                     if cell not in now_cells]
+        check("change", problems, f"{len(changed)} pins on the nets that the change gives, {len(created)} nets made")
+
+        problems = []
+        for name in sorted(spare_cells):
+            # a pin taken off its net is an input or base problem, not a use
+            moved = [(pin, now_net_of[name, pin]) for pin in sorted(pins[master_of[name]])
+                     if (name, pin) in now_net_of and now_net_of[name, pin] != base_net_of.get((name, pin))]
+            if moved and name not in used:
+                problems.append(f"{name} is connected in the layout ("
+                                + ", ".join(f"{pin} on {net}" for pin, net in moved) + "), but the change lists it as unused")
+            elif name in used and not moved:
+                problems.append(f"{name} is listed as used, but its pins are as in the base")
+        problems += [f"{cell} of the change is named as a spare, but is none" for cell in sorted({cell for cell, _ in changed})
+                     if cell.startswith("spare_") and cell not in spare_cells]
+        check("used", problems, f"{len(used)} spares used, the others with their pins as in the base")
 
     # unit labels of revision 1's cells, for the regions and the coverage
     cells = [(name, master, kind_of[index]) for index, (name, master, _, _, _) in enumerate(placed)]
@@ -588,8 +688,10 @@ def main():
                          island_names[int(manhattan[far].argmin())], int((nearest > FIX_REACH).sum())))
 
     # report
-    lines = [f"spare and decoupling cells of {options.layout}", f"revision 1: {options.start}",
-             f"power: {options.power}", ""]
+    lines = [f"spare and decoupling cells of {options.layout}", f"revision 1: {options.start}"]
+    if changed:
+        lines += [f"base: {options.base}", f"change: {options.change}"]
+    lines += [f"power: {options.power}", ""]
     lines.append(f"core ({core[0] / units:.2f}, {core[1] / units:.2f}) to ({core[2] / units:.2f}, "
                  f"{core[3] / units:.2f}), kept-out corner from ({keepout[0] / units:.2f}, {keepout[1] / units:.2f})")
     lines += ["", "1. islands (um; reach is the largest Manhattan distance of a cell's centre from the island's "
@@ -619,7 +721,7 @@ def main():
 
     lines += ["", "2. checks", ""]
     for name in ["revision 1", "names", "mix", "inputs", "outputs", "ties", "clocks", "reach", "placement", "decap",
-                 "listing", "power"]:
+                 "listing"] + (["base", "change", "used"] if changed else []) + ["power"]:
         if name in passes:
             lines.append(f"PASS  {name:11s} {passes[name]}")
         else:
@@ -674,15 +776,36 @@ def main():
     lines.append(f"{'all':24s} {sum(item[1] for item in coverage):6d} {worst[2]:8.2f} "
                  f"{sum(item[5] for item in coverage):8d}  {worst[4]:6s} {worst[3]}")
 
+    if changed:
+        lines += ["", "5. spares used by the change: each pin's net in the layout, against the change's listing", ""]
+        lines.append(f"{'cell':18s} {'master':18s} {'pin':8s} {'net in the layout':52s} change")
+        for name in used:
+            for pin in sorted(pins[master_of[name]]):
+                net = now_net_of.get((name, pin))
+                listed = changed.get((name, pin))
+                verdict = ("agrees" if listed == net else f"gives {listed}") if listed else "not in the change"
+                lines.append(f"{name:18s} {master_of[name]:18s} {pin:8s} {net or 'open':52s} {verdict}")
+        lines += ["", "6. spares left in each island", ""]
+        lines.append(f"{'island':6s} " + " ".join(f"{short[kind]:>5s}" for kind in kinds) + f" {'left':>5s} {'used':>5s}")
+        left_total = collections.Counter()
+        for island in sorted(spares):
+            left = collections.Counter(spare[1] for spare in spares[island] if spare[0] not in used)
+            left_total += left
+            lines.append(f"{island:6s} " + " ".join(f"{left[kind]:5d}" for kind in kinds)
+                         + f" {sum(left.values()):5d} {len(spares[island]) - sum(left.values()):5d}")
+        lines.append(f"{'all':6s} " + " ".join(f"{left_total[kind]:5d}" for kind in kinds)
+                     + f" {sum(left_total.values()):5d} {len(used):5d}")
+
+    title = REPORT["title"]
     if failures:
         lines.append("")
         for name, problems in failures.items():
             for problem in problems[:SHOWN_FAILURES]:
-                lines.append(f"FAIL base report: {name}: {problem}")
+                lines.append(f"FAIL {title}: {name}: {problem}")
             if len(problems) > SHOWN_FAILURES:
-                lines.append(f"FAIL base report: {name}: {len(problems) - SHOWN_FAILURES} more")
+                lines.append(f"FAIL {title}: {name}: {len(problems) - SHOWN_FAILURES} more")
     else:
-        lines += ["", f"base report: all {len(passes)} checks pass"]
+        lines += ["", f"{title}: all {len(passes)} checks pass"]
 
     os.makedirs(os.path.dirname(os.path.abspath(options.output)), exist_ok=True)
     with open(options.output, "w") as report:

@@ -6,10 +6,10 @@ import re
 import sys
 from collections import defaultdict
 
+from used_spares import unused_spare_flop, used_spares
+
 CHAINS = 4
 INPUT_BITS = 30
-# the base's spare flops are held in reset off the chains, so capture neither loads nor reads them
-SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+")
 
 
 def sequential_cells(models):
@@ -40,6 +40,7 @@ def main():
     parser.add_argument("--patterns", type=int, default=4)
     parser.add_argument("--seed", type=int, default=20261225)
     options = parser.parse_args()
+    used = used_spares("scan capture")
 
     text = open(options.netlist).read()
     instances = {}
@@ -81,9 +82,10 @@ def main():
     listed = {flop[2] for flop in flops}
     if len(listed) != len(flops):
         problems.append(f"{len(flops) - len(listed)} flops listed twice")
-    spares = sorted(name for name, cell in instances.items() if cell in state and SPARE_FLOP.fullmatch(name))
+    # the unused spare flops are held in reset off the chains, so capture neither loads nor reads them
+    spares = sorted(name for name, cell in instances.items() if cell in state and unused_spare_flop(name, used))
     unchained = sorted(name for name, cell in instances.items()
-                       if cell in state and name not in listed and not SPARE_FLOP.fullmatch(name))
+                       if cell in state and name not in listed and not unused_spare_flop(name, used))
     if unchained:
         problems.append(f"{len(unchained)} state cells on no chain, such as {unchained[0]}")
     scanned_spares = [name for name in spares if name in listed]
@@ -151,6 +153,9 @@ def main():
     print(f"{len(flops)} flops, {len(macros)} macros, {options.patterns} patterns written to {options.folder}")
     if spares:
         print(f"{len(spares)} spare flops off the chains, left out")
+    used_flops = sorted(name for name in listed if name in used)
+    if used_flops:
+        print(f"used spare flops on the chains: {', '.join(used_flops)}")
 
 
 if __name__ == "__main__":

@@ -3,15 +3,16 @@ import re
 import sys
 from collections import defaultdict
 
+from used_spares import SPARE_FLOP, unused_spare_flop, used_spares
+
 CHAINS = 4
-# the base's spare flops are kept off the chains
-SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+")
 
 
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: scan_chains.py CHAINS.tsv NETLIST.v PLUSARGS.f")
     chain_list, netlist, plusargs = sys.argv[1:]
+    used = used_spares("scan chains")
     text = open(netlist).read()
     netlist_flops = {name.lstrip("\\") for name in re.findall(r"^\s*sg13g2_sdf\w+\s+(\\\S+|\S+)\s*\(", text, flags=re.M)}
 
@@ -28,7 +29,8 @@ def main():
     listed = [name for chain in positions.values() for name in chain.values()]
     if len(listed) != len(set(listed)):
         problems.append(f"{len(listed) - len(set(listed))} flops listed twice")
-    spares = {name for name in netlist_flops if SPARE_FLOP.fullmatch(name)}
+    spares = {name for name in netlist_flops if unused_spare_flop(name, used)}
+    used_flops = sorted(name for name in used if SPARE_FLOP.fullmatch(name) and name in netlist_flops)
     missing = netlist_flops - spares - set(listed)
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
@@ -61,6 +63,8 @@ def main():
         stream.write("\n".join(lines) + "\n")
     print(f"{len(listed)} scan flops, every one on a chain"
           + (f" but the {len(spares)} spare flops, which are not scanned" if spares else ""))
+    if used_flops:
+        print(f"used spare flops on the chains: {', '.join(used_flops)}")
 
 
 if __name__ == "__main__":

@@ -5,13 +5,10 @@ import sys
 from collections import Counter, defaultdict, deque
 
 import liberty_cells
+from used_spares import SPARE_CELL, SPARE_FLOP, unused_spare_flop, used_spares
 
 CHAINS = 4
 FLUSH_BITS = "0011"
-# The base's spare cells are named spare_I_KIND_K and held by tie cells spare_I_tie_K. Their flops are kept off
-# the chains.
-SPARE_CELL = re.compile(r"spare_\d+_(\w+?)_\d+")
-SPARE_FLOP = re.compile(r"spare_\d+_flop_\d+")
 
 
 def fail(problems, what):
@@ -582,7 +579,7 @@ def read_shift_constraints(path):
 
 # chains as the netlist has them
 
-def trace_chains(design, problems):
+def trace_chains(design, problems, used):
     netlist = design.netlist
     scan_flops = [name for name, (cell, pins) in netlist.instances.items()
                   if design.cells.get(cell) and design.cells[cell].kind == "flop" and design.cells[cell].scan_in]
@@ -601,7 +598,7 @@ def trace_chains(design, problems):
         elif source[0] in netlist.instances and source[1] in design.cell(source[0]).state_outputs:
             key = source[0]
             inversions += design.cell(source[0]).state_outputs[source[1]]
-        elif SPARE_FLOP.fullmatch(flop) and design.value(net, ()) == 0:
+        elif unused_spare_flop(flop, used) and design.value(net, ()) == 0:
             if design.value(design.pins(flop).get(cell.scan_enable, "undriven"), ()) != 0:
                 problems.append(f"{flop}: spare flop with its scan input tied low, but not its scan enable")
             tied.append(flop)
@@ -686,7 +683,7 @@ def trace_chains(design, problems):
             problems.append(f"{flop}: on no chain from a scan input")
     for chain in chains:
         for position, flop in enumerate(chain["order"]):
-            if SPARE_FLOP.fullmatch(flop):
+            if unused_spare_flop(flop, used):
                 problems.append(f"chain {chain['chain']} position {position}: {flop} is a spare flop")
     return chains, tied
 
@@ -1066,6 +1063,7 @@ def main():
     parser.add_argument("--sdc", default="constraints/shift.sdc")
     parser.add_argument("--rtl", default="rtl")
     options = parser.parse_args()
+    used = used_spares("scan hand-off")
 
     for path in [options.netlist, options.chains, options.pads, options.sdc] + options.liberty:
         if not os.path.isfile(path):
@@ -1092,7 +1090,7 @@ def main():
     if problems:
         fail(problems, "pins missing")
 
-    chains, tied = trace_chains(design, problems)
+    chains, tied = trace_chains(design, problems, used)
     record, record_edges, record_problems = read_chain_record(options.chains)
     problems += record_problems
     traced = [flop for chain in chains for flop in chain["order"]]
@@ -1180,6 +1178,10 @@ def main():
     if tied or figures["spare_cells"] or figures["spare_in_use"]:
         print(f"spares: {len(tied)} spare flops tied off from the chains, {len(figures['spare_cells'])} spare cells with "
               f"untestable faults, {len(figures['spare_in_use'])} in use, {len(figures['spare_ties'])} tie cells")
+    used_flops = [f"{flop} (chain {chain['chain']} position {position})" for chain in chains
+                  for position, flop in enumerate(chain["order"]) if flop in used]
+    if used_flops:
+        print(f"used spare flops on the chains: {', '.join(used_flops)}")
 
 
 def write_description(path, netlist, design, chains, settings):
