@@ -56,16 +56,7 @@ Applied after revision 1's patches, to a copy of its own.
        ADDR_TONE_WORD_A: register_value = tone_word_a;
        ADDR_TONE_WORD_B: register_value = tone_word_b;
        ADDR_FE_SHIFT: register_value = {24'd0, fe_shift};
-@@ -625,14 +627,15 @@
-   assign snap_addr = request_address[10:0];
-   assign snap_wdata = request_data;
- 
--  // levels to the pins
-+  // levels to the pins; the alarm follows the FIFO flags while alarm_enable is set, and the sticky lock-loss flag
-+  // while loss_alarm is set
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       irq <= 1'b0;
+@@ -632,7 +634,7 @@
        alarm <= 1'b0;
      end else begin
        irq <= |(irq_status & irq_enable);
