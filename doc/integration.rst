@@ -1202,13 +1202,59 @@ Metal-only changes
 ------------------
 
 A later revision of the base changes Metal1 to Metal5 and Via1 to Via4 only, and keeps every base layer (the wells, implants, Activ, thick gate oxide, GatPoly and Cont) and the top metals with their vias, which carry only the grid and the pad ring.
-A spare is used by cutting its input's branch off the tie net and routing the new connection, with every other net held as fixed shapes in a routing session of its own, as the base's own stage does.
-A used flop's ``RESET_B`` joins the core reset tree, its ``SCE`` the ``scan_en`` tree and its ``SCD`` the nearest chain, whose description and STIL flush test are then written again.
-Its clock stays on the island's gate, whose enable then comes from the fix, or moves to a leaf with fewer than eight loads.
-The gates of 28 islands sit on leaves behind a unit's own clock gate, which the leaf names in the table show, so their flops receive edges only while that gate is open; islands 09, 25, 26, 30 and 32 are on the free-running tree of ``clk``.
-A ``_1`` gate of an island serves logic within about 100 um at 115.2 MHz (0.25 to 0.5 ns into 40 fF at the slow corner), and the island's ``sg13g2_buf_2`` drives a longer leg.
-Half of the logic cells of the units (16,638 of 33,389) stand more than 100 um from the nearest island of their own unit, so a fix there takes the buffer, a spare of a neighbouring island or a path with more slack (``make base-report``, part 4).
-The sign-off configuration of such a revision keeps ``base_layers`` in its frozen table.
+Revision 2 (below) is the first such change, and the procedure here is the one that it followed.
+
+* The nets that a change joins are found by their function in the base's routed netlist, since synthesis and revision 1's ECO named them (``_22268_``, ``eco_net7596``). ``scripts/rev2_change.py`` simulates the fan-in of the registers concerned on random states with the cells' Liberty functions and compares each net with the RTL's decode.
+* The island is the one nearest the cells that the change joins whose spares of each kind are free, with every input on a tie net and every output open. A used spare keeps its name, so a later search must go by its connections.
+* The base's database marks every spare dont_touch. The stage releases a spare before it connects it, and the finish marks every spare again, used ones included.
+* A spare's input leaves its tie net for the new net. An input of a cell of the base that must read 0 joins a tie net of the island with room (``eco7862/B`` in revision 2).
+* A used flop's ``RESET_B`` joins the reset tree of a register of its own group, found from that register's ``RESET_B``. The tree from the ``rst_n`` pad alone serves the SPI domain: the first trial of revision 2 joined it, and sign-off's equivalence check failed on the flop's reset.
+* Its ``SCE`` joins the ``scan_en`` tree and its ``SCD`` the nearest direct link of a chain, and the chain record, the scan hand-off and the STIL flush test are written again for the new length.
+* Its clock stays on the island's gate, whose enable then comes from the fix, where that gate is on a tree that runs whenever the flop must load. The gates of 28 islands sit on leaves behind a unit's own clock gate, and islands 09, 25, 26, 30 and 32 are on the free-running tree of ``clk``. Otherwise the flop joins a leaf with room of the clock that its function needs (revision 2: the settings clock), the spare gate stays a spare with an open output, and both go under ``except`` of the clock tree in the frozen table. The final stage reports such a gate as clocking no register.
+* A net of the base that only gains pins keeps its wires and gains a branch. The incremental global route drops those wires from the database, so the stage puts them back from the base's DEF ahead of the routing session. A net that loses a pin is routed again whole, since its wires would run onto a pin of another net.
+* The changed nets are routed in a session of their own with every other net held as fixed shapes. Around an island Metal2 and Metal3 are full, so branches and new nets run mostly on Metal4 and Metal5.
+* Where a new term is exclusive of the terms that a next state already has, an ``sg13g2_xor2_1`` adds it, and an ``sg13g2_nand2_1`` with joined inputs serves as an inverter, which saves the island's two ``sg13g2_inv_1``.
+* A ``_1`` gate of an island serves logic within about 100 um at 115.2 MHz (0.25 to 0.5 ns into 40 fF at the slow corner), and the island's ``sg13g2_buf_2`` drives a longer leg that starts at the island. A leg that starts at a far driver stays on that driver.
+* Half of the logic cells of the units (16,638 of 33,389) stand more than 100 um from the nearest island of their own unit, so a fix there takes the buffer, a spare of a neighbouring island or a path with more slack (``make base-report``, part 4).
+* The GDS is made with the shared recipe. The fill recipe keeps Activ and GatPoly fill 1.1 um off every via, so a via outside the cell rows would change a base mask. The mask list (below) compares every layer with the base's GDS and must pass before sign-off.
+* The sign-off configuration of such a revision keeps ``base_layers`` and the top metals and their vias in its frozen table, with no cell added, removed, moved or resized.
+
+Revision 2
+==========
+
+Revision 2 is a metal-only change of the tape-out base, made with nine spares of island 17 (specification, Revision 2).
+Its database is ``build/rev2/flow/final/taranto_ocm.odb``, made by ``make rev2-final`` from the base's final database, and it is signed off with ``signoff/taranto_ocm_rev2.toml``.
+
+Spares used and left
+--------------------
+
+.. list-table:: Spares of revision 2
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - spare
+     - function
+     - new connections
+   * - ``spare_17_flop_0``
+     - ``control[5]`` (loss_alarm)
+     - CLK ``clknet_leaf_0__00479_``, RESET_B ``net1933``, SCE ``net6284``, SCD from ``result1_pos[4]``, D from the mux, Q to ``result0_pos[4]/SCD``
+   * - ``spare_17_mux2_0``
+     - its next state
+     - A0 ``control[5]``, A1 ``net881``, S ``_22268_``
+   * - ``spare_17_a21oi_0``, ``spare_17_inv_0``
+     - ``alarm``'s next state
+     - ``control[5]``, ``irq_status[3]``, ``_26660_``, to ``alarm/D``
+   * - ``spare_17_inv_1``, ``spare_17_nor2_0``, ``spare_17_xor2_0``
+     - ``read_data[5]``'s next state
+     - ``control[5]``, ``_25028_``, ``_25141_``, to ``read_data[5]/D``
+   * - ``spare_17_nor2_1``, ``spare_17_nand2_0``
+     - ``read_data[1]``'s next state
+     - ``_25067_``, ``eco_net7596``, to ``read_data[1]/D``
+
+``eco7862/B`` (bit 0 of the ID read) is tied low by ``spare_17_tie_1`` on ``spare_17_low_1``.
+Island 17 keeps its clock gate (on ``clknet_leaf_2__00538_``, enable tied low, output open), ``spare_17_o21ai_0``, ``spare_17_buf_0`` and ``spare_17_nand2_1``, with its four tie cells.
+Every other island keeps all 13 of its spares, so 420 spares remain: 32 flops, 33 clock gates, 32 ``sg13g2_mux2_1``, 32 ``sg13g2_xor2_1``, 32 ``sg13g2_a21oi_1``, 33 ``sg13g2_o21ai_1``, 33 ``sg13g2_buf_2``, 65 ``sg13g2_nand2_1``, 64 ``sg13g2_nor2_1`` and 64 ``sg13g2_inv_1``.
+``make rev2-report`` lists them by island from the layout.
 
 Not signed off
 ==============

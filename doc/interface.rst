@@ -302,8 +302,8 @@ When a W1C field is set by an event in the same cycle as a host write clears it,
    * - ``0x0000``
      - ID
      - RO
-     - ``0x0C4D0101``
-     -
+     - ``0x0C4D0102``
+     - ``0x0C4D0101`` in revision 1
    * - ``0x0001``
      - STATUS
      - RO, W1C
@@ -919,7 +919,7 @@ Interrupt and alarm
 ``alarm`` is (CONTROL.alarm_enable AND the OR of ovf_a, unf_a, ovf_b and unf_b) OR (CONTROL.loss_alarm AND IRQ_STATUS.lock_lost).
 Revision 0 and revision 1 have only the first term.
 Both are registered levels in the ``clk`` domain, follow their sources one cycle later, and are 0 during reset.
-They fall only when the host clears the flags or the enables.
+They fall only when the host clears the flags or the enables, or when the core is reset.
 
 Concurrent requests
 ===================

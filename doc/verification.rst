@@ -387,6 +387,215 @@ The spares and decap are checked by ``make base-report`` on the final DEF agains
 Its bad case ``base-spares-bad`` links a spare flop into chain 0, renames another as an ordinary flop and puts the scan enable of a third on ``scan_en`` in a copy of the base, and the shift, capture, STIL, chain, floorplan and constraint checks must each reject it.
 The clock report measures the spare flops at their gate's clock pin, since the timer gives no arrival behind a gate whose enable is a constant, and holds the pins behind the spare gates to the same slew limit, because a fix that opens such a gate clocks them as they are.
 
+Mask list and GDS reproducibility
+---------------------------------
+
+Every step of the GDS writes zero time stamps, so that one DEF gives the same bytes each time.
+KLayout otherwise writes the time into the BGNLIB and BGNSTR records, and so does the kit's seal ring script, whose output is therefore written again by ``strm2gds --no-timestamps``.
+Two earlier GDS files of the base from the same DEF differed in exactly those records (567 records, 3,402 bytes of hour, minute and second) and nowhere else.
+Two builds from the base's final DEF now give the same file (md5 ``28c5420992ce7910e729e5c1836be65a``) and the same intermediate files.
+The rewrite changes the order of cells and shapes in the file but not the layout: the XOR against the base's earlier GDS shows no difference on any layer, and ``strmcmp`` finds the two layouts identical, texts included.
+
+``make rev2-mask-list`` compares the base's GDS with revision 2's (``MASK_BASE_GDS`` and ``MASK_NEW_GDS``) by XOR of the flattened top cells, layer by layer in tiles of 150 um on four threads.
+It writes the area of difference of each layer, named from the kit's layer properties, to ``build/rev2/masks/mask_list.tsv`` with a short report beside it.
+A metal-only revision may differ on Metal1 to Metal5 and Via1 to Via4 alone, and the list fails if any of the layers below differs, in any datatype, fill included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - class
+     - layers
+   * - wells and buried layers
+     - NWell, PWell, nBuLay, nBuLayCut, RedBuLay, isoNWell
+   * - implants and their blocks
+     - nSD, pSD, EXTBlock, NLDB, PLDB, NLDD, PLDD, NExt, PExt, NExtHV, PExtHV, INLDPWL
+   * - front end
+     - Activ, ThickGateOx, GatPoly, SalBlock, Cont
+   * - above Metal5
+     - TopVia1, TopMetal1, TopVia2, TopMetal2, MIM, Vmim, Passiv
+
+Of these the base draws Activ, GatPoly, Cont, pSD, NWell, SalBlock, ThickGateOx, EXTBlock and the top metals and vias.
+The others are the kit's drawing layers of the same classes, which a cell of the kit could bring in, and SalBlock is taken with the front end because the salicide block is made before the contacts.
+MIM, Vmim and Passiv are masks as well, outside the nine that the revision may redo.
+Markers and labels (such as prBoundary, DigiBnd and the pin texts) are listed when they differ and do not fail the list, and texts are not compared since they make no mask.
+``make rev2-mask-list-bad`` moves the lowest sg13g2_nand2_1 of a copy of the base by one site (0.48 um) in x, and the list must fail and name Activ.
+
+.. list-table:: Mask lists against the base
+   :header-rows: 1
+   :widths: 34 16 34 16
+
+   * - new GDS
+     - layers differing
+     - base layers differing
+     - time
+   * - the base itself
+     - 0
+     - none
+     - 96 s
+   * - the base from the earlier recipe
+     - 0
+     - none
+     - 85 s
+   * - revision 1
+     - 22
+     - Activ, GatPoly and their fill, Cont, pSD, NWell
+     - 101 s
+   * - the base with one cell moved
+     - 6
+     - Activ, GatPoly, Cont, pSD
+     - 97 s
+
+Revision 1 fails, as it must, since the base adds decap and spare cells to it, and its Activ and GatPoly fill differ with them.
+
+Revision 2
+==========
+
+Revision 2 changes the tape-out base in its metals alone, with nine spares of island 17, and ``make rev2-checks`` runs every own check of the base on its layout, routed netlist and views, with its twice-patched sources and its chain record.
+The four-state bench of those sources expects ID ``0x0C4D0102`` and runs on the RTL and on the routed netlist.
+The spares that the change connects are listed from its pin listing, and only those are ordinary cells to the scan shift, capture and STIL checks, the chain check and the floorplan check's scan rules.
+So spare_17_flop_0 stands on chain 3 between ``result1_pos[4]`` and ``result0_pos[4]`` of the peak detector, and every other spare flop must still be off the chains with its scan input and enable tied low.
+Chain 3 then holds 2,043 flops, and the flush test in STIL is written again from the new record.
+The own checks also require the record to be the base's with the used flop put in, and the flush test to shift each chain by its length in the record.
+The clock report times the used flop at its own clock pin, on its leaf of the settings clock, and the 32 unused spare flops at their gates as in the base.
+
+The bad cases of the base and of revision 1 run on revision 2's files, and three more belong to revision 2.
+``rev2-spares-bad`` runs the base's bad case of spare flops with the used spares listed, and every check must reject the three faulty spare flops as in the base.
+``rev2-used-spares-bad`` runs the scan checks on revision 2 as it is, with a list that leaves out spare_17_flop_0, and each must reject that flop, so that it passes only as a used spare; a list that names a tie cell must stop them.
+The length check must fail on a copy of the flush test that gives chain 3 the base's length, and the clock report's check of the used flop must fail on the base, where that flop is still behind its island's gate.
+
+``make rev2-report`` is the report of spares and decap as a change of the base.
+It lists each pin of the used spares with its net in the layout against the change's listing and the spares left in each island, and it requires every cell of the base, decap and filler among them, in its place with its master and every pin on its net of the base but those that the change connects.
+The base report's checks still hold for the unused spares: every input tied to a tie net of the island and every output open.
+``make rev2-report-bad`` must fail on a copy of the listing without spare_17_xor2_0, which the layout still connects, and on the base's two faulty layouts, a spare input taken off its tie net and a decap moved into the kept-out corner.
+``make rev2-picture`` draws the nets that the change routes over the cells of the base, with island 17 enlarged beside them.
+
+Testbench and mutants of revision 2
+-----------------------------------
+
+The revision 2 bench is revision 1's bench with the patch of ``eco/rev2/bench.patch``, run on the copy in ``build/rev2/src`` that carries revision 1's patches and then revision 2's (``make rev2-src``), by sign-off's configuration ``signoff/taranto_ocm_rev2.toml``.
+Its data lie in the copy's ``tests/cases``, written by ``model/gen_cases.py --revision 2``, which adds ``loss_alarm.hex`` to revision 1's files.
+With ``--revision 0`` and ``--revision 1`` the generator still writes the frozen files and revision 1's files byte for byte.
+The model's ``Pins`` class holds CONTROL, IRQ_ENABLE, IRQ_STATUS, the buffer flags and LOCK_LOST, and gives ``irq`` and ``alarm`` after each ``clk`` edge from the state that the edge before left, with a W1C in the cycle of a loss leaving the flag set.
+Every run reads ID as ``0x0C4D0102``, and the spi run reads CONTROL back as ``0x3F`` after a write of ones, as ``0x23`` after a write with loss_alarm and both lane_run bits, and as ``0x13`` after loss_alarm is cleared.
+``tests/four_state_tb.sv`` expects the new ID through ``eco/rev2/own_benches.patch``, and no other own bench reads ID.
+The twelve runs are the most that sign-off's bench check allows, so the new test, loss_alarm, follows the buffer test in the buffer run after a reset.
+
+loss_alarm preloads 16 channels that lose lock at chosen visits of both lanes with silent inputs, and keeps bit 3 of IRQ_ENABLE set except in the last event.
+For each of 13 events it compares both pins after each of 64 ``clk`` edges, from 16 cycles before the loss cycle, with the levels that the model gives, and then reads LOCK_LOST against the model.
+The loss cycle is the edge that sets IRQ_STATUS.lock_lost, one cycle before ``irq`` rises.
+It is the lost channel's E read plus the latency that the first event measures at ``irq`` (15 cycles on the RTL), and lane B's losses in events 4 to 6 confirm it on the other lane.
+
+A write is placed by its 48th SCLK edge, which the bench puts half a ``clk`` period after a chosen edge.
+With IRQ_STATUS.lock_lost set and loss_alarm at 0, the first event writes CONTROL to set loss_alarm and takes the cycles from that edge to the edge at which CONTROL takes the write from the rise of ``alarm``, one cycle later.
+A write that clears loss_alarm and one that sets it again must move ``alarm`` at the same distance, and a W1C of lock_lost then gives the distance for IRQ_STATUS at the fall of ``irq``, with ``alarm`` required to fall in the same cycle.
+Both distances are 4 cycles on the RTL, and every later write is placed from them.
+In each race the write is taken one cycle before, in and one cycle after the loss cycle, and the last of the three gives another outcome than the first two, which confirms the placement.
+
+.. list-table:: Events of loss_alarm
+   :header-rows: 1
+   :widths: 10 26 26 38
+
+   * - event
+     - ahead of the loss
+     - placed request
+     - required, with the model
+   * - 0
+     - alarm_enable 1, loss_alarm 0
+     - none, then the calibrating writes
+     - ``irq`` rises one cycle after the loss cycle and ``alarm`` stays low. After the writes LOCK_LOST still holds the loss.
+   * - 1 to 3
+     - both enables 0, flag clear
+     - CONTROL write that sets loss_alarm, taken in cycle -1, 0 or +1 of the loss
+     - ``alarm`` rises in cycle +1, +1 and +2, with ``irq`` in cycle +1
+   * - 4 to 6
+     - loss_alarm 1, flag set by a lane B loss 10 cycles earlier
+     - W1C of lock_lost, taken in cycle -1, 0 or +1
+     - ``alarm`` and ``irq`` drop for cycle 0 alone, stay high, or fall in cycle +2. LOCK_LOST counts both losses with lane B's channel.
+   * - 7 to 9
+     - loss_alarm 1, flag clear
+     - W1C of lock_lost, taken in cycle -1, 0 or +1
+     - ``alarm`` rises in cycle +1, and in the third event falls again in cycle +2
+   * - 10
+     - both enables 1, unf_a set
+     - W1C of lock_lost, taken in cycle +24
+     - ``alarm`` stays high, ``irq`` rises in cycle +1 and falls in cycle +25, LOCK_LOST unchanged
+   * - 11
+     - both enables 1, unf_a set
+     - W1C of unf_a in cycle +24
+     - ``alarm`` stays high on lock_lost alone
+   * - 12
+     - loss_alarm 1, alarm_enable 0, IRQ_ENABLE 0
+     - none
+     - ``alarm`` rises in cycle +1, ``irq`` stays low
+
+Before event 10, unf_a is set by eight suppressed data clock pulses of port A with both enables at 0.
+A write of loss_alarm alone must leave ``alarm`` low, and a write that adds alarm_enable, placed as above, must raise it one cycle after CONTROL takes it.
+Lane A skips sweeps during the underflow, so the later events use lane B.
+
+Two core resets follow, with ``alarm`` high from lock_lost alone after event 12 and then from unf_a alone, set again by suppressed pulses with both enables at 1.
+Each reset is placed from the pin: ``rst_n`` falls half a period after the edge 1,024 cycles after ``alarm`` rose, and ``alarm`` must be 0 1 ns later.
+After the release the first transactions read STATUS, CONTROL (``0x3``), IRQ_STATUS, LOCK_LOST and IRQ_ENABLE at their reset values, and with both enables written again ``alarm`` must stay low for 512 cycles.
+The pin monitor also requires ``alarm`` to be 0 in every reset cycle.
+
+``make rev2-mutants`` copies ``build/rev2/src`` under ``build/rev2_mutants``, once unmutated and once for each mutant below, each a ``sed`` script on the copy's ``rtl/register_file.sv``.
+It runs the spi and buffer runs on every copy, two copies at a time, and fails unless the unmutated copy passes both and every mutant fails one of them.
+A script that changes nothing in the file fails the target, and ``make rev2-mutants-bad`` requires a comment-only change to fail it as a survivor.
+
+.. list-table:: Mutants of revision 2
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - mutant
+     - change
+     - caught by
+   * - ``loss_term_dropped``
+     - ``alarm`` without the loss_alarm term
+     - buffer (calibration)
+   * - ``loss_alarm_ignored``
+     - lock_lost drives ``alarm`` whatever loss_alarm
+     - buffer (event 0)
+   * - ``loss_term_needs_alarm_enable``
+     - the loss term also needs alarm_enable
+     - buffer (events 1 to 3)
+   * - ``loss_term_needs_irq_enable``
+     - the loss term also needs IRQ_ENABLE bit 3
+     - buffer (event 12)
+   * - ``loss_term_early``
+     - the loss term also takes the loss pulse, one cycle ahead of the flag
+     - buffer (events 1 and 4)
+   * - ``bit5_not_read``
+     - CONTROL reads bit 5 as 0
+     - spi
+   * - ``bit5_not_written``
+     - writes leave bit 5 unchanged
+     - spi, buffer
+   * - ``bit5_reset_to_1``
+     - CONTROL resets to ``0x23``
+     - buffer (after the resets)
+   * - ``id_of_revision_1``
+     - ID reads ``0x0C4D0101``
+     - spi, buffer
+   * - ``w1c_clears_lock_lost``
+     - a W1C of lock_lost also clears LOCK_LOST
+     - buffer (LOCK_LOST after events 0 and 4)
+   * - ``w1c_beats_loss``
+     - a W1C in the cycle of a loss clears the flag
+     - buffer (events 5 and 8)
+   * - ``alarm_kept_in_reset``
+     - ``alarm`` holds its level in reset
+     - spi, buffer (pin monitor)
+
+All twelve were caught and the unmutated copy passed, in about 13 seconds on the simulator.
+Sign-off's function checks of revision 2 (``build/signoff_rev2_bench``) passed every run, covered every line (1,583) and 798 of 800 branches, the same two as revision 1, and caught 28 of 30 mutants over all modules and 17 of 20 in control logic, with the survivors of revision 1's draw.
+Their draw held no mutant of the alarm logic, which the mutants above cover.
+The twelve runs took 32 seconds of simulation, and 42 seconds in a second run on a loaded machine, where the bench check notes the 40 seconds that it asks for.
+The buffer run simulates 821 us against revision 1's 390 us and took 0.45 to 0.67 seconds of that.
+
+The races are run at one phase of the SCLK edge to the core clock, with the distances measured once, rather than swept over phases as in lock_races.
+The W1C of unf_a in event 11 is placed with IRQ_STATUS's distance, which its outcome does not depend on, and the rise of ``alarm`` from unf_a before the second reset is not placed.
+Only unf_a serves as the buffer source in loss_alarm, and the buffer run's own test covers the other three flags with loss_alarm at 0.
+
 Layout rules beyond sign-off
 ============================
 
