@@ -207,9 +207,10 @@ sign-off's timing (14 ps in the final stage's).
 The picture ``doc/images/rev2_nets.png`` (``make rev2-picture``) shows the 25 routed nets over the base, with
 island 17 enlarged: the used spares in red, the cells of the base that the change joins in blue.
 
-Not checked here
-----------------
+Other decks and what was not checked
+------------------------------------
 
-The kit's extra DRC rules and its antenna decks on revision 2's GDS are listed in the release notes with their
-result. Scan test patterns for the new flop do not exist, as for every flop (integration notes, Not signed
+The kit's extra DRC rules, which sign-off leaves out at this size, found nothing on r40's GDS (``make
+drc-extra-rules``, 44 minutes, ``runs/excerpts/r40_drc_extra_rules.txt``), and neither the kit's antenna deck
+nor its stricter copy found a marker (``make antenna-deck``, ``runs/excerpts/r40_antenna_deck.txt``). Scan test patterns for the new flop do not exist, as for every flop (integration notes, Not signed
 off); the flush test and the shift and capture simulations cover its chain.
