@@ -2,6 +2,131 @@
 Release notes
 =============
 
+Release 1.6
+===========
+
+Release 1.6 ships revision 2, the first metal-only change of the tape-out base. CONTROL bit 5, loss_alarm, lets
+IRQ_STATUS.lock_lost drive ``alarm``, and ID reads ``0x0C4D0102``; every other register, pin and timing is
+revision 1's. Nine spare cells of island 17 make the change, joined by Metal2 to Metal5 and Via1 to Via4 on the
+base's final database, and no cell is added, removed, moved or resized. ``make signoff`` from a clean checkout
+of commit ``8fca024`` (run r41, 174 minutes on 8 threads) rebuilt release 1.3 (final DEF ``82bd807a…``), revision 1
+(``38eb625f…``) and the base (``9a7dbd98…``) exactly and signed them off again, then made revision 2 from the
+base's final database, and ended with SIGNOFF PASS on ``signoff/taranto_ocm_rev2.toml`` (31 checks, the record
+of run r40 compared, all ten goals met: no cell added, removed, moved or resized, 26 nets rerouted, 44,266
+placed cells, 39.00 mW, setup +0.474 ns at the slow corner, hold +0.102 ns at the fast corner). Every own check
+and bad case passed on the four layouts. The kit's extra DRC rules and its antenna decks found nothing on
+revision 2's GDS of run r40, which the release run's equals byte for byte.
+
+Mask list
+---------
+
+The base's GDS and revision 2's differ on these layers alone (``make rev2-mask-list``, XOR layer by layer,
+fill included). Every well, implant, Activ, thick gate oxide, GatPoly, Cont, MIM and top metal layer shows no
+difference, and Metal1 none either, so a mask order for revision 2 takes the base's masks of those layers and
+new masks of the eight below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25
+
+   * - mask
+     - GDS layers
+     - difference (um2)
+   * - Via1
+     - 19/0
+     - 1.3
+   * - Metal2
+     - 10/0, fill 10/22
+     - 37.5, fill 84.6
+   * - Via2
+     - 29/0
+     - 2.8
+   * - Metal3
+     - 30/0, fill 30/22
+     - 38.4, fill 70.8
+   * - Via3
+     - 49/0
+     - 2.2
+   * - Metal4
+     - 50/0, fill 50/22
+     - 244.2, fill 1,838.2
+   * - Via4
+     - 66/0
+     - 2.3
+   * - Metal5
+     - 67/0, fill 67/22
+     - 109.6, fill 1,650.8
+
+GDS checksums
+-------------
+
+Each step of the GDS now writes zero time stamps, so one DEF gives one GDS, byte for byte: the base's GDS of
+runs r37 and r38 had differed only in the time stamps of their BGNLIB and BGNSTR records. A mask order names
+the checksum of its GDS.
+
+.. list-table:: GDS of run r41 (SHA-256)
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - layout
+     - final DEF
+     - GDS
+   * - release 1.3
+     - ``82bd807a…``
+     - ``19580ed51a3e790dc5e1f13550b5231b605416e5f483f0785184bd7b8a30df86``
+   * - revision 1
+     - ``38eb625f…``
+     - ``f1cbf0994e7ed0ae9ae4dd2e8cf6d55526e8716368fb903b8812eb7c8badb5e6``
+   * - tape-out base
+     - ``9a7dbd98…``
+     - ``d6fe2abf3ac26a067091c63bdfbf4a522dd1969d1b332b5553c4f9207ec6e1dd``
+   * - revision 2, shipped
+     - ``e8a9ad17…``
+     - ``44da36ad526e53d7abb29c565227ee5685e5e3b6e09ef61a2eb59daf9e5b5c31``
+
+The base's GDS equals, byte for byte, a build of the base's final DEF made apart from the release run, and
+revision 2's equals that of run r40. The mask order of revision 2 names ``44da36ad…``; its base layers are those
+of the base's GDS ``d6fe2abf…``.
+
+Changes
+-------
+
+* Interface description: CONTROL.loss_alarm, the new term of ``alarm``, ID ``0x0C4D0102``, the concurrent
+  requests that the field meets, and that a W1C of IRQ_STATUS.lock_lost leaves LOCK_LOST as it is.
+* Specification, Revision 2: the next states, the nets found by function in the base's netlist, the spares used
+  with their connections, the new flop's clock, reset and scan, and the slack and slew through every changed
+  net. Its review is rows 40 to 50 of ``doc/design_review.rst``.
+* The RTL change as a second patch (``eco/rev2/rtl.patch``) applied after revision 1's to a copy of its own,
+  the model and the bench patch for revision 2, and twelve mutated copies of its RTL that the bench must catch
+  (``make rev2-mutants``).
+* Revision 2's stages (``rev2/rev2.mk``): the change found by function (``scripts/rev2_change.py``), the pins
+  joined on the base's final database with the base's wires kept on nets that only gain a pin, the changed
+  nets routed with every other net held, the frozen final stage and the shared GDS recipe.
+* Sign-off configuration ``signoff/taranto_ocm_rev2.toml``, which freezes the base's layers and its top metals.
+* Own checks on revision 2 (``make rev2-checks``), the report of spares used and left, the mask list and its bad
+  case, and the slack through every changed net (``make rev2-paths``); the scan checks accept a spare flop on
+  a chain only where the change lists it as used.
+* The GDS recipe writes zero time stamps, and the final stage reports a clock gate that clocks nothing.
+
+Listed misses
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - long legs of revision 2
+     - ``irq_status[3]`` and ``net881`` reach 0.40 and 0.46 ns of slew at the slow corner, within the Liberty
+       limits, since their drivers lie far from the island and Metal2 and Metal3 are held full around it.
+   * - settings clock
+     - The new flop's branch (96 um) moves the five other sinks of its leaf 28 ps later than in the base.
+   * - repeated scripts
+     - Revision 2's stage and picture scripts repeat parts of the base's, which stay as they are.
+   * - spare reach, mutant 12, bench time
+     - As in release 1.5.
+
 Release 1.5
 ===========
 

@@ -1,10 +1,10 @@
 Revision 2
 ==========
 
-Runs r39 and r40 made revision 2 as a metal-only change of the tape-out base (final DEF ``9a7dbd98…``): nine
+Runs r39 to r41 made revision 2 as a metal-only change of the tape-out base (final DEF ``9a7dbd98…``): nine
 spares of island 17 give CONTROL.loss_alarm, the new term of ``alarm`` and the ID ``0x0C4D0102``, and no cell
 is added, moved, resized or removed. The plan is the specification's Revision 2 section and its review rows 40
-to 50 of ``doc/design_review.rst``. Run r41 is the release run.
+to 50 of ``doc/design_review.rst``.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -26,6 +26,14 @@ to 50 of ``doc/design_review.rst``. Run r41 is the release run.
      - The stage as it ships, with the base's wires kept on the seven nets that only gain a pin. Whole
        sign-off with ``--record`` (29 minutes): SIGNOFF PASS, 30 checks passed and all ten goals met, 17
        figures written to ``runs/signoff.csv``.
+   * - r41
+     - ``8fca024``
+     - Release run, ``make signoff`` from a clean checkout on 8 threads in 174 minutes: release 1.3
+       (``82bd807a…``), revision 1 (``38eb625f…``) and the base (``9a7dbd98…``) rebuilt exactly and signed
+       off again, then revision 2 from the base's final database with r40's final DEF (``e8a9ad17…``) and GDS
+       (``44da36ad…``) byte for byte, the mask list with no base layer changed, SIGNOFF PASS on its own
+       configuration with r40's record compared (31 checks), and every own check and bad case passed
+       (``runs/excerpts/r41_release_verdicts.txt``, ``runs/excerpts/r41_release_own_checks.txt``).
 
 Change
 ------
