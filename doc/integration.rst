@@ -1256,6 +1256,37 @@ Island 17 keeps its clock gate (on ``clknet_leaf_2__00538_``, enable tied low, o
 Every other island keeps all 13 of its spares, so 420 spares remain: 32 flops, 33 clock gates, 32 ``sg13g2_mux2_1``, 32 ``sg13g2_xor2_1``, 32 ``sg13g2_a21oi_1``, 33 ``sg13g2_o21ai_1``, 33 ``sg13g2_buf_2``, 65 ``sg13g2_nand2_1``, 64 ``sg13g2_nor2_1`` and 64 ``sg13g2_inv_1``.
 ``make rev2-report`` lists them by island from the layout.
 
+Mask list
+---------
+
+Revision 2's GDS differs from the base's on Metal2 to Metal5 and Via1 to Via4 alone (``make rev2-mask-list``, the GDS of runs r40 and r41, fill included).
+Its mask set is the base's with new masks of those eight layers, and Metal1, every base layer and both top metals with their vias come from the base unchanged.
+
+.. list-table:: Masks of revision 2 that differ from the base's
+   :header-rows: 1
+   :widths: 30 20 25
+
+   * - mask
+     - GDS layers
+     - difference (um2)
+   * - Via1, Via2, Via3, Via4
+     - 19/0, 29/0, 49/0, 66/0
+     - 1.3, 2.8, 2.2, 2.3
+   * - Metal2
+     - 10/0, fill 10/22
+     - 37.5, fill 84.6
+   * - Metal3
+     - 30/0, fill 30/22
+     - 38.4, fill 70.8
+   * - Metal4
+     - 50/0, fill 50/22
+     - 244.2, fill 1,838.2
+   * - Metal5
+     - 67/0, fill 67/22
+     - 109.6, fill 1,650.8
+
+The hand-off views of revision 2 are written from its database by ``make rev2-checks`` into ``build/rev2/views``, each corner's timing view in a session of its own, and their slacks lie within 2% of the period of sign-off's.
+
 Not signed off
 ==============
 
