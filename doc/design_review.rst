@@ -167,7 +167,7 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - The ECO removes the fillers before it places the new cells and places them again after routing.
      - the ECO's placement check and sign-off's placement and DRC checks
    * - 31
-     - A read of LOCK_LOST aborted after its 16th edge, or repeated after a bus error, clears the register and the losses are gone.
+     - A read of LOCK_LOST aborted after its 17th edge, or repeated after a bus error, clears the register and the losses are gone.
      - minor
      - The interface names LOCK_LOST beside RESULTn_SCORE among the reads that an abort does not undo, and the host rereads its channels' status words after such an error.
      - none; a statement of the interface, no logic changed

@@ -461,7 +461,8 @@ Resets
      - while either holds
      - on the falling ``spi_sclk`` edge after the first rising edge of a transaction
 
-Each synchronizer clears both of its flops as its reset input falls, and every register of its domain is cleared by the same assertion.
+Each synchronizer clears both of its flops as its reset input falls, and the control registers and valid flags of its domain are cleared by the same assertion.
+The data registers behind them are not reset.
 No clock edge is therefore needed while ``rst_n`` is low, and the low time only has to cover the pad and the reset trees.
 The SPI domain has no synchronizer because ``spi_sclk`` is idle while ``spi_cs_n`` is high around the release.
 The ADC domains are released only after the core, because the data clocks run only once the convert clocks do.
@@ -941,7 +942,7 @@ The chain record is ``build/flow/6_scan_chains.tsv``.
 Revision 1
 ==========
 
-Revision 1 is made as a functional ECO on the routed database of release 1.3 and is the revision that ships.
+Revision 1 is made as a functional ECO on the routed database of release 1.3.
 It adds a lock-loss interrupt and a register that names the lost channel, and reads ``0x0C4D0101`` in ID (interface, Registers and Lock loss).
 The pins, pad ring, bond pads, outline, floorplan, power grid and every cell position of release 1.3 are unchanged, and the pad table and bonding diagram of ``doc/pads.rst`` hold for it as they are (``make eco-checks`` compares them).
 

@@ -242,7 +242,7 @@ A write has 48 rising edges and a read 56.
 Further edges before CS_N rises are ignored.
 MISO is 0 during the header and turnaround of a read, during a write, and after the data bits of a read. It comes straight from a flop, so after a read aborted in its data bits it keeps the last bit until the next transaction's first rising edge, and the host must ignore it while CS_N is high.
 A write is performed only if all 48 edges occur before CS_N rises.
-A read is performed in the core once the 16th edge has sampled the header, and the returned value is the register or memory word as it stood at some point between the 16th and the 24th edge.
+A read is performed in the core at its 17th rising edge, and the returned value is the register or memory word as it stood at some point between the 17th and the 24th edge.
 
 .. list-table:: SPI timing at the pins
    :header-rows: 1
@@ -275,7 +275,7 @@ The chip launches MISO on the rising edge, a full period ahead of the host's cap
 CS_N high aborts a transaction at any bit.
 While CS_N is high a start flag is held set asynchronously, so the first rising SCLK edge after CS_N falls always takes header bit 15 and restarts the bit counter, whatever an aborted transaction left behind. The flag is released on the falling SCLK edge after that first rising edge, so its recovery and removal are timed against the falling edge, half a period after CS_N.
 A write aborted before its 48th edge is dropped.
-A read aborted after its 16th edge has still been performed, so reading RESULT0_SCORE or RESULT1_SCORE clears the slot's valid bit, and reading LOCK_LOST clears that register, even if the data is not clocked out.
+A read aborted after its 17th edge has still been performed, so reading RESULT0_SCORE or RESULT1_SCORE clears the slot's valid bit, and reading LOCK_LOST clears that register, even if the data is not clocked out.
 A completed write is held in a command register until the core has taken it, so CS_N may rise at the earliest allowed time after the last edge without losing the write.
 
 A register write takes effect within 8 ``clk`` cycles of the 48th rising edge, and a window write completes within 16.
@@ -739,13 +739,13 @@ When a W1C field is set by an event in the same cycle as a host write clears it,
      - snap_index
      - RO
      - 0
-     - sample index of sample 0 of the last capture
+     - sample index of sample 0 of the running or last capture, set as that sample is taken
    * -
      - 16
      - port
      - RO
      - 0
-     - port of the last capture
+     - port of the running or last capture, set as its sample 0 is taken
    * - LOCK_LOST
      - 6:0
      - channel
@@ -802,8 +802,10 @@ With capture = 0 the index refers to the port's last capture, or to 0 if the por
 The score is ``max(A(S1 + S2), A(S1 - S2))`` of the correlation sums before and after the code epoch, with ``A(X) = |X_I| + |X_Q|``, as given in the specification.
 
 With capture = 0 each code adds exactly ``ceil(2046 / NUM_CORRELATORS) x 512`` ``clk`` cycles (65,536 at 16 correlators) to the time from the end of the SEARCH write to ``search_done``.
+With capture = 0 the first code's ``code_done`` raises ``irq`` ``ceil(2046 / NUM_CORRELATORS) x 512 + c`` cycles after the SEARCH write's 48th rising SCLK edge, where c is 38 or 39 cycles with the phase of that edge against ``clk`` (87,591 cycles at 12 correlators in the bench's workload run).
 The search-cycles figure is the time to ``irq`` with ``code_count`` = 2 less the time with ``code_count`` = 1, on one port, with capture = 0 and a preloaded snapshot, and only ``search_done`` enabled.
 With capture = 1 the capture adds 2,048 consumed samples (524,288 ``clk`` cycles) before the replay.
+A capture waits until its port has consumed its 2,048 samples, and only ``rst_n`` ends a running search or a pending start.
 
 Lock loss
 ---------
@@ -821,7 +823,7 @@ From revision 2 the flag has two readers: ``irq`` through IRQ_ENABLE bit 3, and 
 The host serves the interrupt by writing 1 to IRQ_STATUS.lock_lost first and reading LOCK_LOST after it.
 A loss that arrives between the two accesses is then counted in the read and sets the flag again, which gives at most one more interrupt whose read returns ``valid`` = 0.
 The other order loses a loss that arrives between the read and the clear until the next loss.
-A read of LOCK_LOST that is aborted after its 16th edge, or repeated after a bus error, returns the losses to nobody, so the host rereads the status words of its tracking channels after such an error.
+A read of LOCK_LOST that is aborted after its 17th edge, or repeated after a bus error, returns the losses to nobody, so the host rereads the status words of its tracking channels after such an error.
 
 LOCK_LOST names only the first lost channel.
 With a count above 1 the host reads the status words of its tracking channels, but these give the present state only: a channel that lost lock can relock within three code periods, and a status word is not written at the epoch that ends a frame with a good FCS, so it can show ``locked`` = 1 for one code period after a loss.
@@ -900,6 +902,8 @@ A context of all zeros is an idle channel.
 A lane's window is open only while CONTROL.lane_run of the lane is 0 and the lane has halted.
 The lane halts at its next sweep start after lane_run is written 0 and finishes its write-backs 16 cycles later, so the window opens within 300 ``clk`` cycles of the CONTROL write.
 It closes as soon as lane_run is written 1, and the lane resumes at its next sweep start with the contexts as the host left them.
+The lane keeps taking its port's samples while halted, and those samples are lost to its channels.
+After n halted sweeps every tracking channel of the lane is n half-chips late, and in operation the host restarts each one with CHAN_START at its epoch_index.
 While the window is closed reads return 0 and writes are ignored.
 
 Snapshots
@@ -1024,7 +1028,7 @@ The ADC capture register and its toggle are held in reset until the port's data 
 The SPI slave is held in reset while ``rst_n`` is low, and the core leaves reset within 2 ``clk`` periods after the SPI slave, far sooner than any header can complete.
 
 A CS_N high level acts as an asynchronous set of the SPI start flag alone. The bit counter and shift registers restart at the next transaction's first rising edge.
-It leaves the command register, the crossings and the core untouched, so a completed write is still performed and a read past its 16th edge has still been done.
+It leaves the command register, the crossings and the core untouched, so a completed write is still performed and a read past its 17th edge has still been done.
 The ADC domains are in reset alone between the core release and the resumption of their data clocks.
 In that time the core runs normally and receives no samples.
 

@@ -329,7 +329,7 @@ Channel k holds four 64-bit words at addresses 4k + w, with w = 0 (E), 1 (P), 2 
    * - E
      - ``E_I``
      - ``E_Q``
-     - [47:38] G1, [57:48] G2, [58] ``mode`` (1 = tracking), [59] ``frame_bad``, [63:60] 0
+     - [47:38] G1, [57:48] G2, [58] ``mode`` (1 = tracking), [59] ``frame_bad``, [63:60] 0, written 0 at every write-back of the lane, also where the words are written back as read
    * - P
      - ``P_I``
      - ``P_Q``
@@ -387,7 +387,7 @@ Channel k holds four 64-bit words at addresses 4k + w, with w = 0 (E), 1 (P), 2 
      - 1
      - 32
      - 32
-   * - spare (E [63:60], written 0)
+   * - spare (E [63:60])
      -
      -
      - 4
@@ -690,9 +690,11 @@ Host interface
 ==============
 
 The ``spi_slave`` in the SPI clock domain shifts commands in and read data out.
-A completed write is held in a command register, cleared only by ``rst_n``, and a toggle crosses to the core through a ``sync_cell``.
+A completed command's address is held until the next transaction's first edge, and a toggle crosses to the core through a ``sync_cell``.
+A write's data is taken from the shift register and the MOSI capture flop, which shift at every further edge, so it holds only until the 49th edge.
+That edge comes at least 40 ns after ``write_toggle``, and the core takes the data within about 35 ns (the toggle's 8.68 ns bound and three ``clk`` cycles).
 The core performs the write within 8 cycles.
-A read sends its address to the core by a toggle once the 16 header bits are in.
+A read sends its address to the core by a toggle at the 17th rising edge.
 The core fetches the data within 16 cycles and holds it, and a toggle returns through a ``sync_cell`` in the SPI domain before the data is loaded at the 24th rising edge.
 The ``register_file`` holds the registers and serves the results, context and snapshot windows.
 Every window target answers a request within 8 cycles, and a target that refuses returns 0 and drops a write.
@@ -1008,7 +1010,8 @@ While only the ADC domains are in reset the core runs, receives no samples and s
 While the bit counter is held by CS_N, the command register, the toggles and the core keep their state, so a write already completed is still performed.
 
 ``rst_n`` must stay low for at least 100 ns.
-Every register is cleared by the asynchronous assertion, so the length only has to cover the pad and the reset trees, and 100 ns is more than 11 ``clk`` periods.
+The control registers and valid flags are cleared by the asynchronous assertion, so the length only has to cover the pad and the reset trees, and 100 ns is more than 11 ``clk`` periods.
+The data registers behind them have no reset: 3,115 of the 8,169 flip-flops of revision 2, all in the acquisition unit (the snapshot read and station words, and correlator, peak detector and code-window data).
 ``clk`` must run for the core release.
 The SRAM contents are not cleared by the reset, and the initialization sweeps and the results clear of frame 0 provide defined contexts and results.
 The snapshots are not cleared.

@@ -103,7 +103,7 @@ reason = "the captured ADC word holds for a whole data clock period and is taken
 scheme = "qualified"
 from = ["u_core.u_host_interface.u_spi_slave.mosi_bit", "u_core.u_host_interface.u_spi_slave.shift_in", "u_core.u_host_interface.u_spi_slave.command_address"]
 to = ["u_core.u_host_interface.u_register_file.request_data", "u_core.u_host_interface.u_register_file.request_address"]
-reason = "a finished command holds until the next transaction's first edge and is taken on the synchronized read or write toggle"
+reason = "a command's address holds until the next transaction's first edge; a write's data comes from the shift register and the MOSI capture flop, so it holds only until the 49th edge, at least 40 ns after write_toggle, and the core takes it within about 35 ns (the toggle's 8.68 ns bound and three clk cycles); both are taken on the synchronized read or write toggle"
 
 [[crossing]]
 scheme = "qualified"
