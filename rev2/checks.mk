@@ -14,6 +14,7 @@ REV2_CONSTRAINTS = $(REV2_CHECKS)/constraints
 # flop stands on its chain and every other spare flop must still be off the chains. The list is the spares that
 # the change connects.
 REV2_USED_SPARES = $(REV2_CHECKS)/used_spares.txt
+REV2_USED_CHANGES ?= $(REV2_CHANGE)
 
 # stage files taken as old, and the routed netlist by its whole path, as for the base
 REV2_CHECKED_NETLIST = $(abspath $(REV2_ROUTED))
@@ -42,11 +43,12 @@ rev2-checks: rev2-signoff-match rev2-own-checks rev2-spares-bad rev2-used-spares
 	rev2-io-supply rev2-views rev2-clock-report rev2-clock-report-bad rev2-unit-picture
 
 rev2-used-spares:
-	test -f $(REV2_CHANGE) || { echo "FAIL rev2 checks: no change listing $(REV2_CHANGE)"; exit 1; }
+	for change in $(REV2_USED_CHANGES); do \
+		test -f $$change || { echo "FAIL rev2 checks: no change listing $$change"; exit 1; }; done
 	mkdir -p $(REV2_CHECKS)
-	awk -F'\t' '$$1 == "connect" { split($$2, pin, " "); if (pin[1] ~ /^spare_[0-9]+_/) print pin[1] }' $(REV2_CHANGE) \
+	awk -F'\t' '$$1 == "connect" { split($$2, pin, " "); if (pin[1] ~ /^spare_[0-9]+_/) print pin[1] }' $(REV2_USED_CHANGES) \
 		| sort -u > $(REV2_USED_SPARES)
-	test -s $(REV2_USED_SPARES) || { echo "FAIL rev2 checks: $(REV2_CHANGE) connects no spare"; exit 1; }
+	test -s $(REV2_USED_SPARES) || { echo "FAIL rev2 checks: $(REV2_USED_CHANGES) connect no spare"; exit 1; }
 	@echo "used spares: $$(tr '\n' ' ' < $(REV2_USED_SPARES))"
 
 rev2-signoff-match:

@@ -5,6 +5,9 @@ REV2_MUTANT_RUNS = spi buffer
 REV2_MUTANT_JOBS = 2
 REV2_MUTANT_FILE = rtl/register_file.sv
 
+# a mutant's file, where it names one of its own
+mutant_file = $(or $(REV2_MUTANT_FILE.$(1)),$(REV2_MUTANT_FILE))
+
 # one sed script on the register file each
 REV2_MUTANTS = loss_term_dropped loss_alarm_ignored loss_term_needs_alarm_enable loss_term_needs_irq_enable \
 	loss_term_early bit5_not_read bit5_not_written bit5_reset_to_1 id_of_revision_1 w1c_clears_lock_lost \
@@ -55,10 +58,10 @@ $(REV2_MUTANT_DIR)/%/verdict:
 	sed 's|$(REV2_SRC)/|$(@D)/src/|' $(REV2_SRC)/design.json > $(@D)/src/design.json
 	if [ $* != unmutated ]; then \
 		test -n '$(REV2_MUTANT.$*)' || { echo "FAIL rev2 mutants: no mutant $*"; exit 1; }; \
-		sed -i -e '$(REV2_MUTANT.$*)' $(@D)/src/$(REV2_MUTANT_FILE); \
-		! cmp -s $(REV2_SRC)/$(REV2_MUTANT_FILE) $(@D)/src/$(REV2_MUTANT_FILE) \
-			|| { echo "FAIL rev2 mutants: $* changes nothing in $(REV2_MUTANT_FILE)"; exit 1; }; \
-		diff $(REV2_SRC)/$(REV2_MUTANT_FILE) $(@D)/src/$(REV2_MUTANT_FILE) > $(@D)/mutant.diff || true; \
+		sed -i -e '$(REV2_MUTANT.$*)' $(@D)/src/$(call mutant_file,$*); \
+		! cmp -s $(REV2_SRC)/$(call mutant_file,$*) $(@D)/src/$(call mutant_file,$*) \
+			|| { echo "FAIL rev2 mutants: $* changes nothing in $(call mutant_file,$*)"; exit 1; }; \
+		diff $(REV2_SRC)/$(call mutant_file,$*) $(@D)/src/$(call mutant_file,$*) > $(@D)/mutant.diff || true; \
 	fi
 	for run in $(REV2_MUTANT_RUNS); do \
 		timeout 600 $(SIMULATE) +define+FUNCTIONAL $(SIM_MODELS) $(call design_files,$(@D)/src/design.json) --top ocm_tb \
