@@ -240,7 +240,7 @@ bench:
 	signoff run signoff/taranto_ocm.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 # every stage to the filled GDS, the whole sign-off run, then the project's own checks; then the same for the
-# revision 1 ECO on the final database, the tape-out base and revision 2
+# revision 1 ECO on the final database, the tape-out base, revision 2 and revision 3
 signoff: gds
 	signoff run signoff/taranto_ocm.toml
 	$(MAKE) checks replay-latency replay-latency-netlist replay-latency-netlist-bad bus-plan bus-plan-bad check-chains \
@@ -252,9 +252,12 @@ signoff: gds
 	$(MAKE) base-checks base-report base-report-bad base-picture
 	$(MAKE) rev2-signoff
 	$(MAKE) rev2-checks rev2-report rev2-report-bad rev2-picture rev2-paths rev2-paths-bad rev2-mask-list-bad rev2-mutants rev2-mutants-bad
+	$(MAKE) rev3-signoff
+	$(MAKE) rev3-checks rev3-report rev3-report-bad rev3-picture rev3-paths rev3-paths-bad rev3-change-bad rev3-mutants \
+		rev3-mutants-bad
 
 ci:
-	bash scripts/run_ci.sh bench eco-bench rev2-bench replay-latency ci-flow equiv signoff-early
+	bash scripts/run_ci.sh bench eco-bench rev2-bench rev3-bench replay-latency ci-flow equiv signoff-early
 
 # the project's own checks of the targets that sign-off does not measure
 CHECK_DIR = build/checks
@@ -865,3 +868,4 @@ antenna-deck: scripts/deck_markers.py tests/cases/deck_no_rules.lyrdb
 include eco/eco.mk
 include base/base.mk
 include rev2/rev2.mk
+include rev3/rev3.mk
