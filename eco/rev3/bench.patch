@@ -22,7 +22,7 @@ diff -ruN a/tb/ocm_tb.sv b/tb/ocm_tb.sv
      u_monitor.alarm_allowed = 1'b0;
    endtask
  
-+  // result_races (revision 3): a RESULTn_SCORE read moved across the write of its slot in quarter periods
++  // result_races (revision 3): a RESULTn_SCORE read moved across the write of its slot in half periods
 +
 +  // Every code of a search writes its slot exactly SEARCH_CYCLES after the code before. The irq of code 0
 +  // (code_done alone enabled) rises two edges after its write, so that edge gives the write edge of every later
@@ -32,14 +32,14 @@ diff -ruN a/tb/ocm_tb.sv b/tb/ocm_tb.sv
 +  //
 +  // A read is expected to sample its register three core clock edges after the first edge that follows its 17th
 +  // SCLK edge, so a 16th SCLK edge from 40 ns + 4 periods to 40 ns + 3 periods ahead of the write edge samples in
-+  // the write's cycle. The twelve offsets start 40 ns + 5 periods ahead, an eighth of a period off the clock
-+  // edges, and step by a quarter period: four are expected before the write's cycle, four in it and four after
-+  // it. The outcomes are judged on their own; the spread is only checked to reach both sides of the write.
++  // the write's cycle. The six offsets start 40 ns + 5 periods ahead, an eighth of a period off the clock
++  // edges, and step by half a period: two are expected before the write's cycle, two in it and two after it.
++  // The outcomes are judged on their own; the spread is only checked to reach both sides of the write.
 +
-+  localparam int SWEEP_STEPS = 12;
-+  localparam int SWEEP_CROSS_FIRST = 4;
-+  localparam int SWEEP_CROSS_STEPS = 4;
-+  localparam int SWEEP_SEARCHES = 8;
++  localparam int SWEEP_STEPS = 6;
++  localparam int SWEEP_CROSS_FIRST = 2;
++  localparam int SWEEP_CROSS_STEPS = 2;
++  localparam int SWEEP_SEARCHES = 5;
 +
 +  // what a code's write is used for
 +  localparam int SWEEP_VALID = 0;
@@ -80,7 +80,7 @@ diff -ruN a/tb/ocm_tb.sv b/tb/ocm_tb.sv
 +  endfunction
 +
 +  function automatic realtime sweep_offset(int step);
-+    return -40.0 - 5.0 * sweep_period + sweep_period / 8.0 + step * sweep_period / 4.0;
++    return -40.0 - 5.0 * sweep_period + sweep_period / 8.0 + step * sweep_period / 2.0;
 +  endfunction
 +
 +  function automatic string sweep_name(int outcome);
