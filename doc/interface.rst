@@ -785,6 +785,38 @@ Every SEARCH write while ``search_busy`` is 1 is ignored, and one with go = 1 se
 The codes searched are ``first_seed``, ``first_seed`` + 1, and so on, modulo 1024.
 Seed 0 is not a channel code, and a search that wraps through it tests G1 alone.
 
+The reset gains of LOOP_GAINS (K_phase 4, K_rate 8) let a channel lose lock within a few code periods, so the host writes gains for its signal levels before it starts channels.
+In the reference model a clean channel started at its search's ``epoch_index`` locks, holds lock over 44 code periods and decodes its ID with the gains below, at every baseband amplitude that the FE_SHIFT setting serves within the ADC's range (the loop study, ``runs/loop_study.rst``).
+K_phase 0 with K_rate 15 (LOOP_GAINS bits 7:0 = ``0xF0``) serves every setting and follows the widest chip-rate offset.
+
+.. list-table:: Loop gains by FE_SHIFT, clean channel, reference model
+   :header-rows: 1
+   :widths: 14 40 16 16
+
+   * - FE_SHIFT
+     - baseband amplitude (ADC peak)
+     - K_phase
+     - K_rate
+   * - 8
+     - 2 to 125 (128 to 8,004)
+     - 0 to 2
+     - 15
+   * - 9
+     - 2 to 50 (256 to 6,403)
+     - 0 to 2
+     - 13 to 15
+   * - 10
+     - 2 to 31 (512 to 7,940)
+     - 0 to 2
+     - 13 to 15
+   * - 11
+     - 2 to 12 (1,025 to 6,147)
+     - 0 to 2
+     - 12 to 15
+
+The smallest FE_SHIFT that keeps the baseband peak at or below 125 gives the widest chip-rate range (specification, Code loop).
+The study ran no noise, second channel or DC offset, and with noise K_phase 1 or 2, which passed every run as well, may serve better.
+
 A consumed sample is a baseband sample that the port's lane takes, one every 256 ``clk`` cycles once the sample path is running.
 ``sample_index`` numbers the consumed samples of a port modulo 2046 from 0 after reset, and it goes on counting while the lane is halted.
 In normal operation, with neither buffer flag set, consumed sample n is the decimation group of ADC words 4n to 4n + 3, counted from the first word taken after reset.
