@@ -67,3 +67,20 @@ taranto_ocm_rev2,setup_slack_ns,0.474248
 taranto_ocm_rev2,synth_cells,34475
 taranto_ocm_rev2,timed_endpoints,51911
 taranto_ocm_rev2,wire_length_um,3.08394e+06
+taranto_ocm_rev3,bench_search_cycles,87552
+taranto_ocm_rev3,bench_workload_end_ns,7.08695e+06
+taranto_ocm_rev3,bench_workload_start_ns,4.15912e+06
+taranto_ocm_rev3,cell_area_um2,873811
+taranto_ocm_rev3,core_area_um2,2.66656e+06
+taranto_ocm_rev3,die_area_um2,5.56488e+06
+taranto_ocm_rev3,excepted_endpoints,10382
+taranto_ocm_rev3,exceptions,12
+taranto_ocm_rev3,hold_slack_ns,0.102126
+taranto_ocm_rev3,max_delays_ns,8.68
+taranto_ocm_rev3,multicycles,3
+taranto_ocm_rev3,period_ns,8.68
+taranto_ocm_rev3,power_mw,38.9984
+taranto_ocm_rev3,setup_slack_ns,0.473859
+taranto_ocm_rev3,synth_cells,34910
+taranto_ocm_rev3,timed_endpoints,51911
+taranto_ocm_rev3,wire_length_um,3.08562e+06
