@@ -15,15 +15,15 @@ REV2_CONFIG = signoff/taranto_ocm_rev2.toml
 rev2-src: $(REV2_SRC)/design.json
 rev2-synth: $(REV2_NETLIST)
 
+REV2_RTL_FILES = $(shell test -f $(REV2_SRC)/design.json && python3 -c 'import json, sys; \
+	print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV2_SRC)/design.json)
+
 # The build rules stay out under revision 3's own checks, which run revision 2's on revision 3's folder.
 ifeq ($(REV2_DIR),build/rev2)
 
 # the sources with revision 1's patches and then revision 2's
 $(REV2_SRC)/design.json: $(ECO_SOURCES) $(ECO_PATCHES) $(REV2_PATCHES) scripts/eco_source.py
 	python3 scripts/eco_source.py --out $(REV2_SRC) $(ECO_PATCHES) $(REV2_PATCHES)
-
-REV2_RTL_FILES = $(shell test -f $(REV2_SRC)/design.json && python3 -c 'import json, sys; \
-	print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV2_SRC)/design.json)
 
 # synthesis of the twice-patched copy with the frozen script: the netlist that equiv compares with the layout;
 # it is replaced only when its content changes
