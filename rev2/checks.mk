@@ -36,11 +36,14 @@ rev2_used_flop = $$(grep -m 1 _flop_ $(REV2_USED_SPARES))
 .PHONY: rev2-checks rev2-used-spares rev2-signoff-match rev2-own-checks rev2-chain-lengths rev2-spares-bad \
 	rev2-used-spares-bad rev2-replay-latency rev2-bus-plan rev2-check-chains rev2-check-floorplan \
 	rev2-check-constraints rev2-pads rev2-io-supply rev2-views rev2-clock-report rev2-clock-report-bad \
-	rev2-unit-picture
+	rev2-clock-report-base rev2-unit-picture
 
-rev2-checks: rev2-signoff-match rev2-own-checks rev2-spares-bad rev2-used-spares-bad \
+# every check but the base's case of the used flop's clock, which revision 3's checks leave to revision 2
+REV2_CHECK_TARGETS = rev2-signoff-match rev2-own-checks rev2-spares-bad rev2-used-spares-bad \
 	rev2-replay-latency rev2-bus-plan rev2-check-chains rev2-check-floorplan rev2-check-constraints rev2-pads \
 	rev2-io-supply rev2-views rev2-clock-report rev2-clock-report-bad rev2-unit-picture
+
+rev2-checks: $(REV2_CHECK_TARGETS) rev2-clock-report-base
 
 rev2-used-spares:
 	for change in $(REV2_USED_CHANGES); do \
@@ -201,7 +204,8 @@ rev2-clock-report: rev2-used-spares scripts/clock_report.tcl
 	cat $(REV2_CLOCKS)/clock_report.txt
 	$(call rev2_flop_clocked,$(REV2_CLOCKS)/clock_report.txt)
 
-# the base's two bad cases, and the base's layout, where the used flop is still behind its island's gate
+# the base's two bad cases, and, in the next target, the base's layout, where the used flop is still behind its
+# island's gate
 rev2-clock-report-bad: rev2-used-spares scripts/clock_report.tcl tests/cases/clock_weak_leaf.tcl
 	$(call signoff_made_on,$(REV2_SIGNOFF),$(REV2_DEF))
 	mkdir -p $(REV2_CLOCKS_BAD)/weak_leaf $(REV2_CLOCKS_BAD)/tight_limit
@@ -218,8 +222,11 @@ rev2-clock-report-bad: rev2-used-spares scripts/clock_report.tcl tests/cases/clo
 	! $(call base_clock_report,$(REV2_DATABASE),$(REV2_FINAL),$(REV2_SIGNOFF),$(REV2_CLOCKS_BAD)/flops.txt,20,$(REV2_CLOCKS_BAD)/tight_limit)
 	grep "^FAIL clock report" $(REV2_CLOCKS_BAD)/tight_limit/clock_report.log
 	grep -q "^FAIL clock report: [0-9]* clock pins over 20 ps" $(REV2_CLOCKS_BAD)/tight_limit/clock_report.log
+
+rev2-clock-report-base: rev2-used-spares scripts/clock_report.tcl
 	$(call signoff_made_on,$(BASE_SIGNOFF),$(BASE_DEF))
 	mkdir -p $(REV2_CLOCKS_BAD)/base
+	$(call rev2_clock_flops,$(REV2_CLOCKS_BAD)/flops.txt)
 	limit=$$($(call slew_limit,$(BASE_SIGNOFF))) && \
 		$(call base_clock_report,$(BASE_DATABASE),$(BASE_FINAL),$(BASE_SIGNOFF),$(REV2_CLOCKS_BAD)/flops.txt,$$limit,$(REV2_CLOCKS_BAD)/base) \
 		|| { tail -20 $(REV2_CLOCKS_BAD)/base/clock_report.log; false; }

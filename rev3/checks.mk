@@ -13,10 +13,11 @@ REV3_REPORT_CHANGE = $(REV3_DIR)/checks/changes.tsv
 
 .PHONY: rev3-checks rev3-report rev3-report-bad rev3-paths rev3-paths-bad rev3-picture rev3-change-bad
 
+# The case of the base, where revision 2's flop still stands behind its island's gate, stays with revision 2.
 rev3-checks:
-	$(MAKE) --no-print-directory rev2-checks $(REV3_AS_REV2)
+	$(MAKE) --no-print-directory $(REV2_CHECK_TARGETS) $(REV3_AS_REV2)
 
-rev3-report rev3-report-bad:
+rev3-report rev3-report-bad: $(BASE_DIR)/decap_capacitance.tsv
 	mkdir -p $(dir $(REV3_REPORT_CHANGE))
 	cat $(REV3_CHANGES) > $(REV3_REPORT_CHANGE)
 	$(MAKE) --no-print-directory $(subst rev3,rev2,$@) $(REV3_AS_REV2) REV2_REPORT_CHANGE=$(REV3_REPORT_CHANGE)
