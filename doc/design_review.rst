@@ -3,7 +3,7 @@ Design review
 =============
 
 Each row is a fault found in the plan before design work, with the case that shows it, its severity, the fix taken in the specification, and the test or run that covers it.
-Rows 13 to 16 come from a second pass over the specification, rows 17 to 24 from a review of the clock gating plan of release 1.3 (specification, Clock gating), rows 25 to 31 from a review of the revision 1 ECO plan (specification, Revision 1) against the requirements, the new interface text and the routed database of release 1.3, rows 32 to 39 from a review of the tape-out base plan (specification, Tape-out base) against the requirements, the kit's cell data and the routed database of revision 1, and rows 40 to 50 from a review of the revision 2 plan (specification, Revision 2) against the requirements, the base's spare and island tables and the first routing of the change.
+Rows 13 to 16 come from a second pass over the specification, rows 17 to 24 from a review of the clock gating plan of release 1.3 (specification, Clock gating), rows 25 to 31 from a review of the revision 1 ECO plan (specification, Revision 1) against the requirements, the new interface text and the routed database of release 1.3, rows 32 to 39 from a review of the tape-out base plan (specification, Tape-out base) against the requirements, the kit's cell data and the routed database of revision 1, rows 40 to 50 from a review of the revision 2 plan (specification, Revision 2) against the requirements, the base's spare and island tables and the first routing of the change, and row 51 from a sweep of a host read across a result write on revision 2's RTL.
 A figure names the run that produced it.
 The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+test=``.
 
@@ -266,3 +266,8 @@ The sign-off testbench is ``tb/ocm_tb.sv``, and its runs are selected with ``+te
      - minor
      - The comment is the label again, and the text is split into plain sentences.
      - none; a matter of reading
+   * - 51
+     - A RESULTn_SCORE read that the core samples in the cycle of a write of its slot returns the old score, and its clear, sent one cycle later, takes ``valid`` from the new result. With the slot free before the write no overrun is set either, so a host that polls ``valid`` never sees that code.
+     - serious
+     - Revision 3 holds off the clear in the cycle after a write of the same slot, so the read's sample and its clear act as one event and the write wins (specification, Revision 3). LOCK_LOST, the only other read with a side effect, already clears in the cycle of its sample.
+     - the result_races test of ``+test=search_slots``, which fails on revision 2's RTL, ``make rev3-mutants``, and sign-off's equiv and rtl checks of revision 3 in run r43

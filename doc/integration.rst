@@ -1224,6 +1224,7 @@ Revision 2
 ==========
 
 Revision 2 is a metal-only change of the tape-out base, made with nine spares of island 17 (specification, Revision 2).
+It shipped in release 1.6, and revision 3 (below) is made on its final database.
 Its database is ``build/rev2/flow/final/taranto_ocm.odb``, made by ``make rev2-final`` from the base's final database, and it is signed off with ``signoff/taranto_ocm_rev2.toml``.
 
 Spares used and left
@@ -1287,6 +1288,60 @@ Its mask set is the base's with new masks of those eight layers, and Metal1, eve
      - 109.6, fill 1,650.8
 
 The hand-off views of revision 2 are written from its database by ``make rev2-checks`` into ``build/rev2/views``, each corner's timing view in a session of its own, and their slacks lie within 2% of the period of sign-off's.
+
+Revision 3
+==========
+
+Revision 3 is a metal-only change of revision 2, made with five spares of island 28 and one input of revision 1's ECO returned to its net (specification, Revision 3).
+Its database is ``build/rev3/flow/final/taranto_ocm.odb``, made by ``make rev3-final`` from revision 2's final database, and it is signed off with ``signoff/taranto_ocm_rev3.toml``.
+It is the revision that ships.
+
+.. list-table:: Spares of revision 3
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - spare
+     - function
+     - new connections
+   * - ``spare_28_inv_0``, ``spare_28_a21oi_0``
+     - slot 0's clear, held off after a write of slot 0
+     - ``result0_read``, ``code_done_pulse``, ``result_slot``, to ``_52735_/A1``
+   * - ``spare_28_inv_1``, ``spare_28_o21ai_0``, ``spare_28_nand2_0``
+     - slot 1's valid bit kept unless cleared, with the same hold-off
+     - ``code_done_pulse``, ``result_slot``, ``result1_read``, ``result1_pos[31]``, to ``_52736_/B``
+
+``eco7862/B`` takes ``eco_net7596`` again, and ``spare_17_low_1`` keeps ``spare_17_buf_0/A`` alone.
+Island 28 keeps its flop and clock gate, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_2``, one ``sg13g2_nand2_1`` and both ``sg13g2_nor2_1``.
+415 spares remain: 32 flops, 33 clock gates, 32 ``sg13g2_mux2_1``, 32 ``sg13g2_xor2_1``, 31 ``sg13g2_a21oi_1``, 32 ``sg13g2_o21ai_1``, 33 ``sg13g2_buf_2``, 64 ``sg13g2_nand2_1``, 64 ``sg13g2_nor2_1`` and 62 ``sg13g2_inv_1``.
+``make rev3-report`` lists them by island from the layout.
+
+Revision 3's GDS differs from revision 2's on Metal2 to Metal5 and Via1 to Via4 alone, and so does it from the base's (``make rev3-mask-list``, fill included).
+Its mask set is revision 2's with new masks of those eight layers, and Metal1, every base layer and both top metals with their vias come from the base unchanged.
+
+.. list-table:: Masks of revision 3 that differ from revision 2's
+   :header-rows: 1
+   :widths: 30 20 25
+
+   * - mask
+     - GDS layers
+     - difference (um2)
+   * - Via1, Via2, Via3, Via4
+     - 19/0, 29/0, 49/0, 66/0
+     - 0.5, 1.3, 1.2, 1.1
+   * - Metal2
+     - 10/0, fill 10/22
+     - 17.0, fill 24.7
+   * - Metal3
+     - 30/0, fill 30/22
+     - 16.9, fill 27.3
+   * - Metal4
+     - 50/0, fill 50/22
+     - 34.8, fill 327.3
+   * - Metal5
+     - 67/0, fill 67/22
+     - 348.5, fill 1,701.8
+
+The hand-off views of revision 3 are written from its database by ``make rev3-checks`` into ``build/rev3/views``, and their slacks lie within 0.037 ns of sign-off's (run r43).
 
 Not signed off
 ==============

@@ -302,8 +302,8 @@ When a W1C field is set by an event in the same cycle as a host write clears it,
    * - ``0x0000``
      - ID
      - RO
-     - ``0x0C4D0102``
-     - ``0x0C4D0101`` in revision 1
+     - ``0x0C4D0103``
+     - ``0x0C4D0102`` in revision 2, ``0x0C4D0101`` in revision 1
    * - ``0x0001``
      - STATUS
      - RO, W1C
@@ -772,6 +772,7 @@ ID is ``0x0C4D0100 + r``, where bits 7:0 give the revision r.
 Releases 1.0 to 1.3 are revision 0 and read ``0x0C4D0100``.
 Revision 1 reads ``0x0C4D0101`` and adds IRQ_STATUS.lock_lost, IRQ_ENABLE bit 3 and LOCK_LOST, which revision 0 reads as 0.
 Revision 2 reads ``0x0C4D0102`` and adds CONTROL.loss_alarm, which revision 1 reads as 0 and ignores when written; CONTROL's reset value stays ``0x00000003``.
+Revision 3 reads ``0x0C4D0103`` and adds no register. It corrects a RESULTn_SCORE read that the core performs in the cycle of a write of its slot (Concurrent requests).
 
 A write to CHAN_START_A or CHAN_START_B while no start of that port is pending stores the fields, and go = 1 makes the request pending.
 A write while a start of that port is pending is ignored, so only one start per port is pending at a time.
@@ -997,7 +998,7 @@ Concurrent requests
    * - context window while the lane runs
      - Closed (reads 0, writes dropped). The lane alone accesses its SRAMs.
    * - host read of a result slot while the peak detector writes it
-     - A write in the same cycle as a read of the slot's SCORE register wins. The read returns the old score, the slot holds the new result with ``valid`` = 1, and ``overrun`` is set. A POS read and a SCORE read can come from different results only after an overrun.
+     - A write in the same cycle as a read of the slot's SCORE register wins. The read returns the old score, the slot holds the new result with ``valid`` = 1, and ``overrun`` is set if the slot was valid. A POS read and a SCORE read can come from different results only after an overrun. Revisions 0 to 2 instead leave the new result with ``valid`` = 0 after such a read, and only ``code_done`` shows that it came.
    * - event and W1C clear of a flag in the same cycle
      - The flag stays set. This holds for IRQ_STATUS.lock_lost as for the other flags.
    * - loss and a read of LOCK_LOST in the same cycle

@@ -1911,3 +1911,154 @@ The smallest new margins are 0.857 ns of setup into ``read_data[5]`` and 0.120 n
 ``irq_status[3]`` (an ``sg13g2_sdfrbpq_1`` output, 286 um) and ``net881`` (an ``sg13g2_buf_1``, 331 um) reach 0.40 and 0.46 ns of slew, beyond the 100 um that a ``_1`` driver was planned to serve.
 The island's ``sg13g2_buf_2`` cannot shorten either, since both long legs start at their drivers, far from the island, and both stay within the Liberty limits that sign-off checks.
 No path needs a repair, so no spare buffer is used.
+
+Revision 3
+==========
+
+Revision 3 corrects a RESULTn_SCORE read that the core performs in the cycle of a write of its slot, and reads ID ``0x0C4D0103`` (interface description, registers ID, Concurrent requests).
+The register file samples the read data in the read's execute cycle and sends the clear of the slot's ``valid`` bit (``result0_read``, ``result1_read``) one cycle later.
+In revisions 0 to 2 a write in the execute cycle meets no clear in its own cycle, and the clear of the next cycle takes ``valid`` from the new result.
+Revision 3 holds off that clear in the cycle after a write of the same slot, so a read's sample and its clear act as one event in the write's cycle.
+RESULT0_SCORE, RESULT1_SCORE and LOCK_LOST are the only reads with a side effect, and LOCK_LOST's clear already acts in the cycle of its sample.
+
+Like revision 2 it is a metal-only change, made on revision 2's final database with five spares of one island and one input of revision 1's ECO returned to its net.
+No cell is placed, moved, resized or removed, and every base layer and both top metals with their vias keep the base's masks.
+The RTL change is a third patch in ``eco/rev3/``, applied after revision 1's and revision 2's patches to a copy of its own, so the earlier copies and layouts still build as they did.
+
+Next states
+-----------
+
+In the cycle after a write of slot s, ``code_done_pulse`` is 1 and ``result_slot`` already names the other slot, so the hold-off needs no new register.
+
+.. list-table:: Next states of revision 3
+   :header-rows: 1
+   :widths: 22 78
+
+   * - register
+     - next state
+   * - ``result0_pos[31]``
+     - ``write0`` OR (``result0_pos[31]`` AND NOT ``slot0_clear``), with ``slot0_clear`` = ``result0_read`` AND NOT (``code_done_pulse`` AND ``result_slot``)
+   * - ``result1_pos[31]``
+     - ``write1`` OR (``result1_pos[31]`` AND NOT ``slot1_clear``), with ``slot1_clear`` = ``result1_read`` AND NOT (``code_done_pulse`` AND NOT ``result_slot``)
+   * - ``overrun_pulse``
+     - unchanged, ``write0`` AND ``result0_pos[31]`` AND NOT ``result0_read``, and the same for slot 1
+   * - ``read_data[0]``
+     - revision 1's next state, with the ID read select again
+
+The result gate's enable keeps the raw read pulses. A gated cycle with a held-off clear holds every result register as it is.
+A ``search_start``, which would clear ``result_slot`` instead, cannot fall in the cycle of a write, because ``search_busy`` is still 1 in the cycle of the last write.
+
+Nets and spares
+---------------
+
+``scripts/rev3_change.py`` takes each valid bit's last gate from revision 2's routed netlist and finds its one input that depends on the slot's read pulse, by simulating the gate's fan-in on 16,384 random register states with the read flipped.
+Slot 0's gate (``_52735_``, an ``sg13g2_o21ai_1``) takes ``result0_read`` itself on A1, which receives the held-off clear.
+Slot 1's gate (``_52736_``, an ``sg13g2_nand2_1``) takes ``_26465_`` on B, a NAND of the inverted read and the valid bit that the overrun flag also uses, so B receives a new NAND of the held-off clear, inverted, and the valid bit, and ``_26465_`` stays on the overrun flag alone.
+The script then checks both new next states and the unchanged overrun next state against the RTL on the same random states, and stops on any difference. ``make rev3-change-bad`` gives slot 0's hold-off ``code_done_pulse`` alone, which the check must reject.
+The island is the nearest to the joined cells with an inverter pair, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1`` and an ``sg13g2_nand2_1`` still free. Island 17 has no free inverter or ``sg13g2_a21oi_1`` after revision 2, so island 28 (centre 622, 1588 um) is used, about 250 um from the valid bits.
+
+.. list-table:: Spares of island 28 in revision 3
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - spare
+     - role
+     - connections
+   * - ``spare_28_inv_0``
+     - ``result0_read`` inverted
+     - A ``result0_read``
+   * - ``spare_28_a21oi_0``
+     - ``slot0_clear``
+     - A1 ``code_done_pulse``, A2 ``result_slot``, B1 from ``spare_28_inv_0``, Y to ``_52735_/A1``
+   * - ``spare_28_inv_1``
+     - ``code_done_pulse`` inverted
+     - A ``code_done_pulse``
+   * - ``spare_28_o21ai_0``
+     - ``slot1_clear`` inverted
+     - A1 from ``spare_28_inv_1``, A2 ``result_slot``, B1 ``result1_read``
+   * - ``spare_28_nand2_0``
+     - slot 1 valid kept, inverted
+     - A from ``spare_28_o21ai_0``, B ``result1_pos[31]``, Y to ``_52736_/B``
+
+``eco7862``'s input B leaves ``spare_17_low_1`` for the ID read select ``eco_net7596`` again, so ``read_data[0]`` is 1 in an ID read, and ``spare_17_low_1`` keeps ``spare_17_buf_0/A`` alone.
+Revision 2's spares for ``read_data[1]`` still add the select there, which gives ``0x0C4D0103``.
+No flop is used, so the clock tree, the resets and the chains are revision 2's.
+
+Wires and slack
+---------------
+
+The change routes 16 nets, 11 of revision 2 and 5 new, with every other net held as fixed shapes.
+Five nets of revision 2 only gain pins and keep their wires (``eco_net7596``, ``code_done_pulse``, ``result1_pos[31]``, ``result_slot``, ``result1_read``), and the others lose a pin and are routed again whole.
+The legs to and from island 28 run mostly on Metal5, about 250 um each.
+
+.. list-table:: Worst slack through the changed nets, slow corner setup and fast corner hold (ns)
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - net
+     - setup, rev. 2
+     - setup
+     - hold, rev. 2
+     - hold
+     - slew, rev. 2
+     - slew
+   * - ``result0_read``
+     - 6.986
+     - 6.397
+     - 0.204
+     - 0.269
+     - 0.159
+     - 0.424
+   * - ``result1_read``
+     - 7.056
+     - 6.692
+     - 0.136
+     - 0.196
+     - 0.104
+     - 0.323
+   * - ``code_done_pulse``
+     - 7.503
+     - 6.407
+     - 0.125
+     - 0.180
+     - 0.106
+     - 0.279
+   * - ``result_slot``
+     - 4.233
+     - 3.991
+     - 0.200
+     - 0.247
+     - 0.273
+     - 0.471
+   * - ``result1_pos[31]``
+     - 6.667
+     - 6.381
+     - 0.204
+     - 0.278
+     - 0.137
+     - 0.431
+   * - ``rev3_clear_0`` (new, 274 um)
+     -
+     - 6.397
+     -
+     - 0.421
+     -
+     - 0.639
+   * - ``rev3_valid_1_hold_n`` (new, 249 um)
+     -
+     - 6.407
+     -
+     - 0.395
+     -
+     - 0.522
+   * - ``eco_net7596`` (ID read select)
+     - 2.246
+     - 2.200
+     - 0.954
+     - 0.952
+     - 0.085
+     - 0.119
+
+``make rev3-paths`` writes the table for all 16 nets with the final extraction of each corner, and fails if a changed net keeps less than 0.25 ns of setup slack or misses hold.
+The new clear nets are driven by ``_1`` spares over about 260 um, so their slew reaches 0.52 and 0.64 ns at the slow corner, a quarter of the Liberty limit of 2.51 ns. Every path through them keeps more than 6 ns of setup slack, so no spare buffer is used.
+The chip's worst paths do not pass through the change, and the final stage's timing is revision 2's (setup +0.437 ns at the slow corner, hold +0.103 ns at the fast corner).

@@ -596,6 +596,102 @@ The races are run at one phase of the SCLK edge to the core clock, with the dist
 The W1C of unf_a in event 11 is placed with IRQ_STATUS's distance, which its outcome does not depend on, and the rise of ``alarm`` from unf_a before the second reset is not placed.
 Only unf_a serves as the buffer source in loss_alarm, and the buffer run's own test covers the other three flags with loss_alarm at 0.
 
+Revision 3
+==========
+
+Revision 3 changes revision 2 in its metals alone, with five combinational spares of island 28, and keeps revision 2's clock tree and chains.
+``make rev3-checks`` runs revision 2's own checks on revision 3's layout, routed netlist, views and thrice-patched sources, with the spares of both changes listed as used, so spare_17_flop_0 still stands on chain 3 and every check of the base and of revision 2 applies unchanged.
+The four-state bench expects ID ``0x0C4D0103`` through ``eco/rev3/own_benches.patch``.
+``make rev3-report`` and ``make rev3-report-bad`` are revision 2's report and its bad cases on revision 3's layout, with the listings of both changes as one change of the base.
+``make rev3-paths`` reports slack, slew and wires through the 16 changed nets on revision 2 and on revision 3, and ``make rev3-picture`` draws the nets over revision 2's cells (``doc/images/rev3_nets.png``).
+``make rev3-change-bad`` gives slot 0's hold-off ``code_done_pulse`` alone, and the change script's own simulation must then reject slot 0's next state.
+
+Testbench and mutants of revision 3
+-----------------------------------
+
+The revision 3 bench is revision 2's bench with the patch of ``eco/rev3/bench.patch``, run on the copy in ``build/rev3/src`` (``make rev3-src``) by ``signoff/taranto_ocm_rev3.toml``.
+Every run reads ID as ``0x0C4D0103``.
+The new test, result_races, follows search_slots in the search_slots run after a reset, since sign-off's bench check allows twelve runs.
+It takes its codes, positions and scores from the search_slots case, whose twelve scores all differ, so an old score can always be told from a new one.
+
+Each code of a search writes its slot exactly ``NUM_PASSES x 512`` cycles after the code before, and the ``irq`` of code 0, with only ``code_done`` enabled, rises two edges after its write, which gives the write edge of every later code.
+Each later code takes one step: a RESULTn_SCORE read whose 16th SCLK edge lies at a chosen offset from the write edge.
+Six offsets half a period apart, an eighth of a period off the clock edges, span three cycles around the write, for each slot once with the slot valid before the write and once with it freed by an earlier SCORE read.
+Two more steps in each direction read the other slot's SCORE in the write's cycle, and that clear must still be taken.
+Each step reads the score, then RESULTn_POS and IRQ_STATUS, and must give one of the interface's outcomes.
+
+.. list-table:: Outcomes of a SCORE read against a write of its slot
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - slot before the write
+     - before
+     - same cycle
+     - after
+   * - valid
+     - old score, valid 1, no overrun
+     - old score, valid 1, overrun
+     - new score, valid 0, overrun
+   * - free
+     - old score, valid 1, no overrun
+     - old score, valid 1, no overrun
+     - new score, valid 0, no overrun
+
+Outcomes must not go back as the offset grows, each slot and case must see at least one "before" and one "after", and the "same cycle" outcomes must lie within one period.
+On revision 3 every slot and case gave 2 before, 2 in the write's cycle and 2 after, and all 4 cross reads fell in a write's cycle.
+On the same bench with revision 2's peak detector the run fails with 10 errors: each read in the write's cycle returns the old score and leaves ``valid`` at 0.
+
+::
+
+   ERROR 18634601.6 ns: search 0 code 6: SCORE read of slot 0 (valid before the write) -73.63 ns from the write edge read 00004705 (old 00004705, new 00004085), then POS valid 0 and overrun 1
+   result_races: slot 0 valid: 2 before, 0 in the write's cycle, 2 after, 2 with no consistent outcome
+   run search_slots: 10 errors
+
+The search_slots run now simulates 38 ms, about three times as long as before, which sign-off's gate-level runs feel most.
+The placement rests on two latencies of the RTL, a read's sample three edges after the first clock edge that follows its 17th SCLK edge and ``irq`` two edges after a write, which the 2, 2, 2 split confirms.
+The sweep is run at the bench's one SCLK period of 40 ns.
+
+``make rev3-mutants`` runs revision 2's mutant rules on ``build/rev3/src`` with the spi and search_slots runs, and ``make rev3-mutants-bad`` requires revision 2's comment-only change to survive them.
+
+.. list-table:: Mutants of revision 3
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - mutant
+     - change
+     - caught by
+   * - ``clear0_not_suppressed``, ``clear1_not_suppressed``
+     - revision 2's clear of the slot
+     - search_slots
+   * - ``slot0_qualifier_of_slot1``, ``slot1_qualifier_of_slot0``
+     - the clear held off after a write of the other slot
+     - search_slots
+   * - ``result_slot_polarity_swapped``
+     - both qualifiers take ``result_slot`` inverted
+     - search_slots
+   * - ``slot0_qualifier_dropped``, ``slot1_qualifier_dropped``
+     - the clear held off after a write of either slot
+     - search_slots (cross reads)
+   * - ``suppressed_in_write_cycle``
+     - the hold-off in the write's cycle instead of the next
+     - search_slots
+   * - ``suppressed_after_last_code_only``
+     - the hold-off after ``search_done`` alone
+     - search_slots
+   * - ``clear0_beats_write``, ``clear1_beats_write``
+     - a clear in the write's cycle wins over the write
+     - search_slots
+   * - ``id_of_revision_2``
+     - ID reads ``0x0C4D0102``
+     - spi, search_slots
+   * - ``overrun_ignores_read``
+     - a write overruns a slot that a read of the cycle before has freed
+     - search_slots
+
+All thirteen were caught and the unmutated copy passed, in 68 seconds.
+Sign-off's function checks of revision 3 in run r43 passed every run on the RTL and, from three random starts and from all ones, on the resynthesised and the final netlists. They covered every line and 798 of 800 branches and caught 28 of 30 mutants over all modules and 17 of 20 in control logic, with no mutant of the changed logic in the draw.
+The gate-level runs of search_slots on the final netlist took about 20 minutes each, the longest of the bench.
+
 Layout rules beyond sign-off
 ============================
 
