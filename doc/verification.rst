@@ -711,6 +711,7 @@ They now stand 0.2 um inside, and the run on the release GDS with that fill pass
 clean, in 41 minutes (``runs/excerpts/r15_drc_extra_rules.txt``).
 The same run on the tape-out base's GDS of run r37, with its 65,897 decap cells, passed with every extra rule clean in 39 minutes, and the kit's antenna deck and its stricter copy found no marker on it (``runs/excerpts/r37_drc_extra_rules.txt``, ``runs/excerpts/r37_antenna_deck.txt``, run with ``RELEASE_GDS`` set to the base's GDS).
 Revision 1's GDS was not run against them; the base differs from it only in its new cells and its 201 rerouted nets.
+Revision 3's GDS of run r43 passed the extra rules with every rule clean in 43 minutes, and both antenna decks found no marker on it (``runs/excerpts/r43_drc_extra_rules.txt``, ``runs/excerpts/r43_antenna_deck.txt``).
 
 Limits
 ======
