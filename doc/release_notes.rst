@@ -2,6 +2,116 @@
 Release notes
 =============
 
+Release 1.7
+===========
+
+Release 1.7 ships revision 3, a metal-only change of revision 2. A RESULTn_SCORE read that the core performs in
+the cycle of a write of its slot now returns the old score and leaves the new result with ``valid`` at 1 (and
+``overrun`` set if the slot was valid), where revisions 0 to 2 cleared the new result's ``valid``. ID reads
+``0x0C4D0103``; every other register, pin and timing is revision 2's. Five spare cells of island 28 hold off the
+clear of a slot's valid bit in the cycle after a write of that slot, one input of revision 1's ECO takes the ID
+read select again, and no cell is added, removed, moved or resized. Run r43 signed revision 3 off with
+``signoff/taranto_ocm_rev3.toml`` and wrote its record: SIGNOFF PASS, 30 checks, all ten goals met (no cell
+added, removed, moved or resized, 16 nets rerouted, 44,266 placed cells, 39.00 mW, setup +0.474 ns at the slow
+corner, hold +0.102 ns at the fast corner). The release run r44 (105 minutes on 8 threads, from a clean checkout of commit ``29c12bf``)
+rebuilt release 1.3, revision 1, the base and revision 2 byte for byte as run r41 made and signed them, made
+revision 3 with r43's final DEF and GDS, found no base layer changed, signed it off again with r43's record
+compared (SIGNOFF PASS, 31 checks) and passed every own check and bad case of revision 3. The kit's extra DRC
+rules and its antenna decks found nothing on revision 3's GDS.
+
+The documents also correct the SPI commit edge of a read (the 17th rising edge), how long a write's data holds,
+which registers the reset clears, and the cell limit of the base's columns in the README, and they now give
+the loop gains for each FE_SHIFT setting, the chip-rate offset that they follow, the first result's delay and
+the behaviour of halted lanes, SNAP_INDEX and a capture that waits for samples.
+
+Mask list
+---------
+
+Revision 3's GDS differs from revision 2's, and from the base's, on these layers alone (``make rev3-mask-list``,
+fill included). Metal1, every base layer and both top metals show no difference, so a mask order for revision 3
+takes the base's masks of those layers and new masks of the eight below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25
+
+   * - mask
+     - GDS layers
+     - difference from revision 2 (um2)
+   * - Via1
+     - 19/0
+     - 0.5
+   * - Metal2
+     - 10/0, fill 10/22
+     - 17.0, fill 24.7
+   * - Via2
+     - 29/0
+     - 1.3
+   * - Metal3
+     - 30/0, fill 30/22
+     - 16.9, fill 27.3
+   * - Via3
+     - 49/0
+     - 1.2
+   * - Metal4
+     - 50/0, fill 50/22
+     - 34.8, fill 327.3
+   * - Via4
+     - 66/0
+     - 1.1
+   * - Metal5
+     - 67/0, fill 67/22
+     - 348.5, fill 1,701.8
+
+GDS checksums
+-------------
+
+.. list-table:: GDS of run r44 (SHA-256)
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - layout
+     - final DEF
+     - GDS
+   * - release 1.3
+     - ``82bd807a…``
+     - ``19580ed51a3e790dc5e1f13550b5231b605416e5f483f0785184bd7b8a30df86``
+   * - revision 1
+     - ``38eb625f…``
+     - ``f1cbf0994e7ed0ae9ae4dd2e8cf6d55526e8716368fb903b8812eb7c8badb5e6``
+   * - tape-out base
+     - ``9a7dbd98…``
+     - ``d6fe2abf3ac26a067091c63bdfbf4a522dd1969d1b332b5553c4f9207ec6e1dd``
+   * - revision 2
+     - ``e8a9ad17…``
+     - ``44da36ad526e53d7abb29c565227ee5685e5e3b6e09ef61a2eb59daf9e5b5c31``
+   * - revision 3, shipped
+     - ``8c30a274…``
+     - ``22342563bfc1c4f395a985880ea96967101f66562ca43e17e43ac1b31605fbc9``
+
+The four earlier GDS files equal those of run r41 byte for byte, and revision 3's equals that of run r43. The mask
+order of revision 3 names ``22342563…``; its base layers are those of the base's GDS ``d6fe2abf…``.
+
+Changes
+-------
+
+* Interface description: ID ``0x0C4D0103``, and the concurrent request of a SCORE read and a write of its slot
+  with the outcome of revisions 0 to 2.
+* Specification, Revision 3: the cause, the next states, the two gate inputs found by function in revision 2's
+  netlist, the spares used with their connections, and the slack and slew through every changed net. Its
+  finding is row 51 of ``doc/design_review.rst``.
+* The RTL change as a third patch (``eco/rev3/rtl.patch``), the bench patch with result_races in the
+  search_slots run, which fails on revision 2's RTL, and thirteen mutated copies of the RTL that the bench must
+  catch (``make rev3-mutants``).
+* Revision 3's stages (``rev3/rev3.mk``): the change found by function (``scripts/rev3_change.py``, with a bad
+  case), and revision 2's stages, made functions of their start, from the connections to the GDS.
+* Sign-off configuration ``signoff/taranto_ocm_rev3.toml``, which freezes revision 2's layers and its top
+  metals.
+* Own checks on revision 3 (``make rev3-checks`` and the other ``rev3-`` targets) by revision 2's rules on
+  revision 3's folders; the base's case of revision 2's flop clock became a target of its own.
+* The loop study on the reference model (``scripts/loop_study.py``, ``runs/loop_study.rst``).
+* The limits of a 128 MHz grade, copied as locked; no configuration uses them.
+
 Release 1.6
 ===========
 

@@ -49,7 +49,13 @@ and every read of the other slot in a write's cycle still clears its slot.
        all ten goals met, 17 figures written to ``runs/signoff.csv`` (``runs/excerpts/r43_rev3_signoff.txt``).
    * - r44
      - ``29c12bf``
-     - Release run from a clean checkout (below).
+     - Release run from a clean checkout on 8 threads in 105 minutes: the final DEFs and GDS files of release
+       1.3, revision 1, the base and revision 2 rebuilt byte for byte as r41 made them, revision 3 made with
+       r43's final DEF (``8c30a274…``) and GDS (``22342563…``), both mask lists with no base layer changed,
+       SIGNOFF PASS on ``signoff/taranto_ocm_rev3.toml`` with r43's record compared (31 checks), and every own
+       check and bad case of revision 3 passed. The checkout was moved to ``6615f44``, which changes only the
+       own checks' make rules, before they ran; at ``29c12bf`` ``rev3-checks`` would have needed the base's
+       sign-off report (``runs/excerpts/r44_release_verdicts.txt``, ``runs/excerpts/r44_release_own_checks.txt``).
 
 Change
 ------

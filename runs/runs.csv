@@ -42,3 +42,4 @@ r40,1845d00,revision 2 as it ships (nine spares of island 17; the base's wires k
 r41,8fca024,release run from a clean checkout (make signoff on 8 threads in 174 minutes): release 1.3 revision 1 and the tape-out base rebuilt exactly with SIGNOFF PASS; revision 2 from the base's final database with the final DEF and GDS of r40 and SIGNOFF PASS on its own configuration (record of r40 compared); mask list with no base layer changed and every own check passed,12,44266,873811,60.3,0.474,0.0,0.102,,0,r39_revision2.rst
 r42,,revision 3 trials on revision 2's final database: the stage gave final DEF 8c30a274 on 8 and 6 threads; a whole sign-off failed the design check on a thirteenth bench run and was stopped; a second passed every check to coverage but was stopped when the 64 ms search_slots run took over 20 minutes a start at gate level,12,44266,873811,60.3,,,,,,r42_revision3.rst
 r43,3ca6317,revision 3 as it ships (five spares of island 28; 16 nets rerouted; result_races by half periods); whole sign-off with --record: SIGNOFF PASS and every goal met,12,44266,873811,60.3,0.474,0.0,0.102,,0,r42_revision3.rst
+r44,29c12bf,release run from a clean checkout (make of every layout then rev3-signoff and the rev3 own checks on 8 threads in 105 minutes): release 1.3 revision 1 the base and revision 2 rebuilt byte for byte; revision 3 with r43's final DEF and GDS and SIGNOFF PASS on its own configuration (record of r43 compared); mask lists with no base layer changed and every own check passed (at 6615f44),12,44266,873811,60.3,0.474,0.0,0.102,,0,r42_revision3.rst
