@@ -468,7 +468,7 @@ Code loop
 F' is the phase after the lane's advance in the epoch visit.
 The correction does not move the code across a chip boundary, and ``code_rate`` carries the phase across chips in later visits.
 
-With K_phase 0 and K_rate 15 at FE_SHIFT 8, a clean channel holds lock over 8 code periods at a chip-rate offset from -206 to +62 ppm at baseband amplitude 2, -293 to +200 ppm at 12, and -468 to +293 ppm at 125 (reference model, ``runs/loop_study.rst``).
+With K_phase 0 and K_rate 15 at FE_SHIFT 8, four reference-model runs of a clean channel at each amplitude held lock over 8 code periods at chip-rate offsets from -206 to +62 ppm at baseband amplitude 2, -293 to +200 ppm at 12, and -468 to +293 ppm at 125 (``runs/loop_study.rst``); near these ends lock depends on the code and the chip phase.
 The range is wider below zero because ``D >>> K_rate`` rounds down, so any negative D lowers ``code_rate`` by at least 1 while raising it needs D of at least 2^K_rate.
 
 DBPSK decision

@@ -223,8 +223,14 @@ the baseband peak at or below 125, which is 8 for a pilot near full scale.
 Chip-rate offset
 ----------------
 
-With K_phase 0 and K_rate 15 at FE_SHIFT 8, lock held for eight code periods over the ranges below.
+With K_phase 0 and K_rate 15 at FE_SHIFT 8, the four runs of each amplitude held lock for eight code periods
+over the ranges below.
 Each limit is the last offset at which all four runs held, with the first at which one was lost.
+The limits are those of these four runs, whose codes, carrier phases and code positions are fixed by the
+amplitude and the run number (Runs), and not ranges that every channel holds: near the ends, lock depends on the
+code and the chip phase.
+At amplitude 2, run 0 was lost at -212 and +68 ppm while run 1 held at -300 and at +200 ppm, and at amplitude 125
+three of the four runs still held at +400 ppm and one at -600 ppm (``runs/loop_study.tsv``).
 
 .. list-table:: Offset held for eight code periods, K_phase 0, K_rate 15, FE_SHIFT 8 (ppm)
    :header-rows: 1
@@ -339,6 +345,8 @@ The carrier stayed at 450 kHz with the tone loop off, although a clock offset wo
 code.
 lock_shift stayed at 1, FE_SHIFT below 8 and above 11 was not run, nor were amplitudes below 2, K_phase above 8
 or K_rate 9 to 11.
+The offset limits rest on the same four runs at every offset, and no other combination of code, carrier phase,
+code position and chip phase was run at them.
 The gains runs lasted 44 code periods and the offset runs 8 after lock, so a loss after that, or under an offset
 that changes during the run, would not show.
 With 132 runs per gain pair, a failure rate of 1 % would still pass all of them about one time in four.
